@@ -1,0 +1,566 @@
+Bukhara-NBU specification
+=========================
+
+Bukhara-NBU is the layer-normalization backward unit of the FP8 training
+accelerator. One instance serves each vector cluster, and the die has 32 of
+them. For every row of N = 4,096 elements it receives the activations x and
+the upstream gradients dy in FP8, the saved mean and reciprocal standard
+deviation (rstd) of the forward pass, and the per-column gamma in BF16. It
+returns the input gradient dx in FP8 and accumulates the per-column gradients
+of gamma and beta over a tile of rows, which it drains in FP32 at the end of
+the tile.
+
+The block is one flat level, ``nbu``, implemented in ASAP7 and closed at
+1.0 GHz at the slow corner (SS, 0.63 V, 100 C). Ports, registers and the
+outcome of every conflict on a shared resource are given in the interface
+specification (doc/interface.rst). This document gives the arithmetic, the
+schedule, the units, clocking and the physical plan.
+
+Arithmetic
+----------
+
+With xhat = (x - mean) * rstd and g = dy * gamma, the block computes for each
+row
+
+.. code-block:: text
+
+   S1 = sum(g)          S2 = sum(g * xhat)
+   dx[j] = rstd * g[j] - (xhat[j] * c2 + c1)
+   c1 = rstd * (S1 / N)   c2 = rstd * (S2 / N)
+
+and for each column j over the rows of a tile
+
+.. code-block:: text
+
+   dgamma[j] += dy[j] * xhat[j]      dbeta[j] += dy[j]
+
+Every operation is one of the primitives below, applied in exactly the order
+written. The reference model (model/) implements the same primitives, and
+every dx and dw beat is compared bit for bit.
+
+Number formats
+~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Format
+     - Bias
+     - Largest finite
+     - Smallest normal
+     - Subnormal step
+     - Infinity
+     - NaN
+   * - E4M3
+     - 7
+     - 448 (0x7E)
+     - 2^-6
+     - 2^-9
+     - none
+     - S.1111.111
+   * - E5M2
+     - 15
+     - 57,344 (0x7B)
+     - 2^-14
+     - 2^-16
+     - S.11111.00
+     - S.11111.xx, xx not 00
+   * - BF16
+     - 127
+     - as FP32
+     - 2^-126
+     - flushed
+     - as FP32
+     - as FP32
+
+Widening. An FP8 code is converted to FP32 exactly, subnormals included.
+Infinity keeps its sign. Every NaN code becomes the canonical NaN 0x7FC00000.
+A BF16 value becomes the FP32 word with the BF16 bits in [31:16] and zeros
+below, after which a subnormal is flushed as an operand (see below). Each
+context selects E4M3 or E5M2 separately for x, dy and dx.
+
+FP32 primitives. add(a, b) and mul(a, b) follow IEEE 754 binary32 with round
+to nearest even, with these rules:
+
+* An operand whose exponent field is 0 is taken as zero of its own sign.
+* The exact result is rounded to 24 significant bits with an unbounded
+  exponent range. If the rounded magnitude is below 2^-126, the result is
+  zero with the sign of the exact result. If it is 2^128 or more, the result
+  is infinity of that sign.
+* Any NaN operand, infinity minus infinity and zero times infinity give the
+  canonical NaN 0x7FC00000.
+* An exact zero sum is +0, except that (-0) + (-0) is -0. A product's sign is
+  the exclusive OR of the operands' signs, zeros included.
+* sub(a, b) is add(a, b with its sign bit inverted), NaN included.
+
+No operation is fused. Division by N is mul(S, 2^-12), which is exact unless
+the result is flushed.
+
+Pass one
+~~~~~~~~
+
+For element j of a row, with the formats and mean and rstd of that row:
+
+.. code-block:: text
+
+   xf = widen(x[j])        df = widen(dy[j])       gm = widen(gamma[j])
+   d = sub(xf, mean)       xhat = mul(d, rstd)     g = mul(df, gm)
+   gx = mul(g, xhat)       pw = mul(df, xhat)
+
+pw and df update the column's accumulators (Gradient accumulator). g and gx
+feed the row sums.
+
+Row sums
+~~~~~~~~
+
+The elements of a row enter the lanes in steps. Step s (0 to 4,096/LANES - 1)
+carries elements s * LANES + l to lane l. The lane sum of step s is
+
+* LANES = 1: v[s]
+* LANES = 2: add(v[2s], v[2s+1])
+* LANES = 4: add(add(v[4s], v[4s+1]), add(v[4s+2], v[4s+3]))
+
+Two partial sums are kept. The lane sum of step s goes to partial s mod 2. The
+first lane sum of each partial is taken as it is (it is not added to zero),
+and each later one is added as add(partial, lane sum). The row sum is
+add(P0, P1). The partial is chosen by the step number, never by the cycle, so
+gaps in the stream cannot change the result. S1 is the row sum of g and S2
+the row sum of gx.
+
+The coefficients are
+
+.. code-block:: text
+
+   c1 = mul(rstd, mul(S1, 2^-12))      c2 = mul(rstd, mul(S2, 2^-12))
+
+Pass two
+~~~~~~~~
+
+The row is read back from the row buffer, xhat and g are formed again exactly
+as in pass one, and
+
+.. code-block:: text
+
+   t1 = mul(rstd, g)       t2 = mul(xhat, c2)      t3 = add(t2, c1)
+   dx = sub(t1, t3)
+
+Quantizer
+~~~~~~~~~
+
+Each dx is multiplied by the scale of the tile's context, v = mul(dx, scale),
+where the scale is a power of two 2^e with e from -126 to 127. v is then
+converted to the context's dx format:
+
+* NaN gives 0x7F (E4M3) or 0x7E (E5M2).
+* Otherwise v is rounded to nearest even on the format's grid, with the
+  subnormal step below the smallest normal exponent and no upper bound on the
+  exponent. If the rounded magnitude is larger than the largest finite value,
+  or v is infinite, the result is the largest finite value with v's sign, and
+  the tile has saturated. A zero keeps its sign.
+
+Rounding before the saturation test matters at the top of the range. In E4M3,
+v = 464 is a tie between 448 and 480 and rounds to 448, with no saturation.
+In E5M2, v = 61,440 is a tie between 57,344 and 65,536 and rounds to 65,536,
+which saturates.
+
+The quantizer also keeps the running amax of the tile, the largest |dx| of
+the tile before scaling. Magnitudes are compared as the 31-bit integers
+dx[30:0], so an infinity or a NaN is larger than every finite value and is
+held. Each cycle the magnitudes of the lanes' dx are reduced to one lane
+maximum, which is registered, and the held amax is updated from it in a
+single cycle. The amax is zero at the start of every tile. (The B1 respin
+changes this compare; see Respin B1.)
+
+Scaling unit
+~~~~~~~~~~~~
+
+Each of the 32 contexts has a 16-entry amax history, a write pointer and a
+scale. At the end of a tile of context c:
+
+1. The tile's amax is written to history entry ptr[c], and ptr[c] advances by
+   one modulo 16.
+2. h is the largest of the 16 entries, compared as 31-bit integers.
+3. If h is zero, the scale of context c is unchanged. Otherwise, with
+   E = h[30:23] - 127 and emax = 8 for E4M3 or 15 for E5M2 (the dx format of
+   the tile), the next exponent is e = emax - E, less one if h[22:0] is larger
+   than 0x600000. e is clamped to -126 to 127 and the scale becomes 2^e.
+
+This is the largest power of two for which h times the scale stays within the
+format's largest finite value, 1.75 * 2^emax. Examples: h = 0.5 in E4M3 gives
+2^9 = 512; h = 448 gives 1.0; h = 449 gives 0.5. Because the history holds
+bit patterns, an infinite or NaN amax (exponent field 255) gives e = emax - 128,
+2^-120 for E4M3 and 2^-113 for E5M2. A zero history maximum keeps the scale,
+which covers a tile whose dx are all zero.
+
+After a core reset every scale is 1.0, every format is E4M3, every pointer is
+zero and every history entry is zero.
+
+Tiles and contexts
+~~~~~~~~~~~~~~~~~~
+
+A tile is a run of rows that ends with a row whose header has the last-row
+bit set. The context of a tile is the one named by the header of its first
+row; the context field of its later headers is ignored. The tile's three
+formats are taken from the context table when pass one of its first row
+starts, and its scale when pass two of its first row starts. Both are held
+until the tile ends. The scale is taken that late so that the update from the
+previous tile of the same context, which completes about 40 cycles after that
+tile's last dx, is always seen. A control write to a context's formats or
+scale therefore applies from the next tile that takes them, and the tile-end
+update of a context replaces any scale written earlier in that tile.
+
+The first row of a tile writes its products into the accumulators without
+reading them (replace). Later rows add to them. After a core reset the next
+row starts a new tile.
+
+Sizing parameter
+----------------
+
+``LANES`` sets the number of lanes: 1, 2 or 4. Every element passes through a
+lane twice, so throughput is LANES/2 elements a cycle. The build uses
+LANES = 2, chosen at the first synthesis (runs/ keeps the count). At
+LANES = 1 the throughput requirement is missed, so 1 serves size studies
+only. At LANES = 4 the drain, which moves one column a cycle, takes about
+4,096 cycles a tile while a row takes about 2,060, so a tile boundary costs
+about 2,000 cycles and the throughput of two elements a cycle holds only
+within a tile.
+
+Row schedule
+------------
+
+A row is one header beat and 1,024 data beats. Pass one accepts a data beat
+every 4/LANES cycles, writes it to the row buffer and feeds its elements to
+the lanes. When the last pass-one element has left the lanes and the row sums
+are formed, pass two reads the row back at the same rate. Pass one of the
+next row starts when the last element of pass two has entered the lanes, so
+the row buffer, which holds exactly one row, is overwritten only at words that
+pass two has already read. The header of the next row may be taken during pass
+two, into a second header register.
+
+Budget at LANES = 2, from the cycle the last pass-one beat is accepted:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Cycles
+   * - beat split, last element into its lane
+     - 2
+   * - widen, xhat, g * xhat (add 2, multiply 2, multiply 2)
+     - 6
+   * - lane sum
+     - 2
+   * - last partial add
+     - 2
+   * - partial combine
+     - 2
+   * - S / N and the coefficients
+     - 4
+   * - pass two, from the coefficients to dx (multiply 2, add 2, add 2)
+     - 6
+   * - quantize
+     - 2
+   * - pack first beat, output register
+     - 2
+   * - first dx beat valid
+     - 28
+
+The requirement is at most 40 cycles (the figure turnaround_cycles). Pass two
+starts its row-buffer reads so that its first elements reach the coefficient
+stage no earlier than the coefficients. The row period is then about
+2,048 + 30 + 2,048 cycles against the limit of 4,160 (the figure
+row_cycles). The adders and multipliers take two cycles each.
+
+Gamma
+-----
+
+A gamma load is 1,024 gamma beats that write gamma for columns 0 to 4,095 in
+order, four BF16 values a beat. Loads are sent between tiles, and a load that
+follows the last row of a tile is taken during that row's pass two. Beat k is
+written only to a word that pass two has already read, in a cycle in which
+the store is free, so the last row of the tile uses the old gamma and the next
+tile the new. A gamma beat that arrives while no pass two is running is taken
+at stream rate. The load pointer counts gamma beats modulo 1,024 and is zeroed
+by a core reset, so a load cut by a reset is sent again from column 0. The
+gamma store is not cleared by reset and must be loaded before the first row.
+
+Gradient accumulator
+--------------------
+
+A 128-bit word holds dgamma and dbeta of two columns: bits [31:0] dgamma of
+column 2w, [63:32] dbeta of column 2w, [95:64] dgamma of column 2w+1 and
+[127:96] dbeta of column 2w+1. Word w lies in bank w mod 8 at address w / 8.
+Pass one updates LANES columns a cycle. At LANES = 2 it reads one word and
+writes one word every cycle. Fewer than eight words are in flight between read
+and write, so a read never meets a write in its bank, whatever the gaps in the
+stream. At LANES = 1 the two columns of a word are paired before the word is
+read. At LANES = 4 a cycle's two reads and two writes fall in four different
+banks. An assertion in the memory wrapper checks that no bank is asked to read
+and write in one cycle.
+
+The update of column j is dgamma = add(dgamma, pw) and dbeta = add(dbeta, df).
+The first row of a tile writes pw and df themselves.
+
+The drain reads each word once and sends one column a dw beat, from column 0
+to 4,095. It starts when pass one of the tile's last row has written its last
+word, and runs through that row's pass two, during which the accumulators are
+otherwise idle. It goes on into the first row of the next tile, whose replace
+of word w waits until word w has been drained. The drain reads a word in
+whichever of its two beat cycles does not meet a write to its bank. With
+dw_tready held high and LANES = 2 the drain stays ahead of the replace and a
+tile boundary costs no cycles. When dw is throttled, the row stream is
+throttled in turn.
+
+Clocks and resets
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Port
+     - Period
+     - Source
+   * - core
+     - ``clk``
+     - 1.0 ns
+     - cluster clock
+   * - control
+     - ``clk_ctl``
+     - 2.0 ns
+     - divided from clk at the chip top
+
+clk_ctl is generated from clk by a division by two at the chip top. Its
+rising edges coincide with every other rising edge of clk at the block
+boundary. The constraints define it as a clock generated from clk at the
+clk_ctl port, so both are timed together, paths between them have one core
+period and nothing is asynchronous. There are no synchronizers.
+
+A core event that the control domain must see (TILE_DONE, SATURATED) sets a
+sticky bit in the core domain, which the control domain reads as a level, so
+an event at either phase of clk_ctl is seen. A control-domain strobe (a
+register write, a write-one-to-clear) lasts one clk_ctl cycle, that is two
+core cycles, and the core acts on its first cycle only.
+
+Both resets are synchronous and active low. ``rst_n`` resets the core domain
+and ``ctl_rst_n`` the control domain. Each is registered at its port, and a
+domain is in reset in every cycle that follows an edge of its clock at which
+its reset input was sampled low. Every ready and valid output is gated by its
+domain's registered reset after the output register, so no handshake
+completes in a cycle in which its domain is in reset. What each reset does
+alone is given in the interface specification. In short, a core reset
+abandons the rows, tiles and drains in progress, zeroes the context table,
+status and history (the history by a 256-cycle sweep, during which row_tready
+stays low), and leaves the control domain running. A control reset drops the
+AXI4-Lite transaction in progress and the interrupt enables, and leaves the
+core, its context table and its status unchanged.
+
+Modes
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Constraints
+     - Case analysis
+     - Clocks
+   * - ``func``
+     - constraints/func.sdc
+     - scan_en = 0
+     - clk 1.0 ns, clk_ctl 2.0 ns
+   * - ``shift``
+     - constraints/shift.sdc
+     - scan_en = 1, both resets inactive
+     - clk and clk_ctl 10 ns, in phase
+
+The chip top bypasses its divider in test, so in shift mode both clocks run
+at 10 ns in phase. An ICG whose test enable is held at 1 passes no clock edge
+in OpenSTA, so the flow times one constraint file in which scan_en is a free
+input with its shift budget, and repair sees the shift paths.
+
+Clock gating is used throughout. Every register group with an enable (lane
+stages, reductions, accumulator stages, quantizer, scaling unit, output
+buffers, control register banks) is clocked through ``nbu_clock_gate``, whose
+test enable is scan_en. The memories are deselected when idle.
+
+Units
+-----
+
+One module per file, in rtl/.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Module
+     - Job
+   * - top
+     - ``nbu``
+     - instances, reset registers, scan ports
+   * - row ingress
+     - ``nbu_row_in``
+     - row stream slave, beat kinds, two header registers, gamma addressing
+   * - sequencer
+     - ``nbu_seq``
+     - row and tile state, pass one, turnaround, pass two, drain interlock
+   * - row buffer
+     - ``nbu_row_buf``
+     - 4 x 256x64, one beat a word
+   * - gamma store
+     - ``nbu_gamma_buf``
+     - 4 x 256x64, four BF16 a word, read in both passes
+   * - lane
+     - ``nbu_lane``
+     - widening, xhat, g, pass-one products, pass-two dx
+   * - row reductions
+     - ``nbu_row_reduce``
+     - lane sum, partial sums, coefficients
+   * - gradient accumulator
+     - ``nbu_grad_acc``
+     - 8 x 256x128, read-modify-write, replace, drain reads
+   * - quantizer
+     - ``nbu_quant``
+     - scale, FP8 rounding with saturation, lane maximum, running amax
+   * - scaling unit
+     - ``nbu_scale``
+     - 2 x 256x32 history, next scale, context table
+   * - dx output
+     - ``nbu_dx_out``
+     - four FP8 a beat, output buffer
+   * - dw output
+     - ``nbu_dw_out``
+     - one column a beat
+   * - control
+     - ``nbu_ctl_regs``
+     - AXI4-Lite slave, status, interrupt
+   * - arithmetic
+     - ``nbu_fp32_add``, ``nbu_fp32_mul``, ``nbu_fp8_widen``
+     - the primitives above
+   * - wrappers
+     - ``nbu_sram_256x64``, ``nbu_sram_256x128``, ``nbu_sram_256x32``,
+       ``nbu_clock_gate``
+     - kit macros fakeram_256x64, fakeram_256x128, fakeram7_256x32 and the
+       ICG cell
+
+The memories are the kit's single-port macros, with a typical timing view
+only. Timing on them takes a 10% derate, and every figure that rests on them
+is an estimate. A macro drives its read data 218 ps after the clock edge and
+needs 50 ps of setup and 50 ps of hold on its inputs, so the wrappers register
+read data before any logic uses it.
+
+Unit interfaces
+~~~~~~~~~~~~~~~
+
+The arithmetic units are pipelines without stalls. A valid bit travels with
+each step, and each unit gates its own clock with nbu_clock_gate while no
+step is in flight. The sequencer issues pass-two steps only while the dx
+output buffer has room for every step in flight, so nothing downstream of the
+lanes needs to stall.
+
+``nbu_fp32_add`` and ``nbu_fp32_mul`` have ports clk, a[31:0], b[31:0] and
+y[31:0], with y registered two cycles after a and b are sampled. They hold no
+reset and no enable.
+
+``nbu_lane`` (parameter TAG_BITS) takes one element a cycle: in_valid, in_pass
+(0 pass one, 1 pass two), in_tag, in_x[7:0], in_dy[7:0], in_gamma[15:0] and
+the row's fmt_x, fmt_dy, mean, rstd, c1 and c2, which are held while the row's
+steps are in flight. It returns p1_valid, p1_tag, p1_g, p1_gx, p1_pw and p1_df
+for a pass-one step and p2_valid, p2_tag and p2_dx for a pass-two step, each
+after a fixed latency. The tag is carried unchanged.
+
+``nbu_row_reduce`` takes the lanes' pass-one outputs with the step's parity and
+first and last marks, and the row's rstd, and returns c1 and c2 with a
+one-cycle coef_valid. c1 and c2 are held until the next row's coefficients.
+
+``nbu_quant`` takes the lanes' pass-two outputs with the tile's first and last
+marks, the tile's scale exponent and dx format, and returns the FP8 codes with
+their valid and tag, a saturation pulse, and the tile's amax with a one-cycle
+amax_valid after the tile's last step.
+
+Floorplan
+---------
+
+The outline is a rectangle near 1.6:1, wider east to west, with standard
+cells (spares and taps included) and macros at 54% of the core area at the
+first placement. The macros are 16 of 16.72 x 42 um or 16.72 x 84 um along the
+north edge and two 8.36 x 42 um history macros below the accumulator row.
+Their area is
+
+.. code-block:: text
+
+   8 x 16.72 x 42 (256x64) + 8 x 16.72 x 84 (256x128) + 2 x 8.36 x 42 (256x32)
+   = 5,618 + 11,236 + 702 = 17,556 um2
+
+The standard-cell area and the outline that follows from it are set from the
+first synthesis and recorded in runs/. The row buffer and gamma store sit in
+the north-west above the lanes, the accumulators in the north-east above the
+read-modify-write logic and the dw output, each facing pair mirrored so that
+the pins of both face a channel that opens south. The macros are flipped so
+that clk, addr_in, we_in and ce_in sit at the channel mouth. The logic band in
+the south runs in data-flow order from west to east: row ingress at the west
+pins, lanes, reductions and sequencer, quantizer and scaling unit,
+accumulator logic, and the output streams at the east pins. The control
+registers sit by the AXI4-Lite pins in the south.
+
+Pins: west, row stream. East, dx and dw streams. South, AXI4-Lite, interrupt,
+clocks, resets and scan. Signals are routed on M2 to M7. M8 and M9 carry the
+top's power.
+
+Power grid
+----------
+
+Followpin rails on M1 and M2, straps on M5 and M6 over the whole core, M7
+straps, and M8 and M9 straps over the block, as the top's grid will place
+them. The macros' M4 supply pins are joined from M5. The static IR limit is
+3% of the supply on each rail. The analysis feeds the grid at assumed bump
+sites on M9, stated as an integration requirement in doc/integration.rst,
+with macro power of 6 mW for each 256x128, 3.5 mW for each 256x64 and 2 mW
+for each 256x32, 80 mW in all.
+
+Clock tree
+----------
+
+The core clock enters at the south and is built as a balanced tree from a
+trunk in the logic band. The 18 macro clock pins and the spare flops are on
+the tree and count against the insertion limits: 350 ps on clk and 420 ps on
+clk_ctl, with skew within 80 ps over every sink, macro clock pins included.
+The macro clock pins are balanced so that they are never later than the
+registers that launch into them, because the macros need 50 ps of hold.
+
+Scan and spares
+---------------
+
+Full scan in 16 chains balanced within one flop, stitched by location after
+the first global placement, with a lockup latch where a chain passes from one
+clock to the other. The macros are not scanned. Spares take 2 to 3% of the
+cell area in clusters on a grid that keeps every logic cell within 25 um of a
+cluster. Spare flops are clocked from free-running leaves of clk (and of
+clk_ctl near the control registers) and are scan-stitched. Spare inputs are
+tied through nets that a metal-only change can re-route above V0.
+
+Respin B1
+---------
+
+B1 is a metal-only change for the B1 stepping, made from spares on the A0
+database.
+
+1. The running amax skips NaN and infinite dx, which in A0 poison the next
+   scale.
+2. Status bit 2 (NONFINITE) records any NaN or infinite dx and raises ctl_irq
+   under enable bit 1.
+
+Each change stays within 30 gates built from spares, with no cell added, moved
+or resized. Device layers, M1 and V0 stay identical to A0, shown by layout
+XOR, and the clock tree is frozen.
+
+Verification
+------------
+
+The reference model (model/) implements this document. Its generator writes
+the stimulus and the expected dx and dw beats of each testbench run into
+tests/cases/. The self-checking testbench (tb/) compares every output beat
+and prints, in its workload run, ``FIGURE row_cycles N`` (mean cycles between
+the first data beats accepted of successive rows) and
+``FIGURE turnaround_cycles N`` (the largest count from the last pass-one beat
+accepted to the next dx beat valid). The limits are 4,160 and 40.
