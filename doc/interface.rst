@@ -254,9 +254,9 @@ block takes a data beat every 4/LANES cycles (two at LANES = 2) while a row is
 in pass one. Data beats that arrive when no header has been taken (after a
 core reset in the middle of a row, for example) are accepted and discarded,
 with no effect on any output, accumulator or status, so the rest of an
-interrupted row drains away. A gamma or header beat that arrives in the middle
-of a row's data beats breaks the protocol. It is accepted and discarded, and
-the row goes on.
+interrupted row drains away. A gamma or header beat that arrives between a
+row's header and its 1,024th data beat breaks the protocol. It is accepted and
+discarded, and the row goes on.
 
 A gamma load is 1,024 gamma beats. It must be sent between tiles, after a
 tile's last row or before the first row after a reset. Beat b of a load

@@ -127,6 +127,11 @@ add(P0, P1). The partial is chosen by the step number, never by the cycle, so
 gaps in the stream cannot change the result. S1 is the row sum of g and S2
 the row sum of gx.
 
+For example, with lane sums L0 = 1, L1 = L2 = 2^-24 and L3 = 0, P0 =
+add(1, 2^-24) = 1 and P1 = add(2^-24, 0) = 2^-24, so the row sum is
+add(1, 2^-24) = 1.0 (0x3F800000). Pairing the two small values first would
+give 0x3F800001.
+
 The coefficients are
 
 .. code-block:: text
@@ -156,7 +161,8 @@ converted to the context's dx format:
   subnormal step below the smallest normal exponent and no upper bound on the
   exponent. If the rounded magnitude is larger than the largest finite value,
   or v is infinite, the result is the largest finite value with v's sign, and
-  the tile has saturated. A zero keeps its sign.
+  the tile has saturated. A zero, and a nonzero v that rounds to zero, give
+  the zero code of v's sign.
 
 Rounding before the saturation test matters at the top of the range. In E4M3,
 v = 464 is a tie between 448 and 480 and rounds to 448, with no saturation.
@@ -183,7 +189,9 @@ scale. At the end of a tile of context c:
 3. If h is zero, the scale of context c is unchanged. Otherwise, with
    E = h[30:23] - 127 and emax = 8 for E4M3 or 15 for E5M2 (the dx format of
    the tile), the next exponent is e = emax - E, less one if h[22:0] is larger
-   than 0x600000. e is clamped to -126 to 127 and the scale becomes 2^e.
+   than 0x600000. e is clamped to -126 to 127 and the scale becomes 2^e. (Since
+   h[30:23] is at most 255, e is never below -120, and only the upper clamp
+   can act.)
 
 This is the largest power of two for which h times the scale stays within the
 format's largest finite value, 1.75 * 2^emax. Examples: h = 0.5 in E4M3 gives

@@ -1,0 +1,701 @@
+#!/usr/bin/env python3
+import argparse
+import math
+import os
+import random
+import struct
+import sys
+import time
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+
+import nbu_model as nbu  # noqa: E402
+from nbu_model import E4M3, E5M2  # noqa: E402
+
+REPOSITORY = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
+ONE_CODE = {E4M3: 0x38, E5M2: 0x3C}
+
+
+def fp32(value):
+    return struct.unpack(">I", struct.pack(">f", value))[0]
+
+
+def real(word):
+    return struct.unpack(">f", struct.pack(">I", word))[0]
+
+
+def to_fp8(value, fmt):
+    return nbu.quantize(fp32(value), fmt)[0]
+
+
+def to_bf16(value):
+    word = fp32(value)
+    return ((word + 0x7FFF + ((word >> 16) & 1)) >> 16) & 0xFFFF
+
+
+def format_word(fmt_x, fmt_dy, fmt_dx):
+    return fmt_x | fmt_dy << 1 | fmt_dx << 2
+
+
+def finite_codes(fmt):
+    return [code for code in range(256) if (nbu.widen_fp8(code, fmt) >> 23) & 0xFF != 255]
+
+
+def exponent_word(exponent):
+    return nbu.scale_from_exponent(exponent)
+
+
+class Row:
+    def __init__(self, x_codes, dy_codes, mean, rstd, header_context=None):
+        self.x_codes = x_codes
+        self.dy_codes = dy_codes
+        self.mean = mean
+        self.rstd = rstd
+        self.header_context = header_context
+        self.reserved_after = None
+
+
+def statistics(x_codes, fmt_x):
+    values = [real(nbu.widen_fp8(code, fmt_x)) for code in x_codes]
+    mean = sum(values) / len(values)
+    variance = sum((value - mean) ** 2 for value in values) / len(values)
+    return fp32(mean), fp32(1.0 / math.sqrt(variance + 1e-5))
+
+
+def realistic_row(rng, fmt_x, fmt_dy, gradient_octaves=(-10.0, 3.0), center=None):
+    # activations around a row mean, gradients spread over many octaves
+    center = rng.uniform(-1.0, 2.0) if center is None else center
+    spread = rng.uniform(0.5, 2.0)
+    x_codes = [to_fp8(rng.gauss(center, spread), fmt_x) for _ in range(nbu.ROW_LENGTH)]
+    low, high = gradient_octaves
+    dy_codes = [to_fp8(rng.gauss(0.0, 1.0) * 2.0 ** rng.uniform(low, high), fmt_dy)
+                for _ in range(nbu.ROW_LENGTH)]
+    mean, rstd = statistics(x_codes, fmt_x)
+    return Row(x_codes, dy_codes, mean, rstd)
+
+
+def paired_row(rng, fmt_x, fmt_dy, rstd, peak_pair=None):
+    # columns 2m and 2m+1 share x and gamma and carry dy of opposite sign, so S1 and S2
+    # cancel exactly for every lane count and dx = rstd * dy * gamma
+    x_codes = []
+    dy_codes = []
+    center = rng.uniform(-1.0, 2.0)
+    for _ in range(nbu.ROW_LENGTH // 2):
+        x_code = to_fp8(rng.gauss(center, 1.0), fmt_x)
+        magnitude = min(abs(rng.gauss(0.0, 1.0)) * 2.0 ** rng.uniform(-8.0, 0.0), 0.875)
+        dy_code = to_fp8(magnitude if rng.random() < 0.5 else -magnitude, fmt_dy)
+        x_codes += [x_code, x_code]
+        dy_codes += [dy_code, dy_code ^ 0x80]
+    if peak_pair is not None:
+        dy_codes[peak_pair] = ONE_CODE[fmt_dy] | (0x80 if rng.random() < 0.5 else 0)
+        dy_codes[peak_pair + 1] = dy_codes[peak_pair] ^ 0x80
+    mean, _ = statistics(x_codes, fmt_x)
+    return Row(x_codes, dy_codes, mean, rstd)
+
+
+def zero_row(rng, fmt_x, codes=(0x00, 0x80)):
+    row = realistic_row(rng, fmt_x, E4M3)
+    row.dy_codes = [rng.choice(codes) for _ in range(nbu.ROW_LENGTH)]
+    return row
+
+
+def realistic_gamma(rng, center=1.0, spread=0.25):
+    return [to_bf16(rng.gauss(center, spread)) for _ in range(nbu.ROW_LENGTH)]
+
+
+def fitting_scale(rows, gamma, formats, lanes):
+    # the scale rule applied to the largest finite |dx| of a tile at scale 1
+    largest = 0
+    for row in rows:
+        result = nbu.compute_row(row.x_codes, row.dy_codes, gamma, row.mean, row.rstd, formats,
+                                 nbu.ONE, lanes)
+        for value in result.dx:
+            if (value >> 23) & 0xFF != 255:
+                largest = max(largest, value & 0x7FFFFFFF)
+    return nbu.next_scale(largest, formats[2], nbu.ONE)
+
+
+class Case:
+    def __init__(self, name, lanes):
+        self.name = name
+        self.lanes = lanes
+        self.config = [(0, nbu.ONE) for _ in range(nbu.CONTEXTS)]
+        self.items = []
+        self.model = None
+
+    def configure(self, context, formats, scale=nbu.ONE):
+        self.config[context] = (format_word(*formats), scale)
+
+    def load_gamma(self, gamma):
+        self.items.append(("gamma", list(gamma)))
+
+    def tile(self, context, rows):
+        self.items.append(("tile", context, rows))
+
+    def reserved(self, word):
+        self.items.append(("reserved", word))
+
+    def beats(self):
+        beats = []
+        for item in self.items:
+            if item[0] == "gamma":
+                gamma = item[1]
+                for b in range(nbu.ROW_BEATS):
+                    word = 0
+                    for k in range(4):
+                        word |= gamma[4 * b + k] << (16 * k)
+                    beats.append((word, nbu.BEAT_GAMMA, 1 if b == nbu.ROW_BEATS - 1 else 0))
+            elif item[0] == "reserved":
+                beats.append((item[1], 3, 0))
+            else:
+                _, context, rows = item
+                for index, row in enumerate(rows):
+                    last = 1 if index == len(rows) - 1 else 0
+                    header_context = context if row.header_context is None else row.header_context
+                    beats.append((row.mean | row.rstd << 32,
+                                  nbu.BEAT_HEADER | last << 2 | header_context << 3, 0))
+                    for b in range(nbu.ROW_BEATS):
+                        word = 0
+                        for k in range(4):
+                            column = 4 * b + k
+                            word |= row.x_codes[column] << (16 * k) | row.dy_codes[column] << (16 * k + 8)
+                        beats.append((word, nbu.BEAT_DATA, 1 if b == nbu.ROW_BEATS - 1 else 0))
+                        if row.reserved_after == b:
+                            beats.append((0xFFFFFFFFFFFFFFFF, 3, 0))
+        return beats
+
+    def run(self):
+        model = nbu.NbuModel(self.lanes)
+        for context, (formats, scale) in enumerate(self.config):
+            model.write(nbu.ADDR_CTX_BASE + 8 * context, formats)
+            model.write(nbu.ADDR_CTX_BASE + 8 * context + 4, scale)
+        self.stream = self.beats()
+        for tdata, tuser, tlast in self.stream:
+            model.beat(tdata, tuser, tlast)
+        self.model = model
+        return model
+
+    def write(self, directory):
+        folder = os.path.join(directory, self.name)
+        os.makedirs(folder, exist_ok=True)
+        model = self.model
+        files = {
+            "meta.hex": ["%08x" % len(self.stream), "%08x" % len(model.dx_beats),
+                         "%08x" % len(model.dw_beats), "%08x" % len(model.tiles)],
+            "config.hex": [line for formats, scale in self.config
+                           for line in ("%08x" % formats, "%08x" % scale)],
+            "rows.hex": ["%01x%02x%016x" % (tlast, tuser, tdata) for tdata, tuser, tlast in self.stream],
+            "dx.hex": ["%01x%08x" % (tlast, tdata) for tdata, tlast in model.dx_beats],
+            "dw.hex": ["%01x%016x" % (tlast, tdata) for tdata, tlast in model.dw_beats],
+            "tiles.hex": ["%02x%02x%08x%08x" % (record.context, record.flags, record.applied_scale,
+                                                record.next_scale) for record in model.tiles],
+        }
+        size = 0
+        for name, lines in files.items():
+            path = os.path.join(folder, name)
+            with open(path, "w") as handle:
+                handle.write("".join(line + "\n" for line in lines))
+            size += os.path.getsize(path)
+        return size
+
+
+def dx_codes(model, row_index):
+    codes = []
+    for word, _ in model.dx_beats[row_index * nbu.ROW_BEATS:(row_index + 1) * nbu.ROW_BEATS]:
+        codes += [(word >> (8 * k)) & 0xFF for k in range(4)]
+    return codes
+
+
+def is_nan_code(code, fmt):
+    return (nbu.widen_fp8(code, fmt) & 0x7FFFFFFF) > nbu.INFINITY
+
+
+def saturated_code(code, fmt):
+    return code & 0x7F == nbu.FP8_FORMATS[fmt][2]
+
+
+def workload(lanes):
+    rng = random.Random(1001)
+    case = Case("workload", lanes)
+    gamma = realistic_gamma(rng)
+    case.load_gamma(gamma)
+    for context, fmt in ((0, E4M3), (1, E5M2)):
+        rows = [realistic_row(rng, fmt, fmt) for _ in range(3)]
+        formats = (fmt, fmt, fmt)
+        case.configure(context, formats, fitting_scale(rows, gamma, formats, lanes))
+        case.tile(context, rows)
+    model = case.run()
+    for record in model.tiles:
+        assert not record.saturated and record.applied_scale == record.next_scale
+    return case
+
+
+def with_specials(gamma, columns, values):
+    gamma = list(gamma)
+    for column, value in zip(columns, values):
+        gamma[column] = value
+    return gamma
+
+
+def formats_case(lanes):
+    rng = random.Random(2002)
+    case = Case("formats", lanes)
+    layout = {2: (E5M2, E4M3, E4M3), 3: (E4M3, E5M2, E4M3), 4: (E5M2, E5M2, E4M3),
+              5: (E4M3, E4M3, E5M2), 6: (E5M2, E5M2, E5M2)}
+
+    # gamma with zeros and subnormals of both signs among ordinary values
+    base_gamma = realistic_gamma(rng)
+    quiet = [0x0000, 0x8000, 0x0001, 0x8001, 0x007F, 0x807F, 0x0040, 0x8040]
+    quiet_columns = list(range(37, nbu.ROW_LENGTH, 61))
+    quiet_values = [quiet[index % len(quiet)] for index in range(len(quiet_columns))]
+    gamma_1 = with_specials(base_gamma, quiet_columns + [0, 2048], quiet_values + [0x3F80] * 2)
+    case.load_gamma(gamma_1)
+
+    def row(context, **options):
+        fmt_x, fmt_dy, _ = layout[context]
+        return realistic_row(rng, fmt_x, fmt_dy, **options)
+
+    def sweep(target, codes, start):
+        for offset, code in enumerate(codes):
+            target[start + offset] = code
+
+    def signed_zeros(target_row):
+        for column in range(2400, 3700, 13):
+            target_row.x_codes[column] = 0x80
+            target_row.dy_codes[column + 1] = 0x80
+            target_row.dy_codes[column + 2] = 0x00
+
+    # every finite code of each format in x and in dy
+    first = row(2)
+    sweep(first.dy_codes, finite_codes(E4M3), 0)
+    sweep(first.x_codes, finite_codes(E5M2), 1024)
+    signed_zeros(first)
+    first.mean, first.rstd = statistics(first.x_codes, E5M2)
+    first.reserved_after = 511
+    sweep_row = row(3)
+    sweep(sweep_row.dy_codes, finite_codes(E5M2), 0)
+    sweep(sweep_row.x_codes, finite_codes(E4M3), 2048)
+    signed_zeros(sweep_row)
+    sweep_row.mean, sweep_row.rstd = statistics(sweep_row.x_codes, E4M3)
+    subnormal_mean = row(3, center=0.0)
+    subnormal_mean.mean = 0x80000005
+    after_mean = row(3)
+    after_mean.header_context = 31
+
+    plain = row(4)
+    subnormal_rstd = row(4)
+    subnormal_rstd.rstd = 0x00000003
+    subnormal_rstd.header_context = 2
+
+    saturating = row(5)
+
+    # dy of +49,152 and -49,152 at columns 0 and 2048, both in even steps, absorb the small
+    # dy that join their partial between them, so the row sums depend on the reduction order
+    order = row(6)
+    order.dy_codes = [rng.choice((0x0C, 0x0D, 0x0E, 0x0F)) for _ in range(nbu.ROW_LENGTH)]
+    order.dy_codes[0] = 0x7A
+    order.dy_codes[2048] = 0xFA
+    order.x_codes[2048] = order.x_codes[0]
+
+    # a +inf dy gives inf and NaN dx, the next row NaN everywhere
+    infinite_dy = row(6)
+    infinite_dy.dy_codes[100] = 0x7C
+    poisoned = row(6)
+    poisoned.x_codes[200] = 0x7C
+    poisoned.x_codes[201] = 0x7D
+    poisoned.dy_codes[300] = 0xFF
+    poisoned.dy_codes[301] = 0xFC
+
+    first_tiles = ((2, [first]), (3, [subnormal_mean, after_mean]), (4, [plain, subnormal_rstd]),
+                   (5, [saturating]), (6, [order]))
+    for context, rows in first_tiles:
+        scale = fitting_scale(rows, gamma_1, layout[context], lanes)
+        if context == 5:
+            scale = exponent_word(min(((scale >> 23) & 0xFF) - 127 + 4, 127))
+        case.configure(context, layout[context], scale)
+        case.tile(context, rows)
+        if context == 2:
+            case.reserved(0x0123456789ABCDEF)
+
+    case.tile(6, [infinite_dy, poisoned])
+
+    # the second sweep runs at the scale that the first tile of context 3 left
+    case.tile(3, [sweep_row])
+
+    # NaN codes of the other formats, each in the second row of a tile or alone
+    clean = row(2)
+    nan_row = row(2)
+    nan_row.x_codes[4000] = 0xFE
+    nan_row.dy_codes[4001] = 0x7F
+    case.tile(2, [clean, nan_row])
+    nan_x = row(3)
+    nan_x.x_codes[5] = 0xFF
+    nan_x.dy_codes[6] = 0xFC
+    case.tile(3, [nan_x])
+
+    # gamma with infinities of both signs, then with NaN codes
+    inf_columns = (1500, 2600)
+    gamma_2 = with_specials(gamma_1, inf_columns, (0x7F80, 0xFF80))
+    case.load_gamma(gamma_2)
+    infinite_gamma = row(4)
+    infinite_gamma.dy_codes[1500] = 0x3C
+    infinite_gamma.dy_codes[2600] = 0xBC
+    infinite_gamma.x_codes[1500] = infinite_gamma.x_codes[2600] = to_fp8(real(infinite_gamma.mean) + 2.0, E5M2)
+    case.tile(4, [infinite_gamma])
+    gamma_3 = with_specials(gamma_1, (900, 3100), (0x7FC0, 0xFF81))
+    case.load_gamma(gamma_3)
+    case.tile(5, [row(5)])
+
+    model = case.run()
+    records = model.tiles
+    assert [record.context for record in records] == [2, 3, 4, 5, 6, 6, 3, 2, 3, 4, 5]
+    assert records[3].saturated and not records[0].saturated
+
+    # rows 7 and 8 are the second tile of context 6, row 13 the infinite gamma
+    for row_index, fmt in ((7, E5M2), (13, E4M3)):
+        codes = dx_codes(model, row_index)
+        assert any(is_nan_code(code, fmt) for code in codes)
+        assert any(saturated_code(code, fmt) for code in codes)
+    for row_index, fmt in ((8, E5M2), (11, E4M3), (12, E4M3), (14, E5M2)):
+        assert all(is_nan_code(code, fmt) for code in dx_codes(model, row_index))
+    assert records[10].next_scale == exponent_word(-113)
+    return case
+
+
+def scale_case(lanes):
+    rng = random.Random(3003)
+    case = Case("scale", lanes)
+    layout = {8: (E5M2, E4M3, E5M2), 9: (E4M3, E5M2, E4M3)}
+    initial = {8: exponent_word(3), 9: exponent_word(-2)}
+    for context, formats in layout.items():
+        case.configure(context, formats, initial[context])
+
+    # paired gamma with three pairs of 1.0
+    peak_pairs = (700, 2500, 3900)
+    gamma = []
+    for m in range(nbu.ROW_LENGTH // 2):
+        half = 0x3F80 if 2 * m in peak_pairs else to_bf16(rng.uniform(0.25, 0.875))
+        gamma += [half, half]
+    case.load_gamma(gamma)
+
+    def amax_rows(context, rstd):
+        fmt_x, fmt_dy, _ = layout[context]
+        return [paired_row(rng, fmt_x, fmt_dy, rstd, rng.choice(peak_pairs))]
+
+    # amax and next exponent of each step, for E5M2 and E4M3 dx
+    steps = []
+    for context in (8, 9):
+        emax = nbu.FP8_FORMATS[layout[context][2]][4]
+        tiny = fp32(1.5 * 2.0 ** (emax - 132))
+        steps.append([
+            ("zero", context, None, None),
+            ("tiny", context, tiny, 127),
+            ("saturating", context, fp32(1.0), emax),
+            ("just below", context, 0x3FDFFFFF, emax),
+            ("equal", context, 0x3FE00000, emax),
+            ("just above", context, 0x3FE00001, emax - 1),
+            ("tie", context, fp32(3.625) if emax == 8 else fp32(3.75), emax - 2),
+        ])
+    expected = []
+    for pair in zip(*steps):
+        for label, context, amax, exponent in pair:
+            fmt_x = layout[context][0]
+            # all dy of context 8's zero tile are -0, so that S1 is -0 only if the first
+            # lane sum of each partial is taken as it is
+            zero_codes = (0x80,) if context == 8 else (0x00, 0x80)
+            rows = [zero_row(rng, fmt_x, zero_codes)] if amax is None else amax_rows(context, amax)
+            case.tile(context, rows)
+            expected.append((label, context, amax, exponent))
+
+    model = case.run()
+    current = dict(initial)
+    for record, (label, context, amax, exponent) in zip(model.tiles, expected):
+        assert record.context == context and record.applied_scale == current[context], label
+        assert record.amax == (amax or 0), label
+        if exponent is not None:
+            current[context] = exponent_word(exponent)
+        assert record.next_scale == current[context], label
+        saturates = label == "saturating" or (label == "tie" and context == 8)
+        assert record.saturated == saturates, label
+    return case
+
+
+def history_case(lanes):
+    rng = random.Random(4004)
+    case = Case("history", lanes)
+    formats = (E4M3, E5M2, E5M2)
+    gamma = realistic_gamma(rng)
+    case.load_gamma(gamma)
+    rows = [realistic_row(rng, E4M3, E5M2, gradient_octaves=(-4.0, 7.0))]
+    for _ in range(17):
+        top = rng.uniform(-2.0, 0.0)
+        rows.append(realistic_row(rng, E4M3, E5M2, gradient_octaves=(top - 8.0, top)))
+    case.configure(7, formats, fitting_scale(rows[:1], gamma, formats, lanes))
+    for row in rows:
+        case.tile(7, [row])
+
+    model = case.run()
+    scales = [record.next_scale for record in model.tiles]
+    assert len(set(scales[:16])) == 1
+    assert real(scales[16]) > real(scales[15])
+    assert not any(record.saturated for record in model.tiles)
+    return case
+
+
+def gamma_reload_case(lanes):
+    rng = random.Random(5005)
+    case = Case("gamma_reload", lanes)
+    formats = (E4M3, E4M3, E4M3)
+    old_gamma = realistic_gamma(rng)
+    new_gamma = realistic_gamma(rng, center=-0.75, spread=0.3)
+    first = [realistic_row(rng, E4M3, E4M3) for _ in range(2)]
+    second = [realistic_row(rng, E4M3, E4M3)]
+    case.configure(0, formats, fitting_scale(first, old_gamma, formats, lanes))
+    case.load_gamma(old_gamma)
+    case.tile(0, first)
+    case.load_gamma(new_gamma)
+    case.tile(0, second)
+    model = case.run()
+
+    # the last row of the first tile must differ under the new gamma, and the second tile under the old
+    scale = model.tiles[0].applied_scale
+    last = first[1]
+    wrong = nbu.compute_row(last.x_codes, last.dy_codes, new_gamma, last.mean, last.rstd, formats, scale, lanes)
+    assert wrong.codes != dx_codes(model, 1)
+    scale = model.tiles[1].applied_scale
+    only = second[0]
+    wrong = nbu.compute_row(only.x_codes, only.dy_codes, old_gamma, only.mean, only.rstd, formats, scale, lanes)
+    assert wrong.codes != dx_codes(model, 2)
+    return case
+
+
+def after_reset_case(lanes):
+    rng = random.Random(6006)
+    case = Case("after_reset", lanes)
+    case.load_gamma(realistic_gamma(rng))
+    case.tile(3, [realistic_row(rng, E4M3, E4M3) for _ in range(2)])
+    model = case.run()
+    record = model.tiles[0]
+    assert record.applied_scale == nbu.ONE
+    assert record.next_scale == nbu.next_scale(record.amax, E4M3, nbu.ONE)
+    return case
+
+
+README = """\
+Test cases
+==========
+
+The folders below are generated by model/gen_cases.py from the reference
+model (model/nbu_model.py) and must not be edited by hand. Run
+``python3 model/gen_cases.py`` to write them again. They were generated with
+LANES = {lanes}, the lane count of the build, which fixes the order of the
+row sums and therefore the dx bits.
+
+Each case is a folder of plain ``$readmemh`` files with one fixed-width,
+lower-case hex value a line.
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Line
+     - Contents
+   * - meta.hex
+     - 8 digits
+     - four lines: the number of row-stream beats, dx beats, dw beats and tiles
+   * - config.hex
+     - 8 digits
+     - for context 0 to 31, the CTX_FORMAT value and then the CTX_SCALE value,
+       written in that order after reset and before the stream starts
+   * - rows.hex
+     - 19 digits
+     - one row-stream beat, {{3'b000, tlast, tuser[7:0], tdata[63:0]}}
+   * - dx.hex
+     - 9 digits
+     - one expected dx beat, {{3'b000, tlast, tdata[31:0]}}
+   * - dw.hex
+     - 17 digits
+     - one expected dw beat, {{3'b000, tlast, tdata[63:0]}}
+   * - tiles.hex
+     - 20 digits
+     - one tile in stream order, {{context[7:0], flags[7:0], applied_scale[31:0],
+       next_scale[31:0]}}
+
+In tiles.hex, flag bit 0 is set when a dx of the tile saturated,
+applied_scale is the value that LAST_SCALE takes at the end of the tile and
+next_scale the value that CTX_SCALE of the tile's context takes then. The
+last beat of every gamma load has tlast set, which the block ignores. Data
+beats carry tlast on beat 1,023 of each row.
+
+The expected outputs hold for any timing of the stream, since the row stream
+carries no control writes and every scale update of a context is complete
+before the next tile of that context takes its scale.
+
+Cases
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Gamma loads
+     - Tiles
+     - Rows
+{table}
+
+workload
+  A gamma load, then tile A of three rows on context 0 (E4M3 for x, dy and
+  dx) and tile B of three rows on context 1 (E5M2 for all three).
+  Activations are normal around a row mean, gradients are spread over
+  thirteen octaves. Each context's initial scale is the one the scale rule
+  gives for the tile's amax, so no dx saturates and the next scale equals the
+  applied one.
+
+formats
+  Contexts 2 to 6 hold five of the eight format combinations, chosen so
+  that every pair of x, dy and dx formats occurs. The first gamma load holds
+  zeros and subnormals of both signs in every 61st column from column 37, and
+  1.0 in columns 0 and 2,048, among ordinary values. Every NaN poisons the
+  row sums of the row that meets it, so non-finite x and dy codes appear in
+  some rows only, and the infinite and NaN gamma values come in later loads
+  of their own. A reserved beat follows tile 1.
+
+  .. list-table::
+     :header-rows: 1
+
+     * - Tile
+       - Context (x/dy/dx)
+       - Rows
+       - Contents
+     * - 1
+       - 2 (E5M2/E4M3/E4M3)
+       - 1
+       - every finite E4M3 code in dy (columns 0 to 253) and E5M2 code in x
+         (columns 1,024 to 1,271), zeros of both signs, a reserved beat after
+         data beat 511
+     * - 2
+       - 3 (E4M3/E5M2/E4M3)
+       - 2
+       - a header with the subnormal mean 0x80000005, then a row whose header
+         names context 31
+     * - 3
+       - 4 (E5M2/E5M2/E4M3)
+       - 2
+       - an ordinary row, then a header with the subnormal rstd 0x00000003
+         (every dx zero) that names context 2
+     * - 4
+       - 5 (E4M3/E4M3/E5M2)
+       - 1
+       - initial scale 16 times the fitting one, so dx saturate
+     * - 5
+       - 6 (E5M2/E5M2/E5M2)
+       - 1
+       - dy of +49,152 and -49,152 in columns 0 and 2,048 among small
+         positive dy: the large values absorb the small ones that join their
+         partial sum, so every dx depends on the reduction order
+     * - 6
+       - 6
+       - 2
+       - a +inf dy (dx NaN or saturated), then +inf and NaN x and NaN and
+         -inf dy (every dx NaN)
+     * - 7
+       - 3
+       - 1
+       - every finite E5M2 code in dy (columns 0 to 247) and E4M3 code in x
+         (columns 2,048 to 2,301), zeros of both signs
+     * - 8
+       - 2
+       - 2
+       - an ordinary row, then an E5M2 NaN x and an E4M3 NaN dy (every dx NaN)
+     * - 9
+       - 3
+       - 1
+       - an E4M3 NaN x (0xff) and an E5M2 -inf dy (every dx NaN)
+     * - 10
+       - 4
+       - 1
+       - after a second gamma load with +inf in column 1,500 and -inf in
+         column 2,600 (dx NaN or saturated)
+     * - 11
+       - 5
+       - 1
+       - after a third gamma load with the BF16 NaN codes 0x7fc0 in column
+         900 and 0xff81 in column 3,100 (every dx NaN)
+
+  Tiles 1 to 6 start from the scale that the rule gives for their own amax
+  (tile 4 excepted). Later tiles take the scale that the history of their
+  context gives, and a tile with a NaN or infinite dx sets the next scale of
+  its context to 2^-120 (E4M3) or 2^-113 (E5M2).
+
+scale
+  Tiles on context 8 (x E5M2, dy E4M3, dx E5M2, initial scale 8) and
+  context 9 (x E4M3, dy E5M2, dx E4M3, initial scale 0.25), alternating.
+  Columns 2m and 2m+1 share x and gamma and have dy of opposite sign, so both
+  row sums cancel exactly and dx = rstd * dy * gamma. Three column pairs have
+  gamma 1.0, and a dy of 1.0 in one of them makes the tile's amax equal to
+  rstd. Each context runs seven one-row tiles:
+
+  #. every dy zero (amax zero, scale kept). On context 8 every dy is -0, so
+     S1 is -0 only if the first lane sum of each partial is taken as it is.
+  #. a tiny amax, so the next exponent clamps at 127.
+  #. amax 1.0, which saturates at scale 2^127 and gives scale 2^emax.
+  #. amax 1.75 less one ulp (mantissa 0x5fffff), scale kept.
+  #. amax 1.75 (mantissa 0x600000, the largest finite value exactly after
+     scaling), scale kept.
+  #. amax 1.75 plus one ulp (mantissa 0x600001), which rounds to the largest
+     finite value without saturating and halves the scale.
+  #. amax 3.625 (E4M3) or 3.75 (E5M2), whose scaled value is the tie at 464
+     (rounds to 448) or 61,440 (rounds to 65,536 and saturates).
+
+history
+  A gamma load and 18 one-row tiles on context 7 (x E4M3, dy E5M2, dx E5M2).
+  The first tile has gradients about 64 times larger than the rest. The next
+  scale stays at the value set by the first tile while its amax is in the
+  history, and rises at the end of tile 17, which overwrites it.
+
+gamma_reload
+  A gamma load, a tile of two rows on context 0, a second gamma load
+  straight after that tile's last row, then a tile of one row on context 0.
+  The second load has gammas around -0.75, so a row that uses the wrong
+  gamma gives different dx.
+
+after_reset
+  A gamma load and one tile of two rows on context 3, expected from the
+  reset state (every format E4M3, every scale 1.0, empty history).
+  config.hex holds the reset values.
+"""
+
+
+def describe(case):
+    rows = sum(len(item[2]) for item in case.items if item[0] == "tile")
+    tiles = sum(1 for item in case.items if item[0] == "tile")
+    gammas = sum(1 for item in case.items if item[0] == "gamma")
+    return "   * - %s\n     - %d\n     - %d\n     - %d\n" % (case.name, gammas, tiles, rows)
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--out", default=os.path.join(REPOSITORY, "tests", "cases"))
+    parser.add_argument("--lanes", type=int, default=2, choices=(1, 2, 4))
+    arguments = parser.parse_args()
+
+    start = time.time()
+    builders = (workload, formats_case, scale_case, history_case, gamma_reload_case, after_reset_case)
+    total = 0
+    cases = []
+    for builder in builders:
+        case = builder(arguments.lanes)
+        size = case.write(arguments.out)
+        total += size
+        cases.append(case)
+        model = case.model
+        print("%-13s %6d row beats %6d dx beats %6d dw beats %3d tiles %8d bytes" % (
+            case.name, len(case.stream), len(model.dx_beats), len(model.dw_beats), len(model.tiles), size))
+
+    with open(os.path.join(arguments.out, "README.rst"), "w") as handle:
+        handle.write(README.format(lanes=arguments.lanes, table="".join(describe(case) for case in cases)))
+    print("wrote %s: %d bytes in %.1f s" % (arguments.out, total, time.time() - start))
+
+
+if __name__ == "__main__":
+    main()
