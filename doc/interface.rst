@@ -8,7 +8,13 @@ arithmetic behind the data is in the specification (doc/specification.rst).
 Ports
 -----
 
-Every port is registered at the boundary. Output budgets and input budgets
+Every port is registered at the boundary, with two kinds of exception. The
+ready inputs of the master ports (dx_tready, dw_tready, ctl_bready,
+ctl_rready) reach the enable of their output register through a few gates,
+because a registered ready would either halve the stream rate or let a
+response complete twice. Inputs that nothing reads (row_tlast, ctl_wstrb,
+address bits [1:0] and, until the chains are stitched, scan_in) have no
+register. Output budgets and input budgets
 count from the mean clock arrival at the registers.
 
 .. list-table::
@@ -265,8 +271,9 @@ during that row's pass two, and each beat waits until pass two has read the
 gamma word it replaces. That row therefore uses the old gamma, and the next
 tile the new.
 
-The header of row r+1 can be taken during pass two of row r. Its data beats
-wait until the last element of row r's pass two has entered the lanes.
+The header of row r+1 and its first data beat can be taken during pass two of
+row r. Its other data beats wait until pass one of row r+1 starts, shortly
+after the last element of row r's pass two has entered the lanes.
 
 dx stream
 ---------

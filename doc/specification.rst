@@ -196,8 +196,9 @@ scale. At the end of a tile of context c:
 This is the largest power of two for which h times the scale stays within the
 format's largest finite value, 1.75 * 2^emax. Examples: h = 0.5 in E4M3 gives
 2^9 = 512; h = 448 gives 1.0; h = 449 gives 0.5. Because the history holds
-bit patterns, an infinite or NaN amax (exponent field 255) gives e = emax - 128,
-2^-120 for E4M3 and 2^-113 for E5M2. A zero history maximum keeps the scale,
+bit patterns, an infinite amax or the canonical NaN (exponent field 255,
+mantissa at most 0x600000) gives e = emax - 128, 2^-120 for E4M3 and 2^-113
+for E5M2. A zero history maximum keeps the scale,
 which covers a tile whose dx are all zero.
 
 After a core reset every scale is 1.0, every format is E4M3, every pointer is
@@ -209,8 +210,9 @@ Tiles and contexts
 A tile is a run of rows that ends with a row whose header has the last-row
 bit set. The context of a tile is the one named by the header of its first
 row; the context field of its later headers is ignored. The tile's three
-formats are taken from the context table when pass one of its first row
-starts, and its scale when pass two of its first row starts. Both are held
+formats are taken from the context table when the first data beat of its
+first row is accepted, and its scale when pass two of its first row issues its
+first read. Both are held
 until the tile ends. The scale is taken that late so that the update from the
 previous tile of the same context, which completes about 40 cycles after that
 tile's last dx, is always seen. A control write to a context's formats or
@@ -242,8 +244,12 @@ the lanes. When the last pass-one element has left the lanes and the row sums
 are formed, pass two reads the row back at the same rate. Pass one of the
 next row starts when the last element of pass two has entered the lanes, so
 the row buffer, which holds exactly one row, is overwritten only at words that
-pass two has already read. The header of the next row may be taken during pass
-two, into a second header register.
+pass two has already read. The header of the next row and its first data beat
+may be taken during pass two, into a second header register and a one-beat
+holding register, because a beat's kind is known only once it is taken. The
+next row's pass one starts five cycles after the last pass-two step has
+entered the lanes, because the lanes read the row's mean, rstd and formats
+up to their fourth stage.
 
 Budget at LANES = 2, from the cycle the last pass-one beat is accepted:
 
