@@ -1,0 +1,79 @@
+# core clock
+create_clock -name clk -period 1000 [get_ports clk]
+set_clock_uncertainty -setup 30 [get_clocks clk]
+set_clock_uncertainty -hold 8 [get_clocks clk]
+
+# control clock
+# The chip top divides clk by two, so clk_ctl is timed as a clock generated
+# from clk at its own port and every crossing gets one core period.
+create_generated_clock -name clk_ctl -source [get_ports clk] -divide_by 2 [get_ports clk_ctl]
+set_clock_uncertainty -setup 30 [get_clocks clk_ctl]
+set_clock_uncertainty -hold 8 [get_clocks clk_ctl]
+
+# functional mode
+# scan_en is 0 in functional mode, so the scan muxes and the clock gates'
+# test enables are timed as the function uses them.
+set_case_analysis 0 [get_ports scan_en]
+
+# drivers and loads
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+set_load 10 [all_outputs]
+
+# on-chip variation
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# The memories have a typical view only, so their own arcs take 10%.
+set memories [get_lib_cells {*/fakeram_256x64 */fakeram_256x128 */fakeram7_256x32}]
+set_timing_derate -early 0.90 -cell_delay $memories
+set_timing_derate -late 1.10 -cell_delay $memories
+
+# port budgets from the mean clock arrival at the registers
+source /opt/signoff/sdc.tcl
+set core [at_mean_arrival clk]
+set control [at_mean_arrival clk_ctl]
+
+# row stream, west
+set row_in [get_ports {row_tdata[*] row_tuser[*] row_tvalid row_tlast}]
+set_input_delay {*}$core -max 400 $row_in
+set_input_delay {*}$core -min 0 $row_in
+set_output_delay {*}$core -max 400 [get_ports row_tready]
+set_output_delay {*}$core -min 0 [get_ports row_tready]
+
+# core reset, south
+set_input_delay {*}$core -max 400 [get_ports rst_n]
+set_input_delay {*}$core -min 0 [get_ports rst_n]
+
+# input gradients, east
+set dx_out [get_ports {dx_tdata[*] dx_tvalid dx_tlast}]
+set_input_delay {*}$core -max 450 [get_ports dx_tready]
+set_input_delay {*}$core -min 0 [get_ports dx_tready]
+set_output_delay {*}$core -max 450 $dx_out
+set_output_delay {*}$core -min 0 $dx_out
+
+# weight gradients, east
+set dw_out [get_ports {dw_tdata[*] dw_tvalid dw_tlast}]
+set_input_delay {*}$core -max 550 [get_ports dw_tready]
+set_input_delay {*}$core -min 0 [get_ports dw_tready]
+set_output_delay {*}$core -max 550 $dw_out
+set_output_delay {*}$core -min 0 $dw_out
+
+# control interface, south
+set ctl_in [get_ports {ctl_awaddr[*] ctl_awvalid ctl_wdata[*] ctl_wstrb[*] ctl_wvalid
+                       ctl_bready ctl_araddr[*] ctl_arvalid ctl_rready ctl_rst_n}]
+set ctl_out [get_ports {ctl_awready ctl_wready ctl_bresp[*] ctl_bvalid ctl_arready
+                        ctl_rdata[*] ctl_rresp[*] ctl_rvalid ctl_irq}]
+set_input_delay {*}$control -max 900 $ctl_in
+set_input_delay {*}$control -min 0 $ctl_in
+set_output_delay {*}$control -max 900 $ctl_out
+set_output_delay {*}$control -min 0 $ctl_out
+
+# scan ports, south
+# Nothing outside samples the chains in functional mode. They keep the core
+# budget of the south edge so that every port stays timed.
+set_input_delay {*}$core -max 400 [get_ports {scan_in[*]}]
+set_input_delay {*}$core -min 0 [get_ports {scan_in[*]}]
+set_output_delay {*}$core -max 400 [get_ports {scan_out[*]}]
+set_output_delay {*}$core -min 0 [get_ports {scan_out[*]}]
