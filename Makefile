@@ -1,0 +1,153 @@
+SHELL := /bin/bash
+FLOW_HOME ?= /opt/orfs/flow
+PDK_LIB_DIR := $(FLOW_HOME)/platforms/asap7/lib/NLDM
+MACRO_LIB_DIR := $(PDK_LIB_DIR)
+MACRO_LIBS := $(addprefix $(MACRO_LIB_DIR)/,fakeram_256x64.lib fakeram_256x128.lib fakeram7_256x32.lib)
+
+LANES ?= 2
+THREADS ?= 4
+SYNTH := build/synth
+FLOW := build/flow
+EQUIV := build/flow/equiv
+STAMP := python3 scripts/stamp.py
+
+include tools/tools.mk
+
+.PHONY: all synth floorplan place ci-flow flow-checks equiv timing ir early image clean-flow FORCE
+all: ci-flow
+
+# slow-corner libraries, unpacked at run time
+SYNTH_LIB_NAMES := $(notdir $(basename $(wildcard \
+	$(foreach group,AO INVBUF OA SIMPLE,$(PDK_LIB_DIR)/asap7sc7p5t_$(group)_*VT_SS_nldm_*.lib.gz))))
+SYNTH_LIB_NAMES += $(notdir $(wildcard $(PDK_LIB_DIR)/asap7sc7p5t_SEQ_*VT_SS_nldm_*.lib))
+SYNTH_LIBS := $(addprefix $(SYNTH)/lib/,$(SYNTH_LIB_NAMES))
+
+$(SYNTH)/lib/%.lib: $(PDK_LIB_DIR)/%.lib.gz
+	@mkdir -p $(@D)
+	gunzip -c $< > $@
+
+$(SYNTH)/lib/%.lib: $(PDK_LIB_DIR)/%.lib
+	@mkdir -p $(@D)
+	cp $< $@
+
+# synthesis
+RTL := $(sort $(wildcard rtl/*.sv))
+
+synth: $(SYNTH)/nbu.v
+
+$(SYNTH)/nbu.v: $(SYNTH_LIBS) FORCE
+	@mkdir -p $(SYNTH)
+	@$(STAMP) $(SYNTH)/synth.stamp --word LANES=$(LANES) $(RTL) tools/synth.tcl constraints/flow.sdc \
+		$(SYNTH_LIBS) --output $@ -- bash -c '$(SYNTH_COMMAND) && python3 scripts/cell_count.py $@ > $(SYNTH)/cells.txt \
+		&& $(SYNTH_UNITS_COMMAND) && python3 scripts/cell_count.py $(SYNTH)/units/nbu.v > $(SYNTH)/cells_by_unit.txt'
+	@tail -2 $(SYNTH)/cells.txt | head -1
+	@cat $(SYNTH)/cells_by_unit.txt
+
+# layout stages: each runs when the content of its inputs changes, and leaves
+# its database and a DEF in build/flow
+FLOW_SETTINGS := flow/config.mk
+
+define stage
+$(FLOW)/$(1).odb: $(2) FORCE
+	@mkdir -p $(FLOW)/stamps
+	@$(STAMP) $(FLOW)/stamps/$(1) $(2) --settings $(FLOW_SETTINGS) --output $(FLOW)/$(1).odb --output $(FLOW)/$(1).def -- \
+		bash -c 'mkdir -p $(FLOW)/logs && { $(FLOW_MAKE) $(3) > $(FLOW)/logs/$(1).make.log 2>&1 \
+			|| { tail -30 $(FLOW)/logs/$(1).make.log; false; }; } \
+			&& DEF_IN=$(FLOW)/$(1).odb DEF_OUT=$(FLOW)/$(1).def $(ROUTER_SCRIPT) flow/write_def.tcl > $(FLOW)/logs/$(1).def.log'
+endef
+
+$(eval $(call stage,1_synth,$(SYNTH)/nbu.v constraints/flow.sdc,do-yosys do-1_synth))
+$(eval $(call stage,2_1_floorplan,$(FLOW)/1_synth.odb $(FLOW)/1_synth.sdc flow/scan_swap.tcl,do-2_1_floorplan))
+$(eval $(call stage,2_2_floorplan_macro,$(FLOW)/2_1_floorplan.odb $(FLOW)/1_synth.sdc flow/macros.tcl,do-2_2_floorplan_macro))
+$(eval $(call stage,2_3_floorplan_tapcell,$(FLOW)/2_2_floorplan_macro.odb flow/tapcell.tcl,do-2_3_floorplan_tapcell))
+$(eval $(call stage,2_4_floorplan_pdn,$(FLOW)/2_3_floorplan_tapcell.odb flow/pdn.tcl flow/spares.tcl,do-2_4_floorplan_pdn do-2_floorplan do-2_floorplan.sdc))
+$(eval $(call stage,3_1_place_gp_skip_io,$(FLOW)/2_4_floorplan_pdn.odb $(FLOW)/2_floorplan.sdc flow/scan_stitch.tcl,do-3_1_place_gp_skip_io))
+$(eval $(call stage,3_2_place_iop,$(FLOW)/3_1_place_gp_skip_io.odb flow/pins.tcl,do-3_2_place_iop))
+$(eval $(call stage,3_3_place_gp,$(FLOW)/3_2_place_iop.odb $(FLOW)/2_floorplan.sdc,do-3_3_place_gp))
+$(eval $(call stage,3_4_place_resized,$(FLOW)/3_3_place_gp.odb $(FLOW)/2_floorplan.sdc,do-3_4_place_resized))
+$(eval $(call stage,3_5_place_dp,$(FLOW)/3_4_place_resized.odb,do-3_5_place_dp do-3_place do-3_place.sdc))
+
+$(FLOW)/2_floorplan.sdc: $(FLOW)/2_4_floorplan_pdn.odb ;
+$(FLOW)/%.sdc: $(FLOW)/%.odb ;
+
+floorplan: $(FLOW)/2_4_floorplan_pdn.odb
+place: $(FLOW)/3_5_place_dp.odb
+
+# checks of the placed design
+PLACED := $(FLOW)/3_5_place_dp.odb
+PLACED_DEF := $(FLOW)/3_5_place_dp.def
+CHECKS := $(FLOW)/checks
+CHECK_ENV = PLACED_DB=$(PLACED) LIB_FILES="$(SYNTH_LIBS) $(MACRO_LIBS)" \
+	PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7
+
+flow-checks: place $(SYNTH_LIBS)
+	@mkdir -p $(CHECKS)
+	@for mode in func shift flow; do \
+		$(CHECK_ENV) SDC=constraints/$$mode.sdc \
+			$(ROUTER_SCRIPT) scripts/check_constraints.tcl > $(CHECKS)/constraints_$$mode.log 2>&1 \
+			|| { grep -E "^FAIL|rror" $(CHECKS)/constraints_$$mode.log | head -20; exit 1; }; \
+		tail -1 $(CHECKS)/constraints_$$mode.log; \
+	done
+	@$(CHECK_ENV) $(ROUTER_SCRIPT) scripts/check_layout.tcl > $(CHECKS)/layout.log 2>&1 \
+		|| { grep -E "^FAIL|rror" $(CHECKS)/layout.log | head -20; exit 1; }
+	@tail -1 $(CHECKS)/layout.log
+	python3 scripts/check_floorplan.py --def $(PLACED_DEF) --config flow/config.mk \
+		--netlist $(SYNTH)/nbu.v
+
+# equivalence of the placed netlist with the RTL
+equiv: place $(SYNTH_LIBS)
+	@rm -rf $(EQUIV) && mkdir -p $(EQUIV)/in/lib
+	cp $(SYNTH_LIBS) $(MACRO_LIBS) $(EQUIV)/in/lib/
+	cp -r $(SYNTH)/stages $(EQUIV)/in/stages
+	NETLIST_DB=$(PLACED) NETLIST_OUT=$(EQUIV)/in/net.v \
+		$(ROUTER_SCRIPT) scripts/write_netlist.tcl > $(EQUIV)/write_netlist.log 2>&1
+	$(EQUIV_REFERENCE) > $(EQUIV)/reference.log 2>&1 || { tail -20 $(EQUIV)/reference.log; false; }
+	python3 tools/equiv_job.py --netlist in/net.v --reference in/ref.v --stages in/stages \
+		--libs $(addprefix in/lib/,$(notdir $(SYNTH_LIBS) $(MACRO_LIBS))) > $(EQUIV)/job.yaml
+	@( $(EQUIV_COMMAND) ); status=$$?; tail -5 $(EQUIV)/equiv.log; exit $$status
+
+# placed timing at the slow corner, by unit. The router's own timer, with
+# case analysis set, takes the worst of the state-dependent arcs of the
+# ASAP7 cells where OpenSTA takes their default arc, and read up to 110 ps
+# later on one path; so OpenSTA times the sign-off modes from the DEF, and
+# the router its own constraints from the database.
+LEF_DIR := $(FLOW_HOME)/platforms/asap7/lef
+LEF_FILES := $(LEF_DIR)/asap7_tech_1x_201209.lef $(foreach vt,R L SL,$(LEF_DIR)/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+	$(addprefix $(LEF_DIR)/,fakeram_256x64.lef fakeram_256x128.lef fakeram7_256x32.lef)
+OPENSTA_ENV = PLACED_DEF=$(PLACED_DEF) LEF_FILES="$(LEF_FILES)" LIB_FILES="$(SYNTH_LIBS) $(MACRO_LIBS)" \
+	PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7
+
+timing: place $(SYNTH_LIBS)
+	@mkdir -p $(FLOW)/timing
+	@for mode in func shift; do \
+		$(OPENSTA_ENV) SDC=constraints/$$mode.sdc REPORT_DIR=$(FLOW)/timing/$$mode \
+			openroad -exit -no_init -threads $(THREADS) scripts/report_timing.tcl > $(FLOW)/timing/$$mode.log 2>&1 \
+			|| { tail -30 $(FLOW)/timing/$$mode.log; exit 1; }; \
+		python3 scripts/paths_by_unit.py $(FLOW)/timing/$$mode | tee $(FLOW)/timing/$$mode/by_unit.txt; \
+	done
+	@$(CHECK_ENV) SDC=constraints/flow.sdc REPORT_DIR=$(FLOW)/timing/flow \
+		$(ROUTER_SCRIPT) scripts/report_timing.tcl > $(FLOW)/timing/flow.log 2>&1 \
+		|| { tail -30 $(FLOW)/timing/flow.log; exit 1; }
+	@python3 scripts/paths_by_unit.py $(FLOW)/timing/flow | tee $(FLOW)/timing/flow/by_unit.txt
+
+# static IR drop on the first floorplan, with the placed cells and the
+# specification's macro power
+ir: place $(SYNTH_LIBS)
+	@mkdir -p $(FLOW)/ir
+	python3 scripts/ir_libs.py --out $(FLOW)/ir $(MACRO_LIBS)
+	$(CHECK_ENV) IR_DIR=$(FLOW)/ir SDC=constraints/func.sdc \
+		$(ROUTER_SCRIPT) scripts/static_ir.tcl > $(FLOW)/ir/ir.log 2>&1 || { tail -30 $(FLOW)/ir/ir.log; false; }
+	@grep -E "^(rail|bumps)" $(FLOW)/ir/ir.log
+
+early: place
+	signoff run signoff/nbu.toml -j $(THREADS) --early $(PLACED_DEF) --out $(FLOW)/early
+
+ci-flow: synth place flow-checks equiv early
+
+clean-flow:
+	rm -rf $(FLOW)
+
+# a picture of the placed layout
+image: place
+	QT_QPA_PLATFORM=offscreen LEF_FILES="$(LEF_FILES)" IMAGE_DEF=$(PLACED_DEF) IMAGE_PNG=$(FLOW)/3_5_place_dp.png \
+		openroad -exit -no_init -threads $(THREADS) scripts/layout_image.tcl > $(FLOW)/logs/image.log 2>&1

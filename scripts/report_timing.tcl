@@ -1,0 +1,45 @@
+# Placed timing at the slow corner with estimated parasitics: summary,
+# worst paths in full, and every endpoint within 50 ps of failing with its
+# startpoint.
+foreach lib $::env(LIB_FILES) {
+    read_liberty $lib
+}
+if {[info exists ::env(PLACED_DEF)]} {
+    foreach lef $::env(LEF_FILES) {
+        read_lef $lef
+    }
+    read_def $::env(PLACED_DEF)
+} else {
+    read_db $::env(PLACED_DB)
+}
+read_sdc $::env(SDC)
+source $::env(PLATFORM_DIR)/setRC.tcl
+estimate_parasitics -placement
+file mkdir $::env(REPORT_DIR)
+
+set summary [open $::env(REPORT_DIR)/summary.txt w]
+puts $summary "constraints $::env(SDC)"
+puts $summary "setup_wns [format %.1f [sta::worst_slack -max]]"
+puts $summary "setup_tns [format %.1f [sta::total_negative_slack -max]]"
+puts $summary "hold_wns [format %.1f [sta::worst_slack -min]]"
+puts $summary "hold_tns [format %.1f [sta::total_negative_slack -min]]"
+puts $summary "setup_violations [sta::endpoint_violation_count max]"
+puts $summary "hold_violations [sta::endpoint_violation_count min]"
+close $summary
+
+report_checks -path_delay max -group_path_count 20 -fields {fanout capacitance slew} \
+    -digits 1 > $::env(REPORT_DIR)/setup_paths.txt
+report_checks -path_delay min -group_path_count 10 -digits 1 > $::env(REPORT_DIR)/hold_paths.txt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $::env(REPORT_DIR)/electrical.txt
+
+set table [open $::env(REPORT_DIR)/endpoints.tsv w]
+foreach side {max min} {
+    foreach path [find_timing_paths -path_delay $side -group_path_count 2000 -endpoint_path_count 1 \
+                      -slack_max 50 -sort_by_slack] {
+        puts $table [join [list $side [format %.1f [get_property $path slack]] \
+                               [get_full_name [get_property $path startpoint]] \
+                               [get_full_name [get_property $path endpoint]]] "\t"]
+    }
+}
+close $table
+puts "timing: [exec cat $::env(REPORT_DIR)/summary.txt]"
