@@ -575,6 +575,7 @@ The reference model (model/) implements this document. Its generator writes
 the stimulus and the expected dx and dw beats of each testbench run into
 tests/cases/. The self-checking testbench (tb/) compares every output beat
 and prints, in its workload run, ``FIGURE row_cycles N`` (mean cycles between
-the first data beats accepted of successive rows) and
+the last data beats accepted of successive rows, since the first data beat
+of a row may be taken early into the holding register) and
 ``FIGURE turnaround_cycles N`` (the largest count from the last pass-one beat
 accepted to the next dx beat valid). The limits are 4,160 and 40.
