@@ -13,7 +13,7 @@ STAMP := python3 scripts/stamp.py
 
 include tools/tools.mk
 
-.PHONY: all synth floorplan place ci-flow flow-checks equiv timing ir early image clean-flow FORCE
+.PHONY: all synth floorplan place cts grt route final ci-flow flow-checks equiv timing ir early image clean-flow FORCE
 all: ci-flow
 
 # slow-corner libraries, unpacked at run time
@@ -44,16 +44,22 @@ $(SYNTH)/nbu.v: $(SYNTH_LIBS) FORCE
 	@cat $(SYNTH)/cells_by_unit.txt
 
 # layout stages: each runs when the content of its inputs changes, and leaves
-# its database and a DEF in build/flow
+# its database and a DEF in build/flow. The stages through placement read
+# flow/config.mk, the later ones flow/route.mk, which includes it.
 FLOW_SETTINGS := flow/config.mk
+ROUTE_SETTINGS := flow/config.mk flow/route.mk
+FLOW_CONFIG = flow/config.mk
 
 define stage
+$(FLOW)/$(1).odb: FLOW_CONFIG = $(lastword $(if $(4),$(4),$(FLOW_SETTINGS)))
 $(FLOW)/$(1).odb: $(2) FORCE
 	@mkdir -p $(FLOW)/stamps
-	@$(STAMP) $(FLOW)/stamps/$(1) $(2) --settings $(FLOW_SETTINGS) --output $(FLOW)/$(1).odb --output $(FLOW)/$(1).def -- \
-		bash -c 'mkdir -p $(FLOW)/logs && { $(FLOW_MAKE) $(3) > $(FLOW)/logs/$(1).make.log 2>&1 \
+	@$(STAMP) $(FLOW)/stamps/$(1) $(2) $(foreach file,$(if $(4),$(4),$(FLOW_SETTINGS)),--settings $(file)) \
+		--output $(FLOW)/$(1).odb --output $(FLOW)/$(1).def -- \
+		bash -c 'mkdir -p $(FLOW)/logs && { $$(FLOW_MAKE) $(3) > $(FLOW)/logs/$(1).make.log 2>&1 \
 			|| { tail -30 $(FLOW)/logs/$(1).make.log; false; }; } \
-			&& DEF_IN=$(FLOW)/$(1).odb DEF_OUT=$(FLOW)/$(1).def $(ROUTER_SCRIPT) flow/write_def.tcl > $(FLOW)/logs/$(1).def.log'
+			&& $(if $(5),true,DEF_IN=$(FLOW)/$(1).odb DEF_OUT=$(FLOW)/$(1).def $(ROUTER_SCRIPT) flow/write_def.tcl \
+				> $(FLOW)/logs/$(1).def.log)'
 endef
 
 $(eval $(call stage,1_synth,$(SYNTH)/nbu.v constraints/flow.sdc,do-yosys do-1_synth))
@@ -68,10 +74,44 @@ $(eval $(call stage,3_4_place_resized,$(FLOW)/3_3_place_gp.odb $(FLOW)/2_floorpl
 $(eval $(call stage,3_5_place_dp,$(FLOW)/3_4_place_resized.odb,do-3_5_place_dp do-3_place do-3_place.sdc))
 
 $(FLOW)/2_floorplan.sdc: $(FLOW)/2_4_floorplan_pdn.odb ;
+$(FLOW)/3_place.odb: $(FLOW)/3_5_place_dp.odb ;
 $(FLOW)/%.sdc: $(FLOW)/%.odb ;
 
 floorplan: $(FLOW)/2_4_floorplan_pdn.odb
 place: $(FLOW)/3_5_place_dp.odb
+
+# clock tree, routing and the final database. The final report writes the
+# DEF of 6_final itself, after the routing obstructions are taken out.
+CTS_HOOKS := flow/clock_tree.tcl flow/post_cts.tcl flow/clock_report.tcl constraints/flow.sdc
+$(eval $(call stage,4_1_cts,$(FLOW)/3_place.odb $(FLOW)/3_place.sdc $(CTS_HOOKS),do-4_1_cts do-4_cts,$(ROUTE_SETTINGS)))
+$(eval $(call stage,5_1_grt,$(FLOW)/4_cts.odb $(FLOW)/4_cts.sdc,do-5_1_grt,$(ROUTE_SETTINGS)))
+$(eval $(call stage,5_2_route,$(FLOW)/5_1_grt.odb $(FLOW)/5_1_grt.sdc,do-5_2_route,$(ROUTE_SETTINGS)))
+$(eval $(call stage,5_3_fillcell,$(FLOW)/5_2_route.odb,do-5_3_fillcell do-5_route do-5_route.sdc,$(ROUTE_SETTINGS)))
+$(eval $(call stage,6_final,$(FLOW)/5_3_fillcell.odb $(FLOW)/5_route.sdc flow/final_report.tcl,\
+	do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report,$(ROUTE_SETTINGS),own-def))
+
+$(FLOW)/4_cts.odb: $(FLOW)/4_1_cts.odb ;
+$(FLOW)/5_route.sdc: $(FLOW)/5_3_fillcell.odb ;
+$(FLOW)/6_final.def: $(FLOW)/6_final.odb ;
+
+cts: $(FLOW)/4_1_cts.odb
+grt: $(FLOW)/5_1_grt.odb
+route: $(FLOW)/6_final.odb
+
+# GDS by the flow's KLayout merge, and the files that sign-off reads
+$(FLOW)/6_final.gds: FLOW_CONFIG = flow/route.mk
+$(FLOW)/6_final.gds: $(FLOW)/6_final.def FORCE
+	@$(STAMP) $(FLOW)/stamps/6_final_gds $(FLOW)/6_final.def $(foreach file,$(ROUTE_SETTINGS),--settings $(file)) \
+		--output $@ -- bash -c '$(FLOW_MAKE) do-gds > $(FLOW)/logs/6_gds.make.log 2>&1 \
+			|| { tail -30 $(FLOW)/logs/6_gds.make.log; false; }'
+
+$(FLOW)/final.def: $(FLOW)/6_final.def
+	cp $< $@
+
+$(FLOW)/final.gds: $(FLOW)/6_final.gds
+	cp $< $@
+
+final: $(FLOW)/final.def $(FLOW)/final.gds
 
 # checks of the placed design
 PLACED := $(FLOW)/3_5_place_dp.odb
@@ -151,3 +191,8 @@ clean-flow:
 image: place
 	QT_QPA_PLATFORM=offscreen LEF_FILES="$(LEF_FILES)" IMAGE_DEF=$(PLACED_DEF) IMAGE_PNG=$(FLOW)/3_5_place_dp.png \
 		openroad -exit -no_init -threads $(THREADS) scripts/layout_image.tcl > $(FLOW)/logs/image.log 2>&1
+
+# the checks of every landing, as CI runs them
+.PHONY: ci
+ci:
+	bash scripts/ci.sh

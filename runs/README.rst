@@ -1,0 +1,52 @@
+Runs
+====
+
+One row for each run that decided something, newest last. Timing is at the
+slow corner (SS, 0.63 V, 100 C) with 5% derates (10% on the memories) and
+30 ps setup uncertainty. Before the clock tree the clocks are ideal and the
+parasitics estimated. Figures that rest on the memories' typical-only view
+are estimates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold WNS (ps)
+     - Overflow
+     - DRC
+     - Cells
+     - Cell area (um2)
+     - Record
+   * - synth-1
+     - synthesis
+     - -175 (estimate)
+     - -39,481
+     - 
+     - 
+     - 
+     - 48,312 + 18 macros
+     - 6,542
+     - synth-1.rst
+   * - place-1
+     - detailed placement
+     - +9.0
+     - 0
+     - +20.6 (ideal clocks)
+     - 0.099 (placement)
+     - not run
+     - 53,738 + 6,754 taps
+     - 8,343
+     - place-1.rst
+   * - ir-1
+     - placement, static IR
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - ir-1.rst
