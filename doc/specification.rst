@@ -506,8 +506,28 @@ Their area is
    8 x 16.72 x 42 (256x64) + 8 x 16.72 x 84 (256x128) + 2 x 8.36 x 42 (256x32)
    = 5,618 + 11,236 + 702 = 17,556 um2
 
-The standard-cell area and the outline that follows from it are set from the
-first synthesis and recorded in runs/. The row buffer and gamma store sit in
+The outline follows from the first synthesis (runs/). Synthesis gives
+6,862 um2 of standard cells, 7,592 um2 once every flop is its scan twin.
+With about 5% of growth in placement, 224 um2 of spares and 45 um2 of taps,
+the cells take about 8,270 um2, so 54% utilization needs a core of about
+47,800 um2:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Value
+   * - die
+     - 280.908 x 177.12 um, origin at 0, 0
+   * - core
+     - 276.588 x 172.8 um from 2.16, 2.16 (5,122 sites by 640 rows)
+   * - aspect ratio
+     - 1.60
+   * - utilization at the first placement
+     - 54.2% (cells, spares, taps and macros over the core)
+
+The margin of 2.16 um is a whole number of sites, rows and M4 tracks. The
+outline is frozen with the RTL. The row buffer and gamma store sit in
 the north-west above the lanes, the accumulators in the north-east above the
 read-modify-write logic and the dw output, each facing pair mirrored so that
 the pins of both face a channel that opens south. The macros are flipped so
