@@ -53,6 +53,7 @@ class Row:
         self.rstd = rstd
         self.header_context = header_context
         self.reserved_after = None
+        self.inserted = {}
 
 
 def statistics(x_codes, fmt_x):
@@ -162,6 +163,8 @@ class Case:
                         beats.append((word, nbu.BEAT_DATA, 1 if b == nbu.ROW_BEATS - 1 else 0))
                         if row.reserved_after == b:
                             beats.append((0xFFFFFFFFFFFFFFFF, 3, 0))
+                        for tdata, tuser in row.inserted.get(b, ()):
+                            beats.append((tdata, tuser, 0))
         return beats
 
     def run(self):
@@ -237,6 +240,39 @@ def with_specials(gamma, columns, values):
     return gamma
 
 
+def overflow_row(rng, fmt_x, gamma):
+    # x is the mean in every column, so xhat and c2 are zero and dx = mul(rstd, g) - c1. With
+    # rstd = 2^126 and sixteen dy of -448 that take S1 below -4,096, c1 is below -2^126, so a g
+    # of 3 gives a finite t1 whose dx overflows in the adder and a g of 4 overflows t1 itself
+    x_code = to_fp8(rng.uniform(0.5, 2.0), fmt_x)
+    x_codes = [x_code] * nbu.ROW_LENGTH
+    dy_codes = [rng.choice((0x00, 0x80)) for _ in range(nbu.ROW_LENGTH)]
+    unit_columns = [column for column in range(nbu.ROW_LENGTH) if gamma[column] == 0x3F80]
+    dy_codes[unit_columns[0]] = to_fp8(3.0, E4M3)
+    dy_codes[unit_columns[1]] = to_fp8(4.0, E4M3)
+    for column in range(100, 116):
+        dy_codes[column] = to_fp8(-448.0, E4M3)
+    return Row(x_codes, dy_codes, nbu.widen_fp8(x_code, fmt_x), exponent_word(126))
+
+
+def overflows(row, gamma, formats):
+    # whether some mul and some add of pass two overflow from finite operands
+    def finite(word):
+        return (word >> 23) & 0xFF != 255
+
+    result = nbu.compute_row(row.x_codes, row.dy_codes, gamma, row.mean, row.rstd, formats, nbu.ONE)
+    multiplied = False
+    added = False
+    for column in range(nbu.ROW_LENGTH):
+        xhat, g, _, _, _ = nbu.pass_one_element(row.x_codes[column], row.dy_codes[column], gamma[column],
+                                                row.mean, row.rstd, formats[0], formats[1])
+        t1 = nbu.mul(row.rstd, g)
+        t3 = nbu.add(nbu.mul(xhat, result.c2), result.c1)
+        multiplied |= finite(g) and finite(row.rstd) and not finite(t1)
+        added |= finite(t1) and finite(t3) and not finite(nbu.sub(t1, t3))
+    return multiplied, added
+
+
 def formats_case(lanes):
     rng = random.Random(2002)
     case = Case("formats", lanes)
@@ -272,6 +308,9 @@ def formats_case(lanes):
     signed_zeros(first)
     first.mean, first.rstd = statistics(first.x_codes, E5M2)
     first.reserved_after = 511
+    # a gamma beat of NaN gammas and a header inside the row break the protocol and are discarded
+    first.inserted = {600: [(0x7FC07FC07FC07FC0, nbu.BEAT_GAMMA)],
+                      700: [(0x40000000FFC00000, nbu.BEAT_HEADER | 4 | 9 << 3)]}
     sweep_row = row(3)
     sweep(sweep_row.dy_codes, finite_codes(E5M2), 0)
     sweep(sweep_row.x_codes, finite_codes(E4M3), 2048)
@@ -346,10 +385,20 @@ def formats_case(lanes):
     case.load_gamma(gamma_3)
     case.tile(5, [row(5)])
 
+    # the first gamma again, then a row whose dx overflow in a multiplier and in an adder
+    case.load_gamma(gamma_1)
+    overflow_formats = (E5M2, E4M3, E5M2)
+    overflow = overflow_row(rng, E5M2, gamma_1)
+    # two octaves below the fitting scale, so that the finite dx stay clear of the saturated code
+    overflow_scale = fitting_scale([overflow], gamma_1, overflow_formats, lanes)
+    case.configure(11, overflow_formats, overflow_scale - (2 << 23))
+    case.tile(11, [overflow])
+
     model = case.run()
     records = model.tiles
-    assert [record.context for record in records] == [2, 3, 4, 5, 6, 6, 3, 2, 3, 4, 5]
+    assert [record.context for record in records] == [2, 3, 4, 5, 6, 6, 3, 2, 3, 4, 5, 11]
     assert records[3].saturated and not records[0].saturated
+    assert overflows(overflow, gamma_1, overflow_formats) == (True, True)
 
     # rows 7 and 8 are the second tile of context 6, row 13 the infinite gamma
     for row_index, fmt in ((7, E5M2), (13, E4M3)):
@@ -360,6 +409,50 @@ def formats_case(lanes):
         assert all(is_nan_code(code, fmt) for code in dx_codes(model, row_index))
     assert records[10].next_scale == exponent_word(-113)
     return case
+
+
+def truncated_product(a, b):
+    # mul(a, b) of two normal operands with the guard bit taken as zero wherever the product of
+    # significands is below 2, as a multiplier that lost that bit would give
+    product = ((a & 0x7FFFFF) | 0x800000) * ((b & 0x7FFFFF) | 0x800000)
+    exponent = ((a >> 23) & 0xFF) + ((b >> 23) & 0xFF) - 127
+    if product >> 47 or not 0 < exponent < 255:
+        return nbu.mul(a, b)
+    return ((a ^ b) & nbu.SIGN) | exponent << 23 | (product >> 23) & 0x7FFFFF
+
+
+def row_codes(row, gamma, formats, scale, c1, c2):
+    codes = []
+    for column in range(nbu.ROW_LENGTH):
+        xhat, g, _, _, _ = nbu.pass_one_element(row.x_codes[column], row.dy_codes[column], gamma[column],
+                                                row.mean, row.rstd, formats[0], formats[1])
+        value = nbu.pass_two_element(xhat, g, row.rstd, c1, c2)
+        codes.append(nbu.quantize(nbu.mul(value, scale), formats[2])[0])
+    return codes
+
+
+def coefficient_tie_row(rng, gamma):
+    # dy is zero but in one column, whose x is the mean, so S1 is that column's g, S2 is zero and
+    # every other dx is -c1 exactly. rstd and the scale put c1 * scale on an E4M3 tie whose even
+    # neighbour is above it, reached by rounding a product of significands below 2 up, so a c1
+    # one ulp lower rounds the other way
+    row = realistic_row(rng, E4M3, E4M3)
+    row.dy_codes = [rng.choice((0x00, 0x80)) for _ in range(nbu.ROW_LENGTH)]
+    for column in range(1, nbu.ROW_LENGTH, 2):
+        for dy_value in (1.0, 1.25, 1.5, 1.75):
+            g = nbu.mul(nbu.widen_fp8(to_fp8(dy_value, E4M3), E4M3), nbu.widen_bf16(gamma[column]))
+            mean_sum = nbu.mul(g, nbu.INV_N)
+            for tie in (1.1875, 1.4375, 1.6875, 1.9375):
+                exponent = round(math.log2(tie * 2.0 ** -5 / real(mean_sum)))
+                target = fp32(tie * 2.0 ** (-5 - exponent))
+                first = fp32(real(target) / real(mean_sum))
+                for rstd in range(first - 4, first + 5):
+                    if nbu.mul(rstd, mean_sum) == target and truncated_product(rstd, mean_sum) != target:
+                        row.dy_codes[column] = to_fp8(dy_value, E4M3)
+                        row.mean = nbu.widen_fp8(row.x_codes[column], E4M3)
+                        row.rstd = rstd
+                        return row, exponent_word(exponent)
+    raise RuntimeError("no row puts c1 on a tie")
 
 
 def scale_case(lanes):
@@ -407,7 +500,14 @@ def scale_case(lanes):
             case.tile(context, rows)
             expected.append((label, context, amax, exponent))
 
+    # a tile of its own whose dx rest on the rounding of c1
+    tie_formats = (E4M3, E4M3, E4M3)
+    tie_row, tie_scale = coefficient_tie_row(rng, gamma)
+    case.configure(10, tie_formats, tie_scale)
+    case.tile(10, [tie_row])
+
     model = case.run()
+    assert len(model.tiles) == len(expected) + 1
     current = dict(initial)
     for record, (label, context, amax, exponent) in zip(model.tiles, expected):
         assert record.context == context and record.applied_scale == current[context], label
@@ -417,6 +517,15 @@ def scale_case(lanes):
         assert record.next_scale == current[context], label
         saturates = label == "saturating" or (label == "tie" and context == 8)
         assert record.saturated == saturates, label
+
+    # the tie row changes in every column but one when c1 loses its guard bit
+    result = nbu.compute_row(tie_row.x_codes, tie_row.dy_codes, gamma, tie_row.mean, tie_row.rstd,
+                             tie_formats, tie_scale, lanes)
+    truncated = truncated_product(tie_row.rstd, nbu.mul(result.s1, nbu.INV_N))
+    assert truncated != result.c1 and result.c2 & 0x7FFFFFFF == 0
+    changed = row_codes(tie_row, gamma, tie_formats, tie_scale, truncated, result.c2)
+    assert sum(1 for a, b in zip(changed, result.codes) if a != b) == nbu.ROW_LENGTH - 1
+    assert not model.tiles[-1].saturated
     return case
 
 
@@ -434,11 +543,23 @@ def history_case(lanes):
     for row in rows:
         case.tile(7, [row])
 
+    # context 5 between tiles of context 7: the large amax of its first tile must stay in its
+    # history when a tile of context 7 ends, so its second tile keeps the scale
+    large = realistic_row(rng, E4M3, E5M2, gradient_octaves=(-4.0, 7.0))
+    small = realistic_row(rng, E4M3, E5M2, gradient_octaves=(-10.0, -2.0))
+    case.configure(5, formats, fitting_scale([large], gamma, formats, lanes))
+    case.tile(5, [large])
+    case.tile(7, [realistic_row(rng, E4M3, E5M2, gradient_octaves=(-10.0, -2.0))])
+    case.tile(5, [small])
+
     model = case.run()
     scales = [record.next_scale for record in model.tiles]
     assert len(set(scales[:16])) == 1
     assert real(scales[16]) > real(scales[15])
     assert not any(record.saturated for record in model.tiles)
+    context_5 = [record for record in model.tiles if record.context == 5]
+    assert context_5[1].next_scale == context_5[0].next_scale
+    assert nbu.next_scale(context_5[1].amax, E5M2, context_5[1].applied_scale) != context_5[1].next_scale
     return case
 
 
@@ -553,12 +674,13 @@ workload
 
 formats
   Contexts 2 to 6 hold five of the eight format combinations, chosen so
-  that every pair of x, dy and dx formats occurs. The first gamma load holds
-  zeros and subnormals of both signs in every 61st column from column 37, and
-  1.0 in columns 0 and 2,048, among ordinary values. Every NaN poisons the
-  row sums of the row that meets it, so non-finite x and dy codes appear in
-  some rows only, and the infinite and NaN gamma values come in later loads
-  of their own. A reserved beat follows tile 1.
+  that every pair of x, dy and dx formats occurs, and context 11 a sixth.
+  The first gamma load holds zeros and subnormals of both signs in every 61st
+  column from column 37, and 1.0 in columns 0 and 2,048, among ordinary
+  values. Every NaN poisons the row sums of the row that meets it, so
+  non-finite x and dy codes appear in some rows only, and the infinite and
+  NaN gamma values come in later loads of their own. A fourth load repeats
+  the first. A reserved beat follows tile 1.
 
   .. list-table::
      :header-rows: 1
@@ -572,7 +694,8 @@ formats
        - 1
        - every finite E4M3 code in dy (columns 0 to 253) and E5M2 code in x
          (columns 1,024 to 1,271), zeros of both signs, a reserved beat after
-         data beat 511
+         data beat 511, and a gamma beat of NaN gammas and a header after
+         data beats 600 and 700, which break the protocol and are discarded
      * - 2
        - 3 (E4M3/E5M2/E4M3)
        - 2
@@ -621,6 +744,14 @@ formats
        - 1
        - after a third gamma load with the BF16 NaN codes 0x7fc0 in column
          900 and 0xff81 in column 3,100 (every dx NaN)
+     * - 12
+       - 11 (E5M2/E4M3/E5M2)
+       - 1
+       - after the fourth gamma load, x equal to the mean in every column and
+         rstd 2^126, with sixteen dy of -448 that take S1 below -4,096 and dy
+         of 3 and 4 in the two columns of gamma 1.0: t1 overflows in the
+         multiplier where g is 4 or -448, and dx in the adder where g is 3.
+         The initial scale is a quarter of the fitting one
 
   Tiles 1 to 6 start from the scale that the rule gives for their own amax
   (tile 4 excepted). Later tiles take the scale that the history of their
@@ -647,11 +778,23 @@ scale
   #. amax 3.625 (E4M3) or 3.75 (E5M2), whose scaled value is the tie at 464
      (rounds to 448) or 61,440 (rounds to 65,536 and saturates).
 
+  A last one-row tile on context 10 (E4M3 for x, dy and dx) rests on the
+  rounding of c1. dy is zero except in one column, whose x is the mean, so
+  S1 is that column's g, S2 is zero and every other dx is -c1 exactly. rstd
+  and the scale are chosen so that c1 * scale lands on an E4M3 tie whose even
+  neighbour is above it, and so that c1 is rounded up to it from a product
+  of significands below 2. A c1 one ulp lower gives another code in every
+  column but one.
+
 history
   A gamma load and 18 one-row tiles on context 7 (x E4M3, dy E5M2, dx E5M2).
   The first tile has gradients about 64 times larger than the rest. The next
   scale stays at the value set by the first tile while its amax is in the
-  history, and rises at the end of tile 17, which overwrites it.
+  history, and rises at the end of tile 17, which overwrites it. Then come a
+  tile on context 5 (same formats) with large gradients, a tile on context 7
+  and a tile on context 5 with small gradients. The end of the context 7 tile
+  must leave the history pointer of context 5 alone, so the large amax stays
+  in that history and the second context 5 tile keeps the scale.
 
 gamma_reload
   A gamma load, a tile of two rows on context 0, a second gamma load
