@@ -11,9 +11,10 @@ SYNTH_COMMAND = $(GATESYN) tools/synth.tcl $(SYNTH) $(SYNTH)/lib $(MACRO_LIB_DIR
 SYNTH_UNITS_COMMAND = mkdir -p $(SYNTH)/units && $(GATESYN) tools/synth.tcl $(SYNTH)/units $(SYNTH)/lib \
 	$(MACRO_LIB_DIR) $(LANES) units > $(SYNTH)/units/synth.log 2>&1 || { tail -40 $(SYNTH)/units/synth.log; false; }
 
-# the stock flow on the router, one stage a call
+# the stock flow on the router, one stage a call, with the settings file
+# that the Makefile gives the stage in FLOW_CONFIG
 FLOW_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
-	DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+	DESIGN_CONFIG=$(CURDIR)/$(FLOW_CONFIG) \
 	OPENROAD_EXE=$(LAYPNR) NUM_CORES=$(THREADS) \
 	WORK_HOME=$(abspath $(FLOW)) RESULTS_DIR=$(abspath $(FLOW)) \
 	LOG_DIR=$(abspath $(FLOW))/logs REPORTS_DIR=$(abspath $(FLOW))/reports \
