@@ -1,0 +1,197 @@
+#!/usr/bin/env python3
+"""Insertion delay and skew of clk and clk_ctl over every register and
+macro clock pin of a routed DEF, at the slow and the fast corner, with
+extracted parasitics."""
+
+import argparse
+import glob
+import os
+import re
+import shutil
+import subprocess
+import sys
+
+FLOW_HOME = os.environ.get("FLOW_HOME", "/opt/orfs/flow")
+PLATFORM = os.path.join(FLOW_HOME, "platforms/asap7")
+LIB_DIR = os.path.join(PLATFORM, "lib/NLDM")
+LEF_NAMES = ("asap7_tech_1x_201209.lef", "asap7sc7p5t_28_R_1x_220121a.lef",
+             "asap7sc7p5t_28_L_1x_220121a.lef", "asap7sc7p5t_28_SL_1x_220121a.lef",
+             "fakeram_256x64.lef", "fakeram_256x128.lef", "fakeram7_256x32.lef")
+MACROS = ("fakeram_256x64", "fakeram_256x128", "fakeram7_256x32")
+INSERTION_LIMIT_PS = {"clk": 350.0, "clk_ctl": 420.0}
+SKEW_LIMIT_PS = 80.0
+MACRO_PINS = 18
+CORNERS = {"slow": "SS", "fast": "FF"}
+
+
+class Failure(Exception):
+    pass
+
+
+def corner_libraries(process):
+    """One Liberty file for each cell group and threshold flavour at the
+    corner, the newest where the kit has two. The memories have one view."""
+    files = []
+    for group in ("AO", "INVBUF", "OA", "SIMPLE", "SEQ"):
+        for flavour in ("RVT", "LVT", "SLVT"):
+            found = sorted(glob.glob(os.path.join(LIB_DIR, f"asap7sc7p5t_{group}_{flavour}_{process}_nldm_*.lib*")))
+            if not found:
+                raise Failure(f"no {group} {flavour} Liberty at {process}")
+            files.append(found[-1])
+    return files + [os.path.join(LIB_DIR, f"{macro}.lib") for macro in MACROS]
+
+
+def run_corner(def_file, corner, folder, spef, estimate):
+    sinks = os.path.join(folder, f"sinks_{corner}.tsv")
+    if os.path.exists(sinks):
+        os.remove(sinks)
+    env = dict(os.environ, ROUTED_DEF=def_file, SPEF=spef, SINKS_OUT=sinks, PLATFORM_DIR=PLATFORM,
+               LEF_FILES=" ".join(os.path.join(PLATFORM, "lef", name) for name in LEF_NAMES),
+               LIB_FILES=" ".join(corner_libraries(CORNERS[corner])))
+    if estimate:
+        env["ESTIMATE"] = "1"
+    log = os.path.join(folder, f"{corner}.log")
+    with open(log, "w") as stream:
+        try:
+            result = subprocess.run(["openroad", "-exit", "-no_init", "-threads", "4",
+                                     "scripts/clock_tree_report.tcl"], stdout=stream, stderr=subprocess.STDOUT,
+                                    env=env, timeout=1800)
+        except subprocess.TimeoutExpired:
+            raise Failure(f"{corner} corner timed out, see {log}")
+    text = open(log).read()
+    for line in text.splitlines():
+        if line.startswith("FAIL"):
+            raise Failure(f"{corner} corner: {line[5:].strip()}")
+    if result.returncode or not os.path.isfile(sinks) or "sinks:" not in text:
+        errors = [line for line in text.splitlines() if "ERROR" in line or "Error" in line]
+        raise Failure(f"{corner} corner did not finish{': ' + errors[0] if errors else ''}, see {log}")
+    return read_summaries(sinks), read_sinks(sinks)
+
+
+def read_summaries(path):
+    """Source latency and the latest network latency of each clock's rising
+    edge, from report_clock_latency."""
+    summaries = {}
+    for clock in INSERTION_LIMIT_PS:
+        name = f"{path}.{clock}"
+        if not os.path.isfile(name):
+            raise Failure(f"no latency report {name}")
+        text = open(name).read()
+        rise = text.split("rise -> rise", 1)[-1].split("fall -> fall", 1)[0]
+        source = re.search(r"^\s*(-?[\d.]+)\s+(-?[\d.]+)\s+source latency", rise, re.M)
+        total = re.search(r"^\s*(-?[\d.]+)\s+(-?[\d.]+)\s+latency\s*$", rise, re.M)
+        if "rise -> rise" not in text or not source or not total:
+            raise Failure(f"unread latency report {name}")
+        summaries[clock] = (float(source.group(2)), float(total.group(1)), float(total.group(2)))
+    return summaries
+
+
+def read_sinks(path):
+    sinks = []
+    for number, line in enumerate(open(path), 1):
+        fields = line.rstrip("\n").split("\t")
+        try:
+            kind, pin, clocks, late, early = fields
+            sinks.append((kind, pin, clocks, float(late), float(early)))
+        except ValueError:
+            raise Failure(f"{path}:{number}: unread line {line.strip()!r}")
+    return sinks
+
+
+def judge(corner, summaries, sinks):
+    lines = []
+    faults = []
+    origin = {clock: source for clock, (source, earliest, latest) in summaries.items()}
+    macros = sum(kind == "macro" for kind, *rest in sinks)
+    if macros != MACRO_PINS:
+        faults.append(f"{corner}: {macros} macro clock pins, {MACRO_PINS} expected")
+    unclocked = [pin for kind, pin, clocks, late, early in sinks if clocks not in INSERTION_LIMIT_PS]
+    if unclocked:
+        faults.append(f"{corner}: {len(unclocked)} sinks are not reached by exactly one of clk and clk_ctl, "
+                      f"such as {unclocked[0]}")
+    for clock, limit in INSERTION_LIMIT_PS.items():
+        if clock not in origin:
+            faults.append(f"{corner}: no arrival at the port {clock}")
+            continue
+        latency = [(late - origin[clock], early - origin[clock], pin, kind)
+                   for kind, pin, clocks, late, early in sinks if clocks == clock]
+        if not latency:
+            faults.append(f"{corner}: {clock} reaches no sink")
+            continue
+        latest = max(latency)
+        earliest = min(latency)
+        registers = [late for late, early, pin, kind in latency if kind == "register"]
+        reported = summaries[clock][2] - origin[clock]
+        if not any(abs(reported - value) < 0.1 for value in (latest[0], max(registers, default=-1.0))):
+            faults.append(f"{corner}: {clock} latest arrival {latest[0]:.1f} ps, but report_clock_latency "
+                          f"gives {reported:.1f} ps")
+        skew = latest[0] - earliest[0]
+        macro_latency = [late for late, early, pin, kind in latency if kind == "macro"]
+        register_range = f"{min(registers):6.1f} to {max(registers):6.1f}" if registers else "none"
+        macro_range = f"{min(macro_latency):6.1f} to {max(macro_latency):6.1f}" if macro_latency else "none"
+        lines.append(f"{corner:5} {clock:8} {len(latency):6} sinks ({len(macro_latency)} macro)  "
+                     f"insertion {earliest[0]:6.1f} to {latest[0]:6.1f} ps  skew {skew:5.1f} ps  "
+                     f"(registers {register_range}, macros {macro_range})  "
+                     f"latest {latest[2]}  earliest {earliest[2]}")
+        if latest[0] > limit:
+            faults.append(f"{corner}: {clock} insertion {latest[0]:.1f} ps over {limit:g} ps at {latest[2]}")
+        if skew > SKEW_LIMIT_PS:
+            faults.append(f"{corner}: {clock} skew {skew:.1f} ps over {SKEW_LIMIT_PS:g} ps "
+                          f"({earliest[2]} to {latest[2]})")
+    return lines, faults
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--def", dest="def_file", default="build/flow/final.def", help="routed DEF")
+    parser.add_argument("--spef", help="parasitics of the DEF; extracted when not given")
+    parser.add_argument("--out", default="build/own/clock")
+    parser.add_argument("--estimate", action="store_true",
+                        help="placement parasitics instead, for a design without routing; never passes")
+    arguments = parser.parse_args()
+    os.makedirs(arguments.out, exist_ok=True)
+
+    spef = arguments.spef or os.path.join(arguments.out, "nbu.spef")
+    try:
+        if not os.path.isfile(arguments.def_file):
+            raise Failure("no such file")
+        if arguments.spef and not os.path.isfile(arguments.spef):
+            raise Failure(f"no SPEF {arguments.spef}")
+        if not arguments.spef and os.path.exists(spef):
+            os.remove(spef)
+        # both corners read one copy, in case the flow rewrites the DEF meanwhile
+        routed = os.path.join(arguments.out, "routed.def")
+        shutil.copyfile(arguments.def_file, routed)
+        report = []
+        faults = []
+        for corner in CORNERS:
+            summaries, sinks = run_corner(routed, corner, arguments.out, spef, arguments.estimate)
+            lines, corner_faults = judge(corner, summaries, sinks)
+            report += lines
+            faults += corner_faults
+    except Failure as failure:
+        print(f"clock tree: FAIL {arguments.def_file}: {failure}")
+        return 1
+
+    with open(os.path.join(arguments.out, "summary.txt"), "w") as stream:
+        stream.write("\n".join(report + faults) + "\n")
+    print("\n".join(report))
+    for fault in faults:
+        print(fault)
+    worst = {clock: max(float(re.search(r"to +([\d.-]+) ps", line).group(1)) for line in report
+                        if line.split()[1] == clock) for clock in INSERTION_LIMIT_PS
+             if any(line.split()[1] == clock for line in report)}
+    skews = [float(re.search(r"skew +([\d.-]+) ps", line).group(1)) for line in report]
+    figures = ", ".join(f"{clock} insertion at most {value:.1f} ps" for clock, value in worst.items())
+    figures += f", skew at most {max(skews):.1f} ps" if skews else ""
+    if arguments.estimate:
+        print(f"clock tree: NOT JUDGED {arguments.def_file}: placement estimate, {figures}")
+        return 2
+    verdict = "FAIL" if faults else "PASS"
+    print(f"clock tree: {verdict} {arguments.def_file}: {figures}, against {INSERTION_LIMIT_PS['clk']:g} and "
+          f"{INSERTION_LIMIT_PS['clk_ctl']:g} ps and skew {SKEW_LIMIT_PS:g} ps, slow and fast corners")
+    return 1 if faults else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
