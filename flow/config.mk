@@ -38,6 +38,10 @@ export MACRO_PLACEMENT_TCL = $(NBU_FLOW_DIR)/macros.tcl
 export NBU_MACRO_HALO = 2.0
 export NBU_MACRO_CHANNEL = 12.0
 export NBU_HISTORY_CHANNEL = 6.0
+# The macros' widths are no whole number of sites, so backs that meet on the
+# site grid stand 20 nm apart, under the M4 spacing of their obstructions.
+# Neighbouring pairs keep at least one M4 pitch between their backs.
+export NBU_MACRO_GAP = 0.048
 
 # taps
 export TAPCELL_TCL = $(NBU_FLOW_DIR)/tapcell.tcl
@@ -52,6 +56,10 @@ export POST_PDN_TCL = $(NBU_FLOW_DIR)/spares.tcl
 export NBU_SPARE_PITCH = 35
 export NBU_SPARE_SHARE = 0.025
 export NBU_SPARE_GROWTH = 1.18
+
+# span of the south edge, as shares of the die's width, that holds the
+# control interface's pins, and beside them the clk_ctl spare flops
+export NBU_CONTROL_SPAN = 0.50 0.90
 
 # routing layers, set at the floorplan and used by every later stage
 export MIN_ROUTING_LAYER = M2

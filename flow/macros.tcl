@@ -7,6 +7,7 @@ namespace eval macro_row {
     variable halo $::env(NBU_MACRO_HALO)
     variable channel $::env(NBU_MACRO_CHANNEL)
     variable history_channel $::env(NBU_HISTORY_CHANNEL)
+    variable back_gap $::env(NBU_MACRO_GAP)
 
     variable core [$block getCoreArea]
     variable core_x0 [expr {[$core xMin] / $dbu}]
@@ -118,6 +119,7 @@ namespace eval macro_row {
         variable core_y1
         variable channel
         variable history_channel
+        variable back_gap
         variable dbu
 
         set row_buffer [macros_of fakeram_256x64 row_buf]
@@ -141,7 +143,7 @@ namespace eval macro_row {
                            [lindex $row_buffer [expr {2 * $pair + 1}]] \
                            $x [expr {[lindex $upper 1] - $height}] $channel]
             block_channel [lindex $lower 0] [lindex $lower 1] [lindex $upper 2] [lindex $upper 3]
-            set x [expr {[lindex $upper 2] + $width}]
+            set x [expr {[lindex $upper 2] + $width + $back_gap}]
         }
 
         # north-east: accumulator banks in order, four pairs, flush with the east edge
@@ -152,7 +154,7 @@ namespace eval macro_row {
                          [lindex $accumulators [expr {2 * $pair + 1}]] \
                          $x [expr {$core_y1 - $height}] $channel east]
             block_channel {*}$box
-            set x [expr {[lindex $box 0] - $width}]
+            set x [expr {[lindex $box 0] - $width - $back_gap}]
             if {$pair == 1} {
                 set junction $x
             }

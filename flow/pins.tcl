@@ -39,7 +39,7 @@ namespace eval pin_plan {
 
         set scan [list [expr {0.05 * $width}] [expr {0.35 * $width}]]
         set clocks [list [expr {0.40 * $width}] [expr {0.50 * $width}]]
-        set control [list [expr {0.50 * $width}] [expr {0.90 * $width}]]
+        set control [lmap share $::env(NBU_CONTROL_SPAN) { expr {$share * $width} }]
         set_io_pin_constraint -region bottom:[join $scan -] -pin_names [ports {scan_*}]
         set_io_pin_constraint -region bottom:[join $clocks -] -pin_names [ports {clk clk_ctl rst_n}]
         set_io_pin_constraint -region bottom:[join $control -] -pin_names [ports {ctl_*}]

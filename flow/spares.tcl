@@ -1,7 +1,8 @@
 # Spare inputs are tied low through a tie cell of their cluster, on nets that
 # a metal-only change can re-route above V0. The spare flops are clocked from
-# clk and join the scan chains; they are not dont_touch, which would stop the
-# clock tree builder.
+# clk, or from clk_ctl in the clusters of the south line under the control
+# interface's pins, beside the control registers. They join the scan chains
+# and are not dont_touch, which would stop the clock tree builder.
 namespace eval spares {
     variable block [ord::get_db_block]
     variable db [ord::get_db]
@@ -99,6 +100,11 @@ namespace eval spares {
         set step_x [expr {[$core dx] / double($columns)}]
         set step_y [expr {[$core dy] / double($lines)}]
 
+        set die [$block getDieArea]
+        lassign $::env(NBU_CONTROL_SPAN) from to
+        set control_x0 [expr {[$die xMin] + $from * [$die dx]}]
+        set control_x1 [expr {[$die xMin] + $to * [$die dx]}]
+
         # grid points whose cell of the grid has rows; a point over a macro
         # moves to the nearest row of its cell
         set sites {}
@@ -119,7 +125,9 @@ namespace eval spares {
                     }
                 }
                 if {[llength $best]} {
-                    lappend sites [lrange $best 1 2]
+                    lassign $best distance site_x site_y
+                    set control [expr {$j == 0 && $site_x >= $control_x0 && $site_x <= $control_x1}]
+                    lappend sites [list $site_x $site_y $control]
                 }
             }
         }
@@ -132,13 +140,17 @@ namespace eval spares {
         }
         set wanted [expr {$::env(NBU_SPARE_SHARE) * $::env(NBU_SPARE_GROWTH) * $logic_area / [llength $sites]}]
 
-        set clock [[$block findBTerm clk] getNet]
+        set core_clock [[$block findBTerm clk] getNet]
+        set control_clock [[$block findBTerm clk_ctl] getNet]
+        set control_clusters 0
         set scan_enable [[$block findBTerm scan_en] getNet]
         set added 0
         set added_area 0.0
         set cluster 0
         foreach site $sites {
-            lassign $site x y
+            lassign $site x y control
+            set clock [expr {$control ? $control_clock : $core_clock}]
+            incr control_clusters $control
             set prefix spare_$cluster
             incr cluster
             set cells [list [list tie $tie]]
@@ -206,6 +218,7 @@ namespace eval spares {
         global_connect
         puts [format "spares: %d clusters, %d cells, %.1f um2, %.2f%% of %.1f um2 of logic" \
                   [llength $sites] $added $added_area [expr {100.0 * $added_area / $logic_area}] $logic_area]
+        puts "spares: $control_clusters clusters clock their flops from clk_ctl"
     }
 
     build

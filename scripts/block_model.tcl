@@ -1,0 +1,19 @@
+# Timing view and parasitics of the routed block at one corner, in a session
+# that holds that corner alone, and with VIEW_LEF its abstract.
+foreach lib $::env(LIB_FILES) {
+    read_liberty $lib
+}
+read_db $::env(FINAL_DB)
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $::env(VIEW_DIR)/nbu_$::env(VIEW_CORNER).spef
+
+# The constraints set no driving cell, which the model would count into
+# every arc from a clock port.
+set ::clock_tree_built 1
+source $::env(VIEW_SDC)
+set_propagated_clock [all_clocks]
+write_timing_model -library_name nbu_$::env(VIEW_CORNER) $::env(VIEW_DIR)/nbu_$::env(VIEW_CORNER).lib
+
+if {$::env(VIEW_LEF)} {
+    write_abstract_lef -bloat_occupied_layers $::env(VIEW_DIR)/nbu.lef
+}
