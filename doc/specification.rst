@@ -525,9 +525,14 @@ the cells take about 8,270 um2, so 54% utilization needs a core of about
      - 1.60
    * - utilization at the first placement
      - 54.2% (cells, spares, taps and macros over the core)
+   * - utilization after routing
+     - 55.1% (run signoff-1)
 
 The margin of 2.16 um is a whole number of sites, rows and M4 tracks. The
-outline is frozen with the RTL. The row buffer and gamma store sit in
+outline is frozen with the RTL: RTL freeze is declared at commit d3e3f92,
+after the first full pass to GDS (run signoff-1). From then on an RTL change
+needs a reason from a report, a review or a failing test, named in its
+commit. The row buffer and gamma store sit in
 the north-west above the lanes, the accumulators in the north-east above the
 read-modify-write logic and the dw output, each facing pair mirrored so that
 the pins of both face a channel that opens south. The macros are flipped so

@@ -50,3 +50,13 @@ are estimates.
      - 
      - 
      - ir-1.rst
+   * - signoff-1
+     - GDS, whole sign-off
+     - +46.7
+     - 0
+     - +9.1 (FF)
+     - 0 (routed)
+     - 0
+     - 57,586 with fill and taps
+     - 8,566
+     - signoff-1.rst
