@@ -60,3 +60,13 @@ are estimates.
      - 57,586 with fill and taps
      - 8,566
      - signoff-1.rst
+   * - signoff-2
+     - GDS, whole sign-off (make signoff)
+     - +46.7
+     - 0
+     - +9.1 (FF)
+     - 0 (routed)
+     - 0
+     - 57,586 with fill and taps
+     - 8,566
+     - signoff-1.rst

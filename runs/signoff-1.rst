@@ -72,3 +72,15 @@ What remains open
   port, only power.
 - Two else-branches behind clock gates are not reached (nbu_scale.sv line
   313, nbu_seq.sv line 462).
+
+signoff-2: the whole run of make signoff
+----------------------------------------
+
+``make signoff`` on commit 5df1525 rebuilt the layout from the clock tree on
+(flow/post_cts.tcl had changed by a comment) and ran ``signoff run
+signoff/nbu.toml -j 8`` and ``make own-checks``. The command ended in
+``SIGNOFF PASS nbu: 29 passed; not applicable: frozen, antenna, rebuilt,
+levels, faults``; record compared the figures with runs/signoff.csv and
+passed, so the rebuilt layout's figures equal those above within 2%. The own
+scripts gave the same results as above: 5 of 6 pass, the four-state reset
+simulation fails on scan_out (bits unknown after reset 0111011111010111).

@@ -16,13 +16,13 @@ Routed layout, 280.9 x 177.1 um (drawn by `make image` from the final DEF).
 
 ## Targets and results
 
-Figures come from the sign-off run signoff-1 (runs/signoff-1.rst) on the
-layout that commit d3e3f92 builds, and from the runs named in runs/README.rst.
-**The design is not yet signed off**: the last whole run of the sign-off
-command ended in SIGNOFF FAIL on the structure check alone, which the
-[[allow]] entries of commit 5df1525 answer (its rerun passed), and the
-project's own four-state reset simulation fails (signoff/pending). A whole
-run with every check passing on one build has not been made yet.
+Figures come from the sign-off runs signoff-1 and signoff-2
+(runs/signoff-1.rst) and from the runs named in runs/README.rst. signoff-2,
+the whole run of `make signoff` on the layout that commit 5df1525 builds,
+ended in **SIGNOFF PASS** (29 checks passed, 5 not applicable). The design
+is nevertheless not yet signed off as a whole: the project's own four-state
+reset simulation, which covers what the command does not, fails on scan_out
+(signoff/pending), and the respin B1 is still to come.
 
 | Target (specification) | Limit | Measured | Run |
 |---|---|---|---|
