@@ -39,8 +39,8 @@ whether that run exists yet.
      - high
      - The flow times one constraint file with scan_en free. Shift sign-off
        also leaves scan_en free (see S1).
-     - shift-mode slack at the fast corner in the first full sign-off run
-       (not run yet)
+     - shift-mode slack at the fast corner in runs signoff-1 and signoff-2:
+       hold +9.1 ps, setup +4.74 ns (runs/signoff-1.rst)
    * - R4
      - An all-zero first tile leaves the history maximum at zero, and the
        next-scale formula has no answer. Tiny maxima need exponents above
@@ -56,7 +56,8 @@ whether that run exists yet.
      - Macros flipped so that clock and control pins are at the channel
        mouth.
      - macro orientation in the floorplan check; clock slew and insertion
-       in the first full sign-off run (not run yet)
+       in runs signoff-1 and signoff-2: clock slew 46.7 ps (at most 60),
+       insertion 211.7 ps mean at SS (runs/signoff-1.rst)
    * - R6
      - The partial that a lane sum joins depends on stream gaps, so S1
        differs with timing.
@@ -106,7 +107,9 @@ whether that run exists yet.
        flops passes both modes.
      - high
      - Shift sign-off leaves scan_en free so that clocks pass the ICGs.
-     - shift-mode slack in the first full sign-off run (not run yet)
+     - shift-mode slack in runs signoff-1 and signoff-2: setup and hold
+       met at every corner with 10,438 clk port registers timed in shift
+       (runs/signoff-1.rst)
    * - S2
      - A control reset alone in mid-tile can change the formats of the
        later rows if the format table lives in the control domain.
