@@ -93,7 +93,7 @@ whether that run exists yet.
        registers, hold cells budgeted, spares sized on the expected routed
        area.
      - cell growth after placement (runs/); spare share on the final
-       database (not run yet)
+       database, 2.67% of the cell area (runs/signoff-1.rst)
    * - R11
      - About 3.3 W/mm2 in the macro row may drop more than 3% from point
        feeds.
