@@ -600,7 +600,8 @@ The reference model (model/) implements this document. Its generator writes
 the stimulus and the expected dx and dw beats of each testbench run into
 tests/cases/. The self-checking testbench (tb/) compares every output beat
 and prints, in its workload run, ``FIGURE row_cycles N`` (mean cycles between
-the last data beats accepted of successive rows, since the first data beat
-of a row may be taken early into the holding register) and
+the last data beats accepted of successive rows, since the header and the
+first data beats of a row, up to two, may be taken early into the holding
+registers) and
 ``FIGURE turnaround_cycles N`` (the largest count from the last pass-one beat
 accepted to the next dx beat valid). The limits are 4,160 and 40.
