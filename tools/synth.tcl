@@ -1,4 +1,7 @@
-lassign $argv out_dir lib_dir macro_lib_dir lanes kind
+lassign $argv out_dir lib_dir macro_lib_dir lanes kind rtl_dir
+if {$rtl_dir eq ""} {
+    set rtl_dir rtl
+}
 set_thread_count 4
 
 # slow corner, RVT first: the first library sets the units (ps, fF)
@@ -26,7 +29,7 @@ if {$kind eq "units"} {
     set_keep_hierarchy -all -across
 }
 
-read_rtl -top nbu -parameter LANES=$lanes {*}[lsort [glob rtl/*.sv]]
+read_rtl -top nbu -parameter LANES=$lanes {*}[lsort [glob $rtl_dir/*.sv]]
 read_sdc -read_dir /opt/signoff constraints/flow.sdc
 
 if {$kind eq "units"} {

@@ -8,17 +8,25 @@ EQCHECK ?= eqcheck
 # synthesis
 SYNTH_COMMAND = $(GATESYN) tools/synth.tcl $(SYNTH) $(SYNTH)/lib $(MACRO_LIB_DIR) $(LANES) flat \
 	> $(SYNTH)/synth.log 2>&1 || { tail -40 $(SYNTH)/synth.log; false; }
+# the same synthesis of another copy of the RTL: folder, RTL folder
+synth_copy = $(GATESYN) tools/synth.tcl $(1) $(SYNTH)/lib $(MACRO_LIB_DIR) $(LANES) flat $(2) \
+	> $(1)/synth.log 2>&1 || { tail -40 $(1)/synth.log; false; }
 SYNTH_UNITS_COMMAND = mkdir -p $(SYNTH)/units && $(GATESYN) tools/synth.tcl $(SYNTH)/units $(SYNTH)/lib \
 	$(MACRO_LIB_DIR) $(LANES) units > $(SYNTH)/units/synth.log 2>&1 || { tail -40 $(SYNTH)/units/synth.log; false; }
 
 # the stock flow on the router, one stage a call, with the settings file
 # that the Makefile gives the stage in FLOW_CONFIG
-FLOW_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
-	DESIGN_CONFIG=$(CURDIR)/$(FLOW_CONFIG) \
+flow_make_in = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=$(CURDIR)/$(2) \
 	OPENROAD_EXE=$(LAYPNR) NUM_CORES=$(THREADS) \
-	WORK_HOME=$(abspath $(FLOW)) RESULTS_DIR=$(abspath $(FLOW)) \
-	LOG_DIR=$(abspath $(FLOW))/logs REPORTS_DIR=$(abspath $(FLOW))/reports \
-	OBJECTS_DIR=$(abspath $(FLOW))/objects
+	WORK_HOME=$(abspath $(1)) RESULTS_DIR=$(abspath $(1)) \
+	LOG_DIR=$(abspath $(1))/logs REPORTS_DIR=$(abspath $(1))/reports \
+	OBJECTS_DIR=$(abspath $(1))/objects
+FLOW_MAKE = $(call flow_make_in,$(FLOW),$(FLOW_CONFIG))
+
+# one simulation: file list, top, build folder and plusargs from SIM_FILES,
+# SIM_TOP, SIM_DIR and SIM_ARGS in the environment
+SIMULATE = poppy sim -f "$$SIM_FILES" --top "$$SIM_TOP" --seed 1 --threads 1 --build-threads 4 --cache "$$SIM_DIR/cache" $$SIM_ARGS
 
 # a script of the project's own in a session of the router
 ROUTER_SCRIPT = $(LAYPNR) -exit -no_init -no_splash -threads $(THREADS)
