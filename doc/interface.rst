@@ -368,7 +368,8 @@ of the context: the tile-end update replaces it, and the scale that a finished
 tile used is in LAST_SCALE.
 
 ctl_irq is high while (STATUS[1:0] & IRQ_ENABLE[1:0]) is not zero, one
-clk_ctl cycle later, and low while the control domain is in reset.
+clk_ctl cycle later, and low while the control domain is in reset. In B1,
+STATUS[2] & IRQ_ENABLE[1] raises it too.
 
 Status and events
 ~~~~~~~~~~~~~~~~~
@@ -379,6 +380,17 @@ holds the next scale. LAST_CONTEXT and LAST_SCALE take their new values in the
 same cycle. The tile's dw drain may still be running. SATURATED is set when a
 dx of any tile saturates. Each bit stays set until it is cleared by writing
 one to it.
+
+NONFINITE (B1)
+~~~~~~~~~~~~~~
+
+In B1, NONFINITE is set in the core cycle after a dx beat enters the
+quantizer with a NaN or infinite dx (exponent field 255) in any lane. Like
+the other bits it is cleared by writing one to it, is kept set by an event in
+the cycle of its clear, and is cleared by a core reset alone. It is read as
+STATUS[2]. The running amax of B1 leaves such dx out (specification, section
+Respin B1). Nothing else changes at the ports or registers, and A0 reads
+STATUS[2] as zero.
 
 Outcomes on shared resources
 ----------------------------

@@ -174,8 +174,12 @@ the tile before scaling. Magnitudes are compared as the 31-bit integers
 dx[30:0], so an infinity or a NaN is larger than every finite value and is
 held. Each cycle the magnitudes of the lanes' dx are reduced to one lane
 maximum, which is registered, and the held amax is updated from it in a
-single cycle. The amax is zero at the start of every tile. (The B1 respin
-changes this compare; see Respin B1.)
+single cycle. The held amax is cleared to zero by a core reset and in the
+cycle after the scaling unit has taken a tile's amax, so every tile starts
+from zero and a beat can only raise the held value. The update is then a
+plain compare, which the B1 respin qualifies (see Respin B1). The next tile's
+first beat comes at least one pass one after that clear, which an assertion
+in the quantizer checks.
 
 Scaling unit
 ~~~~~~~~~~~~
@@ -589,9 +593,24 @@ database.
 2. Status bit 2 (NONFINITE) records any NaN or infinite dx and raises ctl_irq
    under enable bit 1.
 
+A dx is non-finite when its exponent field dx[30:23] is 255. In B1 the lane
+reduction takes the larger magnitude of the finite lanes, and a lane maximum
+that is still non-finite (every lane of the beat non-finite) does not update
+the held amax. A tile whose dx are all non-finite therefore ends with amax
+zero, which leaves the scale of its context unchanged unless older history
+entries are larger. The register behaviour of NONFINITE is given in the
+interface specification.
+
 Each change stays within 30 gates built from spares, with no cell added, moved
 or resized. Device layers, M1 and V0 stay identical to A0, shown by layout
 XOR, and the clock tree is frozen.
+
+The A0 structure is laid out for this change. The lane reduction's choice
+(high_wins), the quantizer's amax update (amax_take) and the STATUS read
+select (status_read) are each kept as one net through synthesis, so that B1
+qualifies a single net in each place. Because the held amax is cleared after
+its tile's value is taken, a beat that is not allowed to update it needs no
+zero load, which would take 31 gates.
 
 Verification
 ------------

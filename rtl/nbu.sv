@@ -349,7 +349,6 @@ module nbu #(
     .in_valid      (p2_valid[0]),
     .in_tag        (p2_tag[0]),
     .in_dx         (p2_dx),
-    .in_tile_first (p2_tag[0][TAG_TILE_FIRST] & p2_tag[0][TAG_FIRST_STEP]),
     .in_tile_last  (p2_tag[0][TAG_TILE_LAST] & p2_tag[0][TAG_LAST_STEP]),
     .scale_exp     (scale_exp),
     .fmt_dx        (fmt_dx),

@@ -338,13 +338,19 @@ module nbu_ctl_regs #(
   // status, set by core events and cleared by writing one
   logic [1:0] status_q;
 
+  // kept as one net for a metal-only change that adds a status bit
+  (* keep *) logic status_read;
+
+  assign status_read = core_addr_q == WORD_STATUS;
+
   always_ff @(posedge core_read_clk) begin
     core_addr_q <= ar_addr_q;
     if (is_context(core_addr_q)) begin
       core_value_q <= core_addr_q[0] ? {1'b0, read_exp, 23'd0} : {29'd0, read_format};
+    end else if (status_read) begin
+      core_value_q <= {30'd0, status_q};
     end else begin
       case (core_addr_q)
-        WORD_STATUS: core_value_q <= {30'd0, status_q};
         WORD_LAST_CONTEXT: core_value_q <= {27'd0, last_context};
         WORD_LAST_SCALE: core_value_q <= {1'b0, last_exp, 23'd0};
         default: core_value_q <= '0;

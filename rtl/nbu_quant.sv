@@ -8,7 +8,6 @@ module nbu_quant #(
   input  logic                in_valid,
   input  logic [TAG_BITS-1:0] in_tag,
   input  logic [LANES*32-1:0] in_dx,
-  input  logic                in_tile_first,
   input  logic                in_tile_last,
   input  logic [7:0]          scale_exp,
   input  logic                fmt_dx,
@@ -74,7 +73,10 @@ module nbu_quant #(
   if (LANES == 1) begin : g_max_one
     assign lane_max = in_dx[30:0];
   end else if (LANES == 2) begin : g_max_two
-    assign lane_max = (in_dx[62:32] > in_dx[30:0]) ? in_dx[62:32] : in_dx[30:0];
+    // kept as one net, so that a metal-only change can qualify the choice
+    (* keep *) logic high_wins;
+    assign high_wins = in_dx[62:32] > in_dx[30:0];
+    assign lane_max = high_wins ? in_dx[62:32] : in_dx[30:0];
   end else begin : g_max_four
     logic [30:0] low_max;
     logic [30:0] high_max;
@@ -84,7 +86,6 @@ module nbu_quant #(
   end
 
   logic [30:0] lane_max_q;
-  logic        tile_first_q;
   logic        tile_last_q;
 
   always_ff @(posedge gclk) begin
@@ -99,26 +100,41 @@ module nbu_quant #(
 
   always_ff @(posedge gclk) begin
     lane_max_q <= lane_max;
-    tile_first_q <= in_tile_first;
     tile_last_q <= in_tile_last;
   end
 
-  // running amax, a register-to-register compare kept on its own
+  // Running amax, a register-to-register compare kept on its own. The held
+  // value is cleared once the scaling unit has taken it, so a tile starts
+  // from zero and a beat only ever raises it. amax_take is kept as one net
+  // for the metal-only change that qualifies the update.
   logic [30:0] amax_q;
-  logic [30:0] amax_next;
+  logic        amax_clear;
   logic        amax_clk;
+  (* keep *) logic amax_take;
 
-  assign amax_next = (tile_first_q | (lane_max_q > amax_q)) ? lane_max_q : amax_q;
+  assign amax_take = lane_max_valid & (lane_max_q > amax_q);
+  assign amax_clear = amax_valid | ~rst_n;
 
   nbu_clock_gate u_amax_gate (
     .clk     (clk),
-    .en      (lane_max_valid),
+    .en      (amax_take | amax_clear),
     .test_en (scan_en),
     .gclk    (amax_clk)
   );
 
   always_ff @(posedge amax_clk) begin
-    amax_q <= amax_next;
+    if (amax_clear) begin
+      amax_q <= '0;
+    end else begin
+      amax_q <= lane_max_q;
+    end
+  end
+
+  // the next tile's first beat comes a whole pass one after this clear
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      assert (!(amax_valid && lane_max_valid));
+    end
   end
 
   assign amax = {1'b0, amax_q};
