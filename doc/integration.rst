@@ -76,8 +76,9 @@ inside the block.
      - 3.0 ns
 
 Every port is characterized with a BUFx4_ASAP7_75t_R driver and a 10 fF load.
-Signals use M2 to M7 inside the block. M8 and M9 are left to the chip top's
-power grid.
+Signals use M2 to M7 inside the block. The block draws its own M8 and M9
+power straps, and its M9 straps are its supply pins (see Power). The chip top
+routes no signal on M8 or M9 over the block.
 
 Tile boundaries
 ---------------
@@ -92,9 +93,26 @@ after a tile's last row is taken during that row's pass two.
 Power
 -----
 
-The block's supply is fed from the chip top's M8 and M9 straps. The static
-IR analysis of the block assumes feed points on M9 at the bump sites given in
-the run record of the IR analysis (runs/), and the 3% limit covers the drop
-from those points to every cell. The chip top must place its bumps or straps
-so that these points are fed, and must budget its own drop separately, since
-the drops of the two levels add.
+The block's grid ends in horizontal M8 and vertical M9 straps, 1.6 um wide at
+a 12.5 um pitch with VDD and VSS alternating, over the whole core. The M9
+straps are the block's VDD and VSS pins. The chip top connects its power to
+them: either its bumps or pads land on them, or its own grid above M9 meets
+them with vias. Nothing of the top may cut them.
+
+Two static IR analyses of the block are made, and the 3% limit holds in both.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Analysis
+     - Feed points
+   * - sign-off command (drop figure of the sign-off run)
+     - every M9 strap of the net along its whole length, as block pins
+   * - the project's own estimate (make ir, on the placed design)
+     - one 16 um bump a rail every 50 um in x and y on its M9 straps: VDD at
+       x = 13.41 + 50i (i = 0 to 5), y = 10.16 + 50j (j = 0 to 3), VSS at
+       x = 7.16 + 50i, y = 35.16 + 50j (j = 0 to 2), in um from the die's
+       lower left corner
+
+The chip top must feed the straps at least as densely as the second case, and
+must budget its own drop separately, since the drops of the two levels add.
