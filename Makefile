@@ -35,11 +35,14 @@ RTL := $(sort $(wildcard rtl/*.sv))
 
 synth: $(SYNTH)/nbu.v
 
+$(SYNTH)/reset_known.txt: $(SYNTH)/nbu.v ;
+
 $(SYNTH)/nbu.v: $(SYNTH_LIBS) FORCE
 	@mkdir -p $(SYNTH)
 	@$(STAMP) $(SYNTH)/synth.stamp --word LANES=$(LANES) $(RTL) tools/synth.tcl constraints/flow.sdc \
-		$(SYNTH_LIBS) --output $@ -- bash -c '$(SYNTH_COMMAND) && python3 scripts/cell_count.py $@ > $(SYNTH)/cells.txt \
-		&& $(SYNTH_UNITS_COMMAND) && python3 scripts/cell_count.py $(SYNTH)/units/nbu.v > $(SYNTH)/cells_by_unit.txt'
+		$(SYNTH_LIBS) scripts/reset_known.py --output $@ --output $(SYNTH)/reset_known.txt -- bash -c '$(SYNTH_COMMAND) && python3 scripts/cell_count.py $@ > $(SYNTH)/cells.txt \
+		&& $(SYNTH_UNITS_COMMAND) && python3 scripts/cell_count.py $(SYNTH)/units/nbu.v > $(SYNTH)/cells_by_unit.txt \
+		&& python3 scripts/reset_known.py --netlist $@ --lib $(SYNTH_LIBS) --out $(SYNTH)/reset_known.txt'
 	@tail -2 $(SYNTH)/cells.txt | head -1
 	@cat $(SYNTH)/cells_by_unit.txt
 
@@ -67,7 +70,8 @@ $(eval $(call stage,2_1_floorplan,$(FLOW)/1_synth.odb $(FLOW)/1_synth.sdc flow/s
 $(eval $(call stage,2_2_floorplan_macro,$(FLOW)/2_1_floorplan.odb $(FLOW)/1_synth.sdc flow/macros.tcl,do-2_2_floorplan_macro))
 $(eval $(call stage,2_3_floorplan_tapcell,$(FLOW)/2_2_floorplan_macro.odb flow/tapcell.tcl,do-2_3_floorplan_tapcell))
 $(eval $(call stage,2_4_floorplan_pdn,$(FLOW)/2_3_floorplan_tapcell.odb flow/pdn.tcl flow/spares.tcl,do-2_4_floorplan_pdn do-2_floorplan do-2_floorplan.sdc))
-$(eval $(call stage,3_1_place_gp_skip_io,$(FLOW)/2_4_floorplan_pdn.odb $(FLOW)/2_floorplan.sdc flow/scan_stitch.tcl,do-3_1_place_gp_skip_io))
+$(eval $(call stage,3_1_place_gp_skip_io,$(FLOW)/2_4_floorplan_pdn.odb $(FLOW)/2_floorplan.sdc flow/scan_stitch.tcl \
+	$(SYNTH)/reset_known.txt,do-3_1_place_gp_skip_io))
 $(eval $(call stage,3_2_place_iop,$(FLOW)/3_1_place_gp_skip_io.odb flow/pins.tcl,do-3_2_place_iop))
 $(eval $(call stage,3_3_place_gp,$(FLOW)/3_2_place_iop.odb $(FLOW)/2_floorplan.sdc,do-3_3_place_gp))
 $(eval $(call stage,3_4_place_resized,$(FLOW)/3_3_place_gp.odb $(FLOW)/2_floorplan.sdc,do-3_4_place_resized))

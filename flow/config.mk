@@ -7,6 +7,7 @@ export NBU_FLOW_DIR = $(NBU_ROOT)/flow
 
 # synthesis result and the flow's own constraints
 export SYNTH_NETLIST_FILES = $(NBU_ROOT)/build/synth/nbu.v
+export NBU_RESET_KNOWN = $(NBU_ROOT)/build/synth/reset_known.txt
 export SDC_FILE = $(NBU_ROOT)/constraints/flow.sdc
 
 # libraries: slow corner, three threshold flavours, RVT first

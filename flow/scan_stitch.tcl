@@ -60,6 +60,20 @@ namespace eval scan_chains {
         return $net
     }
 
+    # positions in a member list of the flops that the resets clear
+    proc known_positions {known members {port ""}} {
+        set positions {}
+        set i 0
+        foreach member $members {
+            set name [string map {\\ {}} [lindex $member 3]]
+            if {[dict exists $known $name] && ($port eq "" || [lindex $member 5] eq $port)} {
+                lappend positions $i
+            }
+            incr i
+        }
+        return $positions
+    }
+
     proc stitch {} {
         variable block
         variable dbu
@@ -88,14 +102,66 @@ namespace eval scan_chains {
         set length [expr {$count / $chains}]
         set longer [expr {$count % $chains}]
 
+        # flops that both resets clear, from a three-valued simulation of the
+        # netlist; each chain ends on one, so that no scan output is unknown
+        # after reset in functional mode
+        set known [dict create]
+        set file [open $::env(NBU_RESET_KNOWN)]
+        foreach line [split [read $file] "\n"] {
+            if {$line ne "" && [string index $line 0] ne "#"} {
+                dict set known $line 1
+            }
+        }
+        close $file
+
         set latch_master [[ord::get_db] findMaster DLLx1_ASAP7_75t_R]
         set lockups 0
         set first 0
-        set report [open $::env(REPORTS_DIR)/scan_chains.txt w]
+        set chain_members {}
         for {set chain 0} {$chain < $chains} {incr chain} {
             set size [expr {$length + ($chain < $longer)}]
-            set members [lrange $ordered $first [expr {$first + $size - 1}]]
+            lappend chain_members [lrange $ordered $first [expr {$first + $size - 1}]]
             incr first $size
+        }
+
+        # A chain without such a flop trades its last member for the known
+        # flop of the nearest chain that has two or more, taking the one of
+        # the same clock closest to it along the order.
+        for {set chain 0} {$chain < $chains} {incr chain} {
+            set members [lindex $chain_members $chain]
+            if {[known_positions $known $members] ne ""} continue
+            set port [lindex $members end 5]
+            set donor -1
+            for {set step 1} {$step < $chains && $donor < 0} {incr step} {
+                foreach other [list [expr {$chain - $step}] [expr {$chain + $step}]] {
+                    if {$other < 0 || $other >= $chains} continue
+                    if {[llength [known_positions $known [lindex $chain_members $other]]] >= 2
+                        && [known_positions $known [lindex $chain_members $other] $port] ne ""} {
+                        set donor $other
+                        break
+                    }
+                }
+            }
+            if {$donor < 0} {
+                utl::error FLW 42 "no flop that the resets clear is left for scan chain $chain"
+            }
+            set given [lindex $chain_members $donor]
+            set positions [known_positions $known $given $port]
+            set take [expr {$donor < $chain ? [lindex $positions end] : [lindex $positions 0]}]
+            set flop [lindex $given $take]
+            set given [lreplace $given $take $take [lindex $members end]]
+            set members [lreplace $members end end $flop]
+            lset chain_members $donor $given
+            lset chain_members $chain $members
+        }
+
+        set report [open $::env(REPORTS_DIR)/scan_chains.txt w]
+        for {set chain 0} {$chain < $chains} {incr chain} {
+            set members [lindex $chain_members $chain]
+
+            # the known flop nearest the end of the chain moves to its end
+            set last [lindex [known_positions $known $members] end]
+            set members [concat [lreplace $members $last $last] [list [lindex $members $last]]]
 
             set previous [port_net scan_in\[$chain\]]
             set previous_port ""
