@@ -29,6 +29,7 @@ step() {
 # a signoff verdict of FAIL or ERROR exits non-zero
 step model python3 model/test_model.py
 step arithmetic bash tests/unit/run.sh
+step gating bash tests/gating/run.sh --build build/ci/gating
 step function signoff run signoff/nbu.toml --only lock,design,bench,coverage,mutants -j 8 --out "$out/function"
 step flow make ci-flow
 

@@ -7,7 +7,7 @@
 OWN_DEF ?= build/flow/final.def
 OWN_PLACED_DEF ?= build/flow/3_5_place_dp.def
 OWN_DIR := build/own
-OWN_CHECKS := own-scan-shift own-xcheck own-clock-tree own-slvt-share own-spares own-outline
+OWN_CHECKS := own-gating own-scan-shift own-xcheck own-clock-tree own-slvt-share own-spares own-outline
 
 .PHONY: own-checks $(OWN_CHECKS)
 
@@ -17,6 +17,9 @@ own-checks:
 	done; \
 	echo "own checks: $$failed of $(words $(OWN_CHECKS)) failed"; \
 	[ $$failed -eq 0 ]
+
+own-gating:
+	@bash tests/gating/run.sh --build $(OWN_DIR)/gating
 
 own-scan-shift:
 	@python3 scripts/scan_shift.py --def $(OWN_DEF) --out $(OWN_DIR)/scan
