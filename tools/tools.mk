@@ -32,6 +32,8 @@ SIMULATE = poppy sim -f "$$SIM_FILES" --top "$$SIM_TOP" --seed 1 --threads 1 --b
 ROUTER_SCRIPT = $(LAYPNR) -exit -no_init -no_splash -threads $(THREADS)
 
 # equivalence: the reference from the RTL, then the check in the real folder
-EQUIV_REFERENCE = $(GATESYN) ref --top nbu -G LANES=$(LANES) $(foreach lib,$(SYNTH_LIBS) $(MACRO_LIBS),--lib $(lib)) \
-	--remove-port scan_out --threads $(THREADS) -o $(EQUIV)/in/ref.v $(sort $(wildcard rtl/*.sv))
-EQUIV_COMMAND = cd "$$(realpath $(EQUIV))" && $(EQCHECK) --config job.yaml > equiv.log 2>&1
+equiv_reference_of = $(GATESYN) ref --top nbu -G LANES=$(LANES) $(foreach lib,$(SYNTH_LIBS) $(MACRO_LIBS),--lib $(lib)) \
+	--remove-port scan_out --threads $(THREADS) -o $(1)/in/ref.v $(2)/*.sv
+equiv_command_in = cd "$$(realpath $(1))" && $(EQCHECK) --config job.yaml > equiv.log 2>&1
+EQUIV_REFERENCE = $(call equiv_reference_of,$(EQUIV),rtl)
+EQUIV_COMMAND = $(call equiv_command_in,$(EQUIV))
