@@ -606,8 +606,9 @@ or resized. Device layers, M1 and V0 stay identical to A0, shown by layout
 XOR, and the clock tree is frozen.
 
 The A0 structure is laid out for this change. The lane reduction's choice
-(high_wins), the quantizer's amax update (amax_take) and the STATUS read
-select (status_read) are each kept as one net through synthesis, so that B1
+(high_wins), the quantizer's amax update (amax_take), each lane's all-ones
+exponent decode in the quantizer (special) and the STATUS read select
+(status_read) are each kept as one net through synthesis, so that B1
 qualifies a single net in each place. Because the held amax is cleared after
 its tile's value is taken, a beat that is not allowed to update it needs no
 zero load, which would take 31 gates.

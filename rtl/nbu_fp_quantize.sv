@@ -7,14 +7,17 @@ module nbu_fp_quantize (
   output logic        saturated
 );
 
-  // value classes
+  // value classes; the all-ones exponent is kept as one net, which the
+  // metal-only B1 change reads as the lane's non-finite flag
   logic        zero;
   logic        nan;
   logic        inf;
+  (* keep *) logic special;
 
   assign zero = value[30:23] == 8'd0;
-  assign nan = (value[30:23] == 8'hFF) & (value[22:0] != 23'd0);
-  assign inf = (value[30:23] == 8'hFF) & (value[22:0] == 23'd0);
+  assign special = value[30:23] == 8'hFF;
+  assign nan = special & (value[22:0] != 23'd0);
+  assign inf = special & (value[22:0] == 23'd0);
 
   // exponent of the scaled value, exact because the scale is a power of two
   logic signed [9:0] exponent;
