@@ -130,3 +130,128 @@ whether that run exists yet.
      - LAST_CONTEXT and LAST_SCALE, set with TILE_DONE. CTX_SCALE is the
        scale for the next tile.
      - bench runs scale, history and registers
+
+Review of A0 as the base of B1
+------------------------------
+
+Once A0 had passed sign-off, its routed result was read against the B1
+change before the A0 masks go out, since nothing under V1 can change after
+that. Cases F1 to F8 came from that reading. P1 to P6 came from a review of
+the B1 plan (Respin B1 implementation) by reading, with the requirements
+and the plan alone.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - F1
+     - On the A0 structure a tile's first beat loads the lane maximum. When
+       both lanes are non-finite there, B1 must start from zero, and forcing
+       31 bits to zero alone exceeds 30 gates. Lane 1 NaN with lane 0 finite
+       and larger than the held value loses the finite value in the lane
+       choice. After a core reset the held amax had no reset value.
+     - high
+     - A0 clears the held amax after the scaling unit has taken it and at
+       core reset, so the update is a plain compare. The lane choice, the
+       update, each lane's exponent decode and the STATUS read select are
+       kept nets. B1 then needs 8 and 11 spare gates (Respin B1
+       implementation).
+     - B1 bench runs (eco/b1_bench.patch); equivalence of the B1 netlist
+       with the patched RTL; the B1 run record (runs/)
+   * - F2
+     - No change had been tried on the routed A0 database, so it was not
+       shown that spares can be reached above V0 with M1 unchanged.
+     - high
+     - The change is a scripted stage on the A0 database (flow/eco_b1.tcl),
+       and the two GDS are compared by XOR over the device layers, M1 and V0.
+     - XOR of A0 and B1 GDS (scripts/gds_xor.py); frozen check of nbu_b1
+   * - F3
+     - 12 of 16 scan_out were unknown after reset in func mode, because
+       their chains ended on data flops without reset.
+     - medium
+     - Each chain ends on a flop that both resets clear, from a
+       three-valued simulation of the netlist (scripts/reset_known.py).
+     - own four-state reset simulation (make own-xcheck)
+   * - F4
+     - A lane clock gate whose enable is stuck at 1 changes power only, so
+       no test saw it (surviving mutant 92).
+     - medium
+     - A monitor of every clock gate in idle windows of the RTL runs.
+     - tests/gating (make own-gating, in CI), with the stuck gate as its bad
+       input
+   * - F5
+     - Two else-branches behind clock gates were not reached.
+     - low
+     - Excluded from coverage with the reason that only scan_en = 1 reaches
+       them.
+     - coverage check of the sign-off run
+   * - F6
+     - The integration notes said M8 and M9 were left to the chip top,
+       while the block draws them and its M9 straps are its pins, and they
+       gave the IR feed points only by reference.
+     - low
+     - The notes state what the top connects to and both feed assumptions.
+     - doc/integration.rst
+   * - F7
+     - The routing in the README picture hid the floorplan.
+     - low
+     - The picture shows macros, the logic band, spare clusters and pin
+       edges, with the routing left out.
+     - doc/images/layout.png (make image)
+   * - F8
+     - The sign-off run of record was rebuilt from the clock tree in an
+       existing build folder.
+     - medium
+     - make signoff from a clean checkout with an empty build folder.
+     - the clean sign-off run in runs/
+   * - P1
+     - If A0 had signal wires on M1, taking out the wires of a touched net
+       would change M1, and nothing under V1 can change after A0.
+     - high
+     - A0 routes signals on M2 and above only (M1 wire length 0 in the
+       route), and the change routes on M2 to M7 with vias kept inside the
+       M1 pins.
+     - XOR of A0 and B1 GDS over M1 and V0
+   * - P2
+     - An AND2 on the amax clock gate's enable would also block the clear
+       after a tile whose last beat was non-finite, and the next tile
+       would start from the old amax.
+     - medium
+     - The AND2 takes over the loads of amax_take, ahead of its OR with the
+       clear, and the B1 RTL keeps amax_take as in A0 with a separate
+       qualified update.
+     - equivalence of the B1 netlist with the patched RTL; B1 bench run of
+       a non-finite last beat followed by a finite tile
+   * - P3
+     - The gates assume that every tapped register stores its value and
+       drives its inverse on QN. A register that stores the complement
+       would turn the flags and the OR terms upside down.
+     - medium
+     - The register record of synthesis gives the polarity of every tapped
+       register; all store their value.
+     - equivalence of the B1 netlist with the patched RTL; B1 gate-level
+       bench runs of the sign-off command
+   * - P4
+     - The plan named no sign-off configuration for B1.
+     - low
+     - signoff/nbu_b1.toml with the locked limits, a frozen table and goals
+       of zero cells added, moved or resized.
+     - sign-off run of nbu_b1
+   * - P5
+     - The four-lane form of the lane reduction was left unqualified in the
+       B1 RTL.
+     - low
+     - The B1 patch qualifies it too. The build has two lanes.
+     - none: the four-lane form is not built or simulated
+   * - P6
+     - A beat held at the quantizer input would set NONFINITE again after
+       a clear.
+     - low
+     - None needed. A beat is at the quantizer input for one cycle only,
+       since the lane clock gate is open while any lane stage is valid.
+     - B1 bench run of a clear while non-finite beats stream

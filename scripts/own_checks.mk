@@ -9,13 +9,27 @@ OWN_PLACED_DEF ?= build/flow/3_5_place_dp.def
 OWN_DIR := build/own
 OWN_CHECKS := own-gating own-scan-shift own-xcheck own-clock-tree own-slvt-share own-spares own-outline
 
-.PHONY: own-checks $(OWN_CHECKS)
+.PHONY: own-checks own-checks-b1 $(OWN_CHECKS)
 
 own-checks:
 	@failed=0; for check in $(OWN_CHECKS); do \
 		$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $$check || failed=$$((failed + 1)); \
 	done; \
 	echo "own checks: $$failed of $(words $(OWN_CHECKS)) failed"; \
+	[ $$failed -eq 0 ]
+
+# B1: its layout through the same scripts but the RTL test of the gates,
+# then the base-layer XOR and the count of the spares it takes
+OWN_CHECKS_B1 := own-scan-shift own-xcheck own-clock-tree own-slvt-share own-spares own-outline
+
+own-checks-b1:
+	@failed=0; for check in $(OWN_CHECKS_B1); do \
+		$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $$check OWN_DEF=build/b1/flow/final.def \
+			OWN_DIR=build/own-b1 || failed=$$((failed + 1)); \
+	done; \
+	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) b1-xor || failed=$$((failed + 1)); \
+	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) b1-spares || failed=$$((failed + 1)); \
+	echo "own checks of B1: $$failed of $$(( $(words $(OWN_CHECKS_B1)) + 2 )) failed"; \
 	[ $$failed -eq 0 ]
 
 own-gating:

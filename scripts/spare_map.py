@@ -134,14 +134,13 @@ def record_net(words, wanted, connections, path, number):
     if len(words) < 2 or words[0] != "-":
         raise CannotRun(f"{path}:{number}: cannot read net '{' '.join(words)}'")
     net = words[1]
-    rest = words[2:]
-    while rest:
-        if len(rest) < 4 or rest[0] != "(" or rest[3] != ")":
+    for start in range(2, len(words), 4):
+        group = words[start:start + 4]
+        if len(group) < 4 or group[0] != "(" or group[3] != ")":
             raise CannotRun(f"{path}:{number}: cannot read the pins of net {net}")
-        instance, pin = rest[1], rest[2]
+        instance, pin = group[1], group[2]
         if instance != "PIN" and wanted(instance):
             connections.setdefault(instance, {})[pin] = net
-        rest = rest[4:]
 
 
 def read_used(path):

@@ -1,6 +1,6 @@
 # The placed netlist for equivalence. It leaves out the physical cells, the
-# scan outputs, which the reference ties low, and the spare cells and lockup
-# latches, which drive nothing that counts while scan_en is low.
+# scan outputs, which the reference ties low, and the free spare cells and
+# lockup latches, which drive nothing that counts while scan_en is low.
 read_db $::env(NETLIST_DB)
 set block [ord::get_db_block]
 foreach bterm [$block getBTerms] {
@@ -30,6 +30,17 @@ set removed 0
 foreach inst [$block getInsts] {
     set name [$inst getName]
     if {![string match spare_* $name] && ![string match scan_lockup_* $name]} continue
+
+    # spares that a metal-only change has taken into its eco_ nets stay
+    set used 0
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [string match eco_* [$net getName]]} {
+            set used 1
+        }
+    }
+    if {$used} continue
+
     set master [[$inst getMaster] getName]
     if {[string match SDF* $master]} {
         bridge $inst SI QN

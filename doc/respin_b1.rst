@@ -1,0 +1,113 @@
+Respin B1 implementation
+========================
+
+B1 is built from the routed A0 database by a metal-only change. The RTL and
+bench changes are patches in eco/ (b1_rtl.patch, b1_bench.patch) that make
+applies to a copy in build/b1/src. The change itself is flow/eco_b1.tcl, which
+reconnects spare cells of the A0 spare clusters, takes out the wires of the
+touched nets only, and routes them again on M2 to M7. No cell is added, moved
+or resized, and the clock tree is not touched. The specification (section
+Respin B1) and the interface specification (section NONFINITE (B1)) give the
+behaviour.
+
+A0 structure
+------------
+
+Four nets of A0 are kept through synthesis for this change, and the held
+amax is cleared after its tile's value is taken (specification, section
+Quantizer).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Net
+     - Function in A0
+     - B1 change
+   * - u_quant.g_max_two.high_wins
+     - lane 1 magnitude larger than lane 0, the select of the lane maximum
+     - qualified by the two lanes' non-finite flags
+   * - u_quant.amax_take
+     - a valid lane maximum larger than the held amax, the enable of the
+       amax clock gate
+     - qualified by the non-finite flag of the lane maximum
+   * - u_quant.g_lane[i].u_quantize.special
+     - the exponent field of lane i's dx is all ones, read by the
+       quantizer's NaN and infinity classes
+     - the lane's non-finite flag
+   * - u_ctl_regs.status_read
+     - the read pipeline's address is STATUS
+     - selects NONFINITE into bit 2 of the read value
+
+Every register of the netlist drives only its inverted output (QN). The
+register record of synthesis gives, for each register bit that the change
+reads, the instance, its output pin and the polarity, and every one of them
+stores its value, so QN is the inverted bit and the data pins of irq_q and
+core_value_q[2] carry the true next value. The flag of the registered lane
+maximum, whose exponent is not decoded in A0, is formed from inverted bits
+as NOR3, NOR3 and NOR2 into a NAND3, whose output (nf_max_n) is low for a
+non-finite value.
+
+A first trial of the change formed the lanes' flags in the same way from the
+lane output registers. Their 16 inverted bits then had to reach spare
+clusters in the densest part of the logic band, and the router left 65 to
+124 violations there after repeated passes. Reading the quantizer's exponent
+decode instead (the special nets) removes those wires.
+
+Change 1: amax skips non-finite dx
+----------------------------------
+
+The lane choice becomes (high_wins and not special1) or special0, built as
+an inverter on special1, AOI21 and an inverter. The new select drives the
+loads that high_wins drove. An AND2 of amax_take and nf_max_n takes over the
+loads of amax_take, ahead of its OR with the clear. The clear therefore still
+opens the amax clock gate after a tile whose last beat was non-finite.
+
+The cases of the A0 structure work out as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - B1 outcome on this structure
+   * - (a) both lanes non-finite on a tile's first beat
+     - the choice takes lane 1, the registered maximum is non-finite and
+       the gate stays closed, so the held amax keeps the zero of its clear
+   * - (b) a tile with every dx non-finite
+     - no beat updates the held amax, which ends at the zero of its clear
+       (after a core reset too, since the reset clears it)
+   * - (c) lane 1 non-finite, lane 0 finite and larger than the held amax
+     - the choice takes lane 0, whose magnitude updates the held amax
+   * - (d) NONFINITE set, cleared by W1C at either clk_ctl phase, ctl_irq
+     - see change 2; the clear is the core-domain status_clear_q pulse, so
+       the clk_ctl phase of the write does not matter
+
+Change 2: NONFINITE
+-------------------
+
+A spare flip-flop on clk (free running, scan-stitched in A0) holds NONFINITE.
+Its next value is ((NONFINITE and not (status_clear_q and w_data_q[2])) or
+event) and not reset, where event is valid[10] and pass[10] of lane 0 (the
+quantizer's input valid) and either lane's special flag. The read value's bit 2
+becomes its A0 value or (NONFINITE and status_read), and the interrupt
+register's input becomes its A0 value or (NONFINITE and IRQ_ENABLE[1] and
+not control reset).
+
+Gate count
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Change
+     - Gates by cell
+     - Total
+   * - 1, amax
+     - INVx1 2, NOR3x1 2, NOR2x1 1, NAND3x1 1, AOI21x1 1, AND2x2 1
+     - 8
+   * - 2, NONFINITE
+     - NOR2x1 6, NOR3x1 2, OR2x2 2, INVx1 1, and one SDFHx1
+     - 11 and a flop
+
+scripts/spare_use.py counts the spares of each change from the
+A0 and B1 netlists and names each one. The spares taken, their places and the
+timing before and after are in the run record of the change (runs/).
