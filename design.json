@@ -70,7 +70,8 @@
       "+test=core_reset",
       "+test=ctl_reset",
       "+test=registers",
-      "+test=gamma_reload +stalls +seed=3"
+      "+test=gamma_reload +stalls +seed=3",
+      "+test=nonfinite"
     ]
   },
   "spec": "doc/specification.rst",

@@ -63,10 +63,10 @@ def statistics(x_codes, fmt_x):
     return fp32(mean), fp32(1.0 / math.sqrt(variance + 1e-5))
 
 
-def realistic_row(rng, fmt_x, fmt_dy, gradient_octaves=(-10.0, 3.0), center=None):
+def realistic_row(rng, fmt_x, fmt_dy, gradient_octaves=(-10.0, 3.0), center=None, spread=None):
     # activations around a row mean, gradients spread over many octaves
     center = rng.uniform(-1.0, 2.0) if center is None else center
-    spread = rng.uniform(0.5, 2.0)
+    spread = rng.uniform(0.5, 2.0) if spread is None else spread
     x_codes = [to_fp8(rng.gauss(center, spread), fmt_x) for _ in range(nbu.ROW_LENGTH)]
     low, high = gradient_octaves
     dy_codes = [to_fp8(rng.gauss(0.0, 1.0) * 2.0 ** rng.uniform(low, high), fmt_dy)
@@ -117,9 +117,10 @@ def fitting_scale(rows, gamma, formats, lanes):
 
 
 class Case:
-    def __init__(self, name, lanes):
+    def __init__(self, name, lanes, b1=False):
         self.name = name
         self.lanes = lanes
+        self.b1 = b1
         self.config = [(0, nbu.ONE) for _ in range(nbu.CONTEXTS)]
         self.items = []
         self.model = None
@@ -168,7 +169,7 @@ class Case:
         return beats
 
     def run(self):
-        model = nbu.NbuModel(self.lanes)
+        model = nbu.NbuModel(self.lanes, self.b1)
         for context, (formats, scale) in enumerate(self.config):
             model.write(nbu.ADDR_CTX_BASE + 8 * context, formats)
             model.write(nbu.ADDR_CTX_BASE + 8 * context + 4, scale)
@@ -178,11 +179,9 @@ class Case:
         self.model = model
         return model
 
-    def write(self, directory):
-        folder = os.path.join(directory, self.name)
-        os.makedirs(folder, exist_ok=True)
+    def files(self):
         model = self.model
-        files = {
+        return {
             "meta.hex": ["%08x" % len(self.stream), "%08x" % len(model.dx_beats),
                          "%08x" % len(model.dw_beats), "%08x" % len(model.tiles)],
             "config.hex": [line for formats, scale in self.config
@@ -193,8 +192,12 @@ class Case:
             "tiles.hex": ["%02x%02x%08x%08x" % (record.context, record.flags, record.applied_scale,
                                                 record.next_scale) for record in model.tiles],
         }
+
+    def write(self, directory, folder_name=None):
+        folder = os.path.join(directory, folder_name or self.name)
+        os.makedirs(folder, exist_ok=True)
         size = 0
-        for name, lines in files.items():
+        for name, lines in self.files().items():
             path = os.path.join(folder, name)
             with open(path, "w") as handle:
                 handle.write("".join(line + "\n" for line in lines))
@@ -217,9 +220,9 @@ def saturated_code(code, fmt):
     return code & 0x7F == nbu.FP8_FORMATS[fmt][2]
 
 
-def workload(lanes):
+def workload(lanes, b1=False):
     rng = random.Random(1001)
-    case = Case("workload", lanes)
+    case = Case("workload", lanes, b1)
     gamma = realistic_gamma(rng)
     case.load_gamma(gamma)
     for context, fmt in ((0, E4M3), (1, E5M2)):
@@ -273,9 +276,9 @@ def overflows(row, gamma, formats):
     return multiplied, added
 
 
-def formats_case(lanes):
+def formats_case(lanes, b1=False):
     rng = random.Random(2002)
-    case = Case("formats", lanes)
+    case = Case("formats", lanes, b1)
     layout = {2: (E5M2, E4M3, E4M3), 3: (E4M3, E5M2, E4M3), 4: (E5M2, E5M2, E4M3),
               5: (E4M3, E4M3, E5M2), 6: (E5M2, E5M2, E5M2)}
 
@@ -407,7 +410,177 @@ def formats_case(lanes):
         assert any(saturated_code(code, fmt) for code in codes)
     for row_index, fmt in ((8, E5M2), (11, E4M3), (12, E4M3), (14, E5M2)):
         assert all(is_nan_code(code, fmt) for code in dx_codes(model, row_index))
-    assert records[10].next_scale == exponent_word(-113)
+    if b1:
+        assert not any(record.next_scale in POISONED_SCALES for record in records)
+        assert [record.nonfinite for record in records] == [False] * 5 + [True] + [False] + [True] * 5
+    else:
+        assert records[10].next_scale == exponent_word(-113)
+    return case
+
+
+POISONED_SCALES = (exponent_word(-120), exponent_word(-113))
+OVERFLOW_GAMMA = 0x7F00
+
+
+def nonfinite_columns(model, row_index):
+    dx = model.row_dx[row_index]
+    return [column for column in range(nbu.ROW_LENGTH) if not nbu.is_finite(dx[column])]
+
+
+def lone_nan_row(rng, base_gamma, partner):
+    mean_code = to_fp8(1.0, E4M3)
+    x_codes = [mean_code] * nbu.ROW_LENGTH
+    dy_codes = [to_fp8(rng.uniform(-1.0, 1.0), E4M3) for _ in range(nbu.ROW_LENGTH)]
+    gamma = list(base_gamma)
+    for column, x_value, dy_value, gamma_value in ((200, 1.5, 2.0, 2.0 ** 107), (200 + partner, 1.5, -2.0, 2.0 ** 107),
+                                                   (1001, 1.125, 1.0, 2.0 ** 85)):
+        x_codes[column] = to_fp8(x_value, E4M3)
+        dy_codes[column] = to_fp8(dy_value, E4M3)
+        gamma[column] = to_bf16(gamma_value)
+    return Row(x_codes, dy_codes, nbu.widen_fp8(mean_code, E4M3), exponent_word(20)), gamma
+
+
+def nonfinite_case(lanes, b1=False):
+    rng = random.Random(7007)
+    case = Case("nonfinite", lanes, b1)
+
+    # Columns of gamma 2^127 overflow t1 = rstd * g to an infinite dx when dy is 1.75 and rstd is
+    # above 8/7, while g itself stays finite. x is set to the mean there, so xhat and g * xhat are
+    # zero. A column of +g and its partner of -g cancel exactly in S1: two lanes of one step in the
+    # lane sum, or two steps of one partial, where the large value absorbs the small lane sums in
+    # between. Every other column keeps dy zero under these gammas.
+    partner = 2 * lanes
+    single_pairs = ((0, partner), (2001, 2001 + partner), (3000, 3000 + partner))
+    single_columns = [column for pair in single_pairs for column in pair]
+    step_columns = (0, 1, 1200, 1201)
+    base_gamma = realistic_gamma(rng)
+    single_gamma = with_specials(base_gamma, single_columns, [OVERFLOW_GAMMA] * len(single_columns))
+    step_gamma = with_specials(base_gamma, step_columns, [OVERFLOW_GAMMA] * len(step_columns))
+
+    def quiet_row(formats):
+        fmt_x, fmt_dy, _ = formats
+        row = realistic_row(rng, fmt_x, fmt_dy, gradient_octaves=(-10.0, -4.0), spread=rng.uniform(0.3, 0.7))
+        row.mean_code = to_fp8(real(row.mean), fmt_x)
+        row.mean = nbu.widen_fp8(row.mean_code, fmt_x)
+        for column in set(single_columns) | set(step_columns):
+            row.dy_codes[column] = 0x00
+        return row
+
+    def overflow(row, formats, column, sign):
+        row.x_codes[column] = row.mean_code
+        row.dy_codes[column] = to_fp8(1.75 * sign, formats[1])
+
+    def peak(row, formats, column):
+        row.dy_codes[column] = to_fp8(rng.choice((1.0, -1.0)), formats[1])
+
+    e4m3 = (E4M3, E4M3, E4M3)
+    e5m2 = (E5M2, E5M2, E5M2)
+    mixed = (E4M3, E5M2, E4M3)
+    mixed_e5m2 = (E5M2, E4M3, E5M2)
+
+    # first step: +inf in lane 0 beside the tile's largest finite dx in lane 1
+    first = quiet_row(e4m3)
+    overflow(first, e4m3, 0, 1.0)
+    overflow(first, e4m3, partner, -1.0)
+    peak(first, e4m3, 1)
+    following = quiet_row(e4m3)
+
+    # mid-row, after a finite row: +inf in lane 1 beside the largest finite dx in lane 0
+    held = quiet_row(e5m2)
+    high_lane = quiet_row(e5m2)
+    overflow(high_lane, e5m2, 2001, 1.0)
+    overflow(high_lane, e5m2, 2001 + partner, -1.0)
+    peak(high_lane, e5m2, 2000)
+
+    # mid-row: +inf in lane 0 beside the largest finite dx in lane 1
+    low_lane = quiet_row(mixed)
+    overflow(low_lane, mixed, 3000, 1.0)
+    overflow(low_lane, mixed, 3000 + partner, -1.0)
+    peak(low_lane, mixed, 3001)
+
+    # both lanes of the first step and of a later step, with opposite signs in each step
+    both = quiet_row(mixed_e5m2)
+    for column, sign in ((0, 1.0), (1, -1.0), (1200, -1.0), (1201, 1.0)):
+        overflow(both, mixed_e5m2, column, sign)
+    peak(both, mixed_e5m2, 2500)
+
+    # every dx NaN from an E4M3 NaN x, so nothing saturates, on a context whose history is empty
+    all_nan = quiet_row(e4m3)
+    all_nan.x_codes[77] = 0x7F
+    after_nan = quiet_row(e4m3)
+
+    # every dx NaN or -inf from an E5M2 +inf dy, after a finite tile of the same context
+    before_infinite = quiet_row(e5m2)
+    all_infinite = quiet_row(e5m2)
+    all_infinite.dy_codes[333] = 0x7C
+
+    # A lone NaN needs t1 and t3 to overflow with one sign in one column: rstd 2^20, x = mean + 0.5
+    # and g = 2^108 there (with its partner of -g), and x = mean + 0.125 and g = 2^85 in a later step
+    # of the same partial, which takes S2 and c2 to 2^110. x is the mean everywhere else, and every
+    # finite dx is 2^93 or more.
+    lone_nan, lone_gamma = lone_nan_row(rng, base_gamma, partner)
+
+    case.configure(12, e4m3, fitting_scale([first], single_gamma, e4m3, lanes))
+    case.configure(13, e5m2, fitting_scale([held, high_lane], single_gamma, e5m2, lanes))
+    case.configure(14, mixed, fitting_scale([low_lane], single_gamma, mixed, lanes))
+    case.configure(15, mixed_e5m2, fitting_scale([both], step_gamma, mixed_e5m2, lanes))
+    case.configure(16, e4m3, fitting_scale([after_nan], step_gamma, e4m3, lanes))
+    case.configure(17, e5m2, fitting_scale([before_infinite], step_gamma, e5m2, lanes) - (3 << 23))
+
+    case.load_gamma(single_gamma)
+    case.tile(12, [first])
+    case.tile(12, [following])
+    case.tile(13, [held, high_lane])
+    case.tile(14, [low_lane])
+    case.load_gamma(step_gamma)
+    case.tile(15, [both])
+    case.tile(16, [all_nan])
+    case.tile(17, [before_infinite])
+    case.tile(17, [all_infinite])
+    case.tile(16, [after_nan])
+    case.configure(18, e4m3, fitting_scale([lone_nan], lone_gamma, e4m3, lanes))
+    case.load_gamma(lone_gamma)
+    case.tile(18, [lone_nan])
+    model = case.run()
+    records = model.tiles
+
+    # the inputs reach exactly the intended non-finite dx
+    expected = {0: [0, partner], 3: [2001, 2001 + partner], 4: [3000, 3000 + partner],
+                5: [0, 1, 1200, 1201], 6: list(range(nbu.ROW_LENGTH)), 8: list(range(nbu.ROW_LENGTH)),
+                10: [200, 200 + partner]}
+    for row_index in range(11):
+        assert nonfinite_columns(model, row_index) == expected.get(row_index, []), row_index
+    assert [record.saturated for record in records] == [True, False, True, True, True, False, False, True, False,
+                                                        True]
+    assert all(is_nan_code(code, E4M3) for code in dx_codes(model, 6))
+    assert nbu.is_nan(model.row_dx[10][200]) and not nbu.is_nan(model.row_dx[10][200 + partner])
+
+    # each of these tiles takes its next scale from the one dx beside a non-finite lane or step
+    for row_index, column, fmt in ((0, 1, E4M3), (3, 2000, E5M2), (4, 3001, E4M3), (5, 2500, E5M2), (10, 1001, E4M3)):
+        dx = model.row_dx[row_index]
+        largest = dx[column] & 0x7FFFFFFF
+        others = [value & 0x7FFFFFFF for index, value in enumerate(dx) if index != column and nbu.is_finite(value)]
+        if row_index == 3:
+            others += [value & 0x7FFFFFFF for value in model.row_dx[2]]
+        assert largest > max(others), row_index
+        assert nbu.next_scale(largest, fmt, nbu.ONE) != nbu.next_scale(max(others), fmt, nbu.ONE), row_index
+
+    contexts = [record.context for record in records]
+    assert contexts == [12, 12, 13, 14, 15, 16, 17, 17, 16, 18]
+    if b1:
+        assert [record.nonfinite for record in records] == [True, False, True, True, True, True, False, True, False,
+                                                            True]
+        for index in (0, 1, 2, 3, 4, 5, 7, 8, 9):
+            assert records[index].next_scale == records[index].applied_scale, index
+        assert records[5].amax == 0 and records[7].amax == 0
+        assert records[6].next_scale != records[6].applied_scale
+        assert records[8].applied_scale == case.config[16][1]
+    else:
+        for index, fmt in ((0, E4M3), (1, E4M3), (2, E5M2), (3, E4M3), (4, E5M2), (5, E4M3), (7, E5M2), (8, E4M3),
+                           (9, E4M3)):
+            assert records[index].next_scale == exponent_word(-120 if fmt == E4M3 else -113), index
+        assert records[1].applied_scale == records[8].applied_scale == exponent_word(-120)
+        assert records[6].next_scale != records[6].applied_scale
     return case
 
 
@@ -455,9 +628,9 @@ def coefficient_tie_row(rng, gamma):
     raise RuntimeError("no row puts c1 on a tie")
 
 
-def scale_case(lanes):
+def scale_case(lanes, b1=False):
     rng = random.Random(3003)
-    case = Case("scale", lanes)
+    case = Case("scale", lanes, b1)
     layout = {8: (E5M2, E4M3, E5M2), 9: (E4M3, E5M2, E4M3)}
     initial = {8: exponent_word(3), 9: exponent_word(-2)}
     for context, formats in layout.items():
@@ -529,9 +702,9 @@ def scale_case(lanes):
     return case
 
 
-def history_case(lanes):
+def history_case(lanes, b1=False):
     rng = random.Random(4004)
-    case = Case("history", lanes)
+    case = Case("history", lanes, b1)
     formats = (E4M3, E5M2, E5M2)
     gamma = realistic_gamma(rng)
     case.load_gamma(gamma)
@@ -563,9 +736,9 @@ def history_case(lanes):
     return case
 
 
-def gamma_reload_case(lanes):
+def gamma_reload_case(lanes, b1=False):
     rng = random.Random(5005)
-    case = Case("gamma_reload", lanes)
+    case = Case("gamma_reload", lanes, b1)
     formats = (E4M3, E4M3, E4M3)
     old_gamma = realistic_gamma(rng)
     new_gamma = realistic_gamma(rng, center=-0.75, spread=0.3)
@@ -590,9 +763,9 @@ def gamma_reload_case(lanes):
     return case
 
 
-def after_reset_case(lanes):
+def after_reset_case(lanes, b1=False):
     rng = random.Random(6006)
-    case = Case("after_reset", lanes)
+    case = Case("after_reset", lanes, b1)
     case.load_gamma(realistic_gamma(rng))
     case.tile(3, [realistic_row(rng, E4M3, E4M3) for _ in range(2)])
     model = case.run()
@@ -606,11 +779,13 @@ README = """\
 Test cases
 ==========
 
-The folders below are generated by model/gen_cases.py from the reference
-model (model/nbu_model.py) and must not be edited by hand. Run
-``python3 model/gen_cases.py`` to write them again. They were generated with
-LANES = {lanes}, the lane count of the build, which fixes the order of the
-row sums and therefore the dx bits.
+The bench's cases (after_reset, formats, gamma_reload, history, nonfinite,
+scale and workload) and their B1 variants (formats_b1 and nonfinite_b1) are
+generated by model/gen_cases.py from the reference model (model/nbu_model.py)
+and must not be edited by hand. Run ``python3 model/gen_cases.py`` to write
+the cases again and ``python3 model/gen_cases.py --b1`` to write the B1
+variants. They were generated with LANES = {lanes}, the lane count of the
+build, which fixes the order of the row sums and therefore the dx bits.
 
 Each case is a folder of plain ``$readmemh`` files with one fixed-width,
 lower-case hex value a line.
@@ -642,7 +817,8 @@ lower-case hex value a line.
      - one tile in stream order, {{context[7:0], flags[7:0], applied_scale[31:0],
        next_scale[31:0]}}
 
-In tiles.hex, flag bit 0 is set when a dx of the tile saturated,
+In tiles.hex, flag bit 0 is set when a dx of the tile saturated and flag bit
+1 when the tile sets STATUS.NONFINITE, which only a B1 variant can show.
 applied_scale is the value that LAST_SCALE takes at the end of the tile and
 next_scale the value that CTX_SCALE of the tile's context takes then. The
 last beat of every gamma load has tlast set, which the block ignores. Data
@@ -806,6 +982,114 @@ after_reset
   A gamma load and one tile of two rows on context 3, expected from the
   reset state (every format E4M3, every scale 1.0, empty history).
   config.hex holds the reset values.
+
+nonfinite
+  Ten tiles on contexts 12 to 18 whose dx include NaN or infinite values, in
+  chosen lanes and steps or in whole rows, and finite tiles after them. The
+  rows have activations with a spread of 0.3 to 0.7 (rstd above 1.4) and
+  gradients of 2^-10 to 2^-4, and in tiles 1, 3, 4 and 5 one column has a dy
+  of 1.0 or -1.0, which gives the tile's largest finite dx. Each context
+  starts from the scale that the rule gives for the largest finite dx of its
+  tiles, except context 17, which starts eight times lower. The inputs that
+  make each kind of non-finite dx are given in model/README.rst. Step numbers
+  below are those of LANES = 2.
+
+  .. list-table::
+     :header-rows: 1
+
+     * - Tile
+       - Context (x/dy/dx)
+       - Rows
+       - Contents
+     * - 1
+       - 12 (E4M3/E4M3/E4M3)
+       - 1
+       - after a gamma load with 2^127 in columns 0, 4, 2,001, 2,005, 3,000
+         and 3,004: +inf dx in lane 0 of the tile's first step (column 0),
+         the largest finite dx in lane 1 (column 1), and -inf in column 4
+     * - 2
+       - 12
+       - 1
+       - finite dx only
+     * - 3
+       - 13 (E5M2/E5M2/E5M2)
+       - 2
+       - a finite row, then +inf dx in lane 1 of step 1,000 (column 2,001)
+         beside the largest finite dx in lane 0 (column 2,000), and -inf in
+         column 2,005
+     * - 4
+       - 14 (E4M3/E5M2/E4M3)
+       - 1
+       - +inf dx in lane 0 of step 1,500 (column 3,000) beside the largest
+         finite dx in lane 1 (column 3,001), and -inf in column 3,004
+     * - 5
+       - 15 (E5M2/E4M3/E5M2)
+       - 1
+       - after a gamma load with 2^127 in columns 0, 1, 1,200 and 1,201:
+         +inf and -inf in both lanes of the first step, -inf and +inf in both
+         lanes of step 600, the largest finite dx in column 2,500
+     * - 6
+       - 16 (E4M3/E4M3/E4M3)
+       - 1
+       - an E4M3 NaN x in column 77: every dx NaN and none saturates; the
+         context's history is empty
+     * - 7
+       - 17 (E5M2/E5M2/E5M2)
+       - 1
+       - finite dx only, which raise the scale eightfold
+     * - 8
+       - 17
+       - 1
+       - an E5M2 +inf dy in column 333: every dx NaN or -inf
+     * - 9
+       - 16
+       - 1
+       - finite dx only
+     * - 10
+       - 18 (E4M3/E4M3/E4M3)
+       - 1
+       - after a gamma load for this row alone, rstd 2^20: a NaN dx in
+         column 200 and -inf in column 204 among finite dx of 2^93 and more
+
+  In A0 the amax of every tile with a NaN or infinite dx is NaN or infinite,
+  so the next scale of its context is 2^-120 (E4M3) or 2^-113 (E5M2), and it
+  stays there while the entry is in the history. Tiles 2 and 9 therefore run
+  at 2^-120, and every one of their dx codes is zero. Every tile with an
+  infinite dx saturates.
+
+B1 variants
+-----------
+
+A case whose expected output differs in B1 has a B1 variant, generated with
+the model's B1 switch, in a folder of the same name with ``_b1`` added. Its
+row stream and configuration are those of the case. The generator checks
+that every other case is the same in B1.
+
+formats_b1
+  In B1 the non-finite dx of tiles 6 and 8 to 12 are left out of the amax and
+  set NONFINITE, so no scale falls to 2^-120 or 2^-113, and tiles 7 to 12 run
+  at other scales than in A0.
+
+nonfinite_b1
+  Every tile with a NaN or infinite dx sets NONFINITE and keeps the scale of
+  its context. The amax of tiles 6 and 8 is zero: tile 6 keeps the initial
+  scale of context 16, since its history is empty, and tile 8 keeps the scale
+  that tile 7 set. Tiles 2 and 9 run at the scales of their contexts, and
+  tile 7 still raises the scale of context 17.
+
+Bad inputs of the project's own checks
+--------------------------------------
+
+The folders gating, outline, scan_shift, slvt_share, spare_map, spare_use,
+spares, xcheck and xor are written by hand, not generated (xor holds the
+generator of its bad GDS and the shape it adds). Each holds inputs that a
+check of the project's own must reject: gating (tests/gating/run.sh) a
+clock gate whose enable is stuck at 1, spare_map and spare_use
+(scripts/spare_map.py, scripts/spare_use.py) a DEF without spares, a cut DEF,
+an added cell, 31 gates in one change and an output on a net not named eco_,
+xor (scripts/gds_xor.py) one added M1 shape, and the others the checks of
+scripts/own_checks.mk. runs/checks.rst records the failure each was seen to
+give.
 """
 
 
@@ -820,23 +1104,35 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--out", default=os.path.join(REPOSITORY, "tests", "cases"))
     parser.add_argument("--lanes", type=int, default=2, choices=(1, 2, 4))
+    parser.add_argument("--b1", action="store_true",
+                        help="write the B1 variant of each case whose expected output B1 changes")
     arguments = parser.parse_args()
 
     start = time.time()
-    builders = (workload, formats_case, scale_case, history_case, gamma_reload_case, after_reset_case)
+    builders = (workload, formats_case, scale_case, history_case, gamma_reload_case, after_reset_case,
+                nonfinite_case)
     total = 0
     cases = []
     for builder in builders:
         case = builder(arguments.lanes)
-        size = case.write(arguments.out)
-        total += size
         cases.append(case)
+        folder = case.name
+        if arguments.b1:
+            base = case
+            case = builder(arguments.lanes, b1=True)
+            if case.files() == base.files():
+                print("%-15s same in B1" % case.name)
+                continue
+            folder = case.name + "_b1"
+        size = case.write(arguments.out, folder)
+        total += size
         model = case.model
-        print("%-13s %6d row beats %6d dx beats %6d dw beats %3d tiles %8d bytes" % (
-            case.name, len(case.stream), len(model.dx_beats), len(model.dw_beats), len(model.tiles), size))
+        print("%-15s %6d row beats %6d dx beats %6d dw beats %3d tiles %8d bytes" % (
+            folder, len(case.stream), len(model.dx_beats), len(model.dw_beats), len(model.tiles), size))
 
-    with open(os.path.join(arguments.out, "README.rst"), "w") as handle:
-        handle.write(README.format(lanes=arguments.lanes, table="".join(describe(case) for case in cases)))
+    if not arguments.b1:
+        with open(os.path.join(arguments.out, "README.rst"), "w") as handle:
+            handle.write(README.format(lanes=arguments.lanes, table="".join(describe(case) for case in cases)))
     print("wrote %s: %d bytes in %.1f s" % (arguments.out, total, time.time() - start))
 
 

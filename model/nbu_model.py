@@ -33,6 +33,7 @@ ADDR_CTX_BASE = 0x100
 
 STATUS_TILE_DONE = 1
 STATUS_SATURATED = 2
+STATUS_NONFINITE = 4
 
 
 def _round_pack(negative, magnitude, exponent):
@@ -65,6 +66,10 @@ def _round_pack(negative, magnitude, exponent):
 
 def is_nan(word):
     return (word & 0x7F800000) == INFINITY and (word & 0x7FFFFF) != 0
+
+
+def is_finite(word):
+    return (word & 0x7F800000) != INFINITY
 
 
 def add(a, b):
@@ -282,11 +287,13 @@ def pass_two_element(xhat, g, rstd, c1, c2):
 
 
 class RowResult:
-    def __init__(self, dx, codes, saturated, amax, pw, df, s1, s2, c1, c2):
+    def __init__(self, dx, codes, saturated, amax, finite_amax, nonfinite, pw, df, s1, s2, c1, c2):
         self.dx = dx
         self.codes = codes
         self.saturated = saturated
         self.amax = amax
+        self.finite_amax = finite_amax
+        self.nonfinite = nonfinite
         self.pw = pw
         self.df = df
         self.s1 = s1
@@ -320,14 +327,20 @@ def compute_row(x_codes, dy_codes, gamma, mean, rstd, formats, scale, lanes=2):
     codes = []
     saturated = False
     amax = 0
+    finite_amax = 0
+    nonfinite = False
     for column in range(len(x_codes)):
         value = pass_two_element(xhats[column], gs[column], rstd, c1, c2)
         code, clipped = quantize(mul(value, scale), fmt_dx)
         saturated |= clipped
         amax = max(amax, value & 0x7FFFFFFF)
+        if is_finite(value):
+            finite_amax = max(finite_amax, value & 0x7FFFFFFF)
+        else:
+            nonfinite = True
         dx.append(value)
         codes.append(code)
-    return RowResult(dx, codes, saturated, amax, pws, dfs, s1, s2, c1, c2)
+    return RowResult(dx, codes, saturated, amax, finite_amax, nonfinite, pws, dfs, s1, s2, c1, c2)
 
 
 def formats_of(value):
@@ -335,16 +348,17 @@ def formats_of(value):
 
 
 class TileRecord:
-    def __init__(self, context, saturated, applied_scale, next_scale_word, amax):
+    def __init__(self, context, saturated, applied_scale, next_scale_word, amax, nonfinite=False):
         self.context = context
         self.saturated = saturated
         self.applied_scale = applied_scale
         self.next_scale = next_scale_word
         self.amax = amax
+        self.nonfinite = nonfinite
 
     @property
     def flags(self):
-        return 1 if self.saturated else 0
+        return (1 if self.saturated else 0) | (2 if self.nonfinite else 0)
 
 
 class _Tile:
@@ -355,24 +369,30 @@ class _Tile:
         self.rows = 0
         self.saturated = False
         self.amax = 0
+        self.nonfinite = False
 
 
 class NbuModel:
     """Block-level model: row-stream beats and control accesses in, dx and dw beats out.
 
-    Outputs are appended to dx_beats and dw_beats as (tdata, tlast) and tile records
-    to tiles. The model has no notion of cycles: a row is computed when its last data
+    Outputs are appended to dx_beats and dw_beats as (tdata, tlast), each row's FP32 dx
+    to row_dx, and tile records to tiles. The model has no notion of cycles: a row is computed when its last data
     beat is consumed, and its tile ends there if the header marked the last row.
+    With b1 set it is the B1 stepping: the amax leaves NaN and infinite dx out, and
+    STATUS bit 2 (NONFINITE) records them.
     """
 
-    def __init__(self, lanes=2):
+    def __init__(self, lanes=2, b1=False):
         if lanes not in (1, 2, 4):
             raise ValueError("LANES must be 1, 2 or 4")
         self.lanes = lanes
+        self.b1 = b1
+        self.status_mask = 7 if b1 else 3
         self.gamma = [None] * ROW_LENGTH
         self.irq_enable = 0
         self.dx_beats = []
         self.dw_beats = []
+        self.row_dx = []
         self.tiles = []
         self.reset()
 
@@ -397,6 +417,8 @@ class NbuModel:
 
     @property
     def irq(self):
+        if self.status & STATUS_NONFINITE and self.irq_enable & 2:
+            return True
         return (self.status & self.irq_enable & 3) != 0
 
     # control registers
@@ -404,7 +426,7 @@ class NbuModel:
         address &= 0xFFC
         value &= 0xFFFFFFFF
         if address == ADDR_STATUS:
-            self.status &= ~value & 3
+            self.status &= ~value & self.status_mask
         elif address == ADDR_IRQ_ENABLE:
             self.irq_enable = value & 3
         elif ADDR_CTX_BASE <= address < ADDR_CTX_BASE + 8 * CONTEXTS:
@@ -485,15 +507,22 @@ class NbuModel:
             self.dbeta = [add(old, new) for old, new in zip(self.dbeta, result.df)]
 
         # dx beats
+        self.row_dx.append(result.dx)
         codes = result.codes
         for b in range(ROW_BEATS):
             word = codes[4 * b] | codes[4 * b + 1] << 8 | codes[4 * b + 2] << 16 | codes[4 * b + 3] << 24
             self.dx_beats.append((word, 1 if b == ROW_BEATS - 1 else 0))
         tile.rows += 1
         tile.saturated |= result.saturated
-        tile.amax = max(tile.amax, result.amax)
         if result.saturated:
             self.status |= STATUS_SATURATED
+        if self.b1:
+            tile.amax = max(tile.amax, result.finite_amax)
+            tile.nonfinite |= result.nonfinite
+            if result.nonfinite:
+                self.status |= STATUS_NONFINITE
+        else:
+            tile.amax = max(tile.amax, result.amax)
         self.header = None
         self.row_data = []
         if last:
@@ -511,7 +540,8 @@ class NbuModel:
         self.last_context = context
         self.last_scale = tile.scale
         self.status |= STATUS_TILE_DONE
-        self.tiles.append(TileRecord(context, tile.saturated, tile.scale, self.ctx_scale[context], tile.amax))
+        self.tiles.append(TileRecord(context, tile.saturated, tile.scale, self.ctx_scale[context], tile.amax,
+                                     tile.nonfinite))
 
         # drain
         for column in range(ROW_LENGTH):

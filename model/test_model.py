@@ -395,6 +395,102 @@ def test_block_tiles_and_history():
 
 
 
+def overflow_tile(model, x_code, dy_codes, rstd, context):
+    for word, user in beats_of_row([x_code] * nbu.ROW_LENGTH, dy_codes, nbu.widen_fp8(x_code, E4M3), rstd, 1,
+                                   context):
+        model.beat(word, user)
+
+
+def test_b1_amax_and_status():
+    # gamma 2^127 in columns 0 and 4 with dy of 1.75 and -1.75: g is finite, t1 = rstd * g is not,
+    # and the two cancel in S1; x is the mean everywhere, so xhat is zero
+    gamma = [0x3F80] * nbu.ROW_LENGTH
+    gamma[0] = gamma[4] = 0x7F00
+    dy_codes = [0x28 if j % 2 else 0xA8 for j in range(nbu.ROW_LENGTH)]
+    dy_codes[0] = 0x3E
+    dy_codes[4] = 0xBE
+    dy_codes[1] = 0x38
+    rstd = fp32(1.5)
+    results = {}
+    for b1 in (False, True):
+        model = nbu.NbuModel(b1=b1)
+        load_gamma(model, gamma)
+        model.write(nbu.ADDR_CTX_BASE + 8 * 3 + 4, fp32(16.0))
+        overflow_tile(model, 0x38, dy_codes, rstd, 3)
+        results[b1] = model
+    dx = results[False].row_dx[0]
+    check(dx[0], nbu.INFINITY, "dx of column 0")
+    check(dx[4], nbu.INFINITY | nbu.SIGN, "dx of column 4")
+    assert all(nbu.is_finite(value) for j, value in enumerate(dx) if j not in (0, 4))
+    assert results[True].row_dx[0] == dx and results[True].dx_beats == results[False].dx_beats
+    largest = max(value & 0x7FFFFFFF for j, value in enumerate(dx) if j not in (0, 4))
+    check(largest, dx[1] & 0x7FFFFFFF, "largest finite dx beside the infinity")
+
+    # A0: the amax is infinite and the next scale is the tiny one
+    a0 = results[False].tiles[0]
+    check(a0.amax, nbu.INFINITY, "A0 amax")
+    check(a0.next_scale, fp32(2.0 ** -120), "A0 next scale")
+    assert a0.saturated and a0.flags == 1
+
+    # B1: the amax is the largest finite dx, and NONFINITE is set
+    b1 = results[True].tiles[0]
+    check(b1.amax, largest, "B1 amax")
+    check(b1.next_scale, nbu.next_scale(largest, E4M3, fp32(16.0)), "B1 next scale")
+    assert b1.flags == 3
+
+    # STATUS and the interrupt
+    for model in results.values():
+        model.write(nbu.ADDR_IRQ_ENABLE, 2)
+        model.write(nbu.ADDR_STATUS, 3)
+    assert results[False].read(nbu.ADDR_STATUS) == 0 and not results[False].irq
+    assert results[True].read(nbu.ADDR_STATUS) == 4 and results[True].irq
+    results[True].write(nbu.ADDR_IRQ_ENABLE, 1)
+    assert not results[True].irq, "NONFINITE raises the interrupt under enable bit 1 only"
+    results[True].write(nbu.ADDR_IRQ_ENABLE, 3)
+    assert results[True].irq
+    results[True].write(nbu.ADDR_STATUS, 4)
+    assert results[True].read(nbu.ADDR_STATUS) == 0 and not results[True].irq
+    overflow_tile(results[True], 0x38, dy_codes, rstd, 3)
+    assert results[True].read(nbu.ADDR_STATUS) == 7
+    results[True].control_reset()
+    assert results[True].read(nbu.ADDR_STATUS) == 7, "a control reset keeps NONFINITE"
+    results[True].reset()
+    assert results[True].read(nbu.ADDR_STATUS) == 0, "a core reset clears NONFINITE"
+
+
+def test_b1_all_nonfinite():
+    # an E4M3 NaN x makes S2 and every dx NaN; nothing saturates
+    gamma = [0x3F80] * nbu.ROW_LENGTH
+    x_codes = [0x30 + j % 16 for j in range(nbu.ROW_LENGTH)]
+    x_codes[77] = 0x7F
+    dy_codes = [0x28 if j % 3 else 0xA8 for j in range(nbu.ROW_LENGTH)]
+    for b1, amax, scale in ((False, CANONICAL_NAN, fp32(2.0 ** -120)), (True, 0, fp32(8.0))):
+        model = nbu.NbuModel(b1=b1)
+        load_gamma(model, gamma)
+        model.write(nbu.ADDR_CTX_BASE + 8 * 9 + 4, fp32(8.0))
+        for word, user in beats_of_row(x_codes, dy_codes, fp32(0.5), nbu.ONE, 1, 9):
+            model.beat(word, user)
+        record = model.tiles[0]
+        assert all(nbu.is_nan(value) for value in model.row_dx[0])
+        check(record.amax, amax, "amax")
+        check(record.next_scale, scale, "next scale")
+        assert not record.saturated
+        check(model.read(nbu.ADDR_STATUS), 5 if b1 else 1, "STATUS")
+
+    # the same row after a finite tile keeps that tile's scale in B1
+    model = nbu.NbuModel(b1=True)
+    load_gamma(model, gamma)
+    finite = list(x_codes)
+    finite[77] = 0x30
+    for codes in (finite, x_codes):
+        for word, user in beats_of_row(codes, dy_codes, fp32(0.5), nbu.ONE, 1, 9):
+            model.beat(word, user)
+    first, second = model.tiles
+    assert first.next_scale != nbu.ONE
+    check(second.applied_scale, first.next_scale, "applied scale")
+    check(second.next_scale, first.next_scale, "scale kept by the all-NaN tile")
+
+
 def main():
     tests = [(name, value) for name, value in sorted(globals().items())
              if name.startswith("test_") and callable(value)]
