@@ -17,6 +17,7 @@ runs=(
   "+test=core_reset"
   "+test=ctl_reset"
   "+test=registers"
+  "+test=nonfinite"
 )
 
 # every file in rtl/, then the models and the bench
