@@ -286,11 +286,14 @@ so-timing: final
 	signoff run signoff/nbu.toml --only slack,electrical,clocks --out build/so-timing -j $(THREADS)
 
 # A0 and its views, then B1 from the routed A0, then the sign-off command and
-# the own scripts for each; every part runs, and any miss fails the target
+# the own scripts for each; every part runs, and any miss fails the target.
+# SIGNOFF_ARGS=--record renews runs/signoff.csv.
+SIGNOFF_ARGS ?=
+
 signoff: final views b1
-	@status=0; signoff run signoff/nbu.toml -j 8 --out build/signoff || status=1; \
+	@status=0; signoff run signoff/nbu.toml -j 8 --out build/signoff $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
-	signoff run signoff/nbu_b1.toml -j 8 --out build/signoff-b1 || status=1; \
+	signoff run signoff/nbu_b1.toml -j 8 --out build/signoff-b1 $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) --no-print-directory own-checks-b1 || status=1; \
 	exit $$status
 
