@@ -2,7 +2,8 @@ Own checks seen to fail
 =======================
 
 Each check that the project writes was run once on a bad input and seen to
-fail, as listed here. The bad inputs were made for that run and removed.
+fail, as listed here. The bad inputs in tests/cases/ are kept there; the
+others were made for that run and removed.
 
 .. list-table::
    :header-rows: 1
@@ -42,3 +43,32 @@ fail, as listed here. The bad inputs were made for that run and removed.
    * - equivalence target
      - a compared copy of the netlist with an undriven net
      - refused, exit 3
+   * - tests/gating/run.sh
+     - tests/cases/gating/lane_gate_open.patch, the lane clock-gate enable
+       held at 1 (the surviving mutant 92)
+     - both lane gates passed every idle edge (166 of 166 after the last
+       beat, 1,033 of 1,033 before the first row), exit 1
+   * - scripts/gds_xor.py
+     - a copy of the A0 GDS with one 18 x 300 nm M1 bar added
+       (tests/cases/xor); a missing file, a missing top cell and a missing
+       layer map
+     - "XOR NOT EMPTY: M1 drawing 19/0", exit 1; "XOR FAILED", exit 2
+   * - scripts/spare_map.py
+     - tests/cases/spare_map: a DEF without spares, a cut DEF, and a used
+       list that names a cell that is not a spare
+     - exit 1, exit 2, exit 1
+   * - scripts/spare_use.py
+     - tests/cases/spare_use: an added cell, 31 gates in one change, a used
+       spare driving a net not named eco_
+     - "FAIL added eco_amax_buffer", "FAIL change amax uses 31 spares",
+       "FAIL ... not one eco_ net", exit 1 each
+   * - scripts/reset_known.py, through the four-state reset simulation
+     - the chains of commit 5df1525, which ended on flops without reset
+     - the simulation read 12 of 16 scan_out unknown, exit 1 (signoff-2)
+   * - B1 bench (eco/b1_bench.patch)
+     - the A0 RTL, and five faults put into copies of the B1 RTL (a clear
+       that wins over an event, an unqualified lane choice, NONFINITE under
+       enable bit 0, a control reset that clears NONFINITE, NaN not
+       detected)
+     - A0: formats, registers, nonfinite and nonfinite_reset failed; each
+       fault caught by nonfinite or nonfinite_reset
