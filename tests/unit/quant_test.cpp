@@ -37,10 +37,11 @@ class Checker {
       tile_left_ = 0;
       amax_known_ = false;
     }
-    if (!reset && tile_left_ == 0 && random_.pick(8) == 0) start_tile();
+    // a tile starts two cycles after the last one ends at the soonest, since
+    // the held amax is cleared in the cycle after it is handed on
+    if (!reset && tile_left_ == 0 && cycle > tile_end_ + 2 && random_.pick(8) == 0) start_tile();
     const bool send = !reset && tile_left_ > 0 && random_.pick(3) != 0;
     top_.in_valid = (top_.in_valid & ~bit) | (send ? bit : 0);
-    top_.in_tile_first = (top_.in_tile_first & ~bit) | ((send && tile_step_ == 0) ? bit : 0);
     top_.in_tile_last = (top_.in_tile_last & ~bit) | ((send && tile_left_ == 1) ? bit : 0);
     top_.fmt_dx = (top_.fmt_dx & ~bit) | (format_ ? bit : 0);
     top_.scale_exp[size_] = scale_exp_;
@@ -63,7 +64,10 @@ class Checker {
     ++tile_step_;
     last_send_ = cycle;
     amax_known_ = false;
-    if (--tile_left_ == 0) amax_events_.push_back({cycle + LATENCY, running_});
+    if (--tile_left_ == 0) {
+      amax_events_.push_back({cycle + LATENCY, running_});
+      tile_end_ = cycle;
+    }
   }
 
   void check(uint64_t cycle) {
@@ -93,11 +97,14 @@ class Checker {
       const uint32_t expected = amax_events_.front().amax;
       if (top_.amax[size_] != expected) fail("amax", cycle, top_.amax[size_], expected);
       amax_events_.pop_front();
-      amax_known_ = last_send_ + LATENCY < visible;
-      held_ = top_.amax[size_];
+      amax_known_ = false;
+      cleared_ = visible + 1;
       ++tiles_;
-    } else if (amax_known_ && top_.amax[size_] != held_) {
-      fail("amax not held", cycle, top_.amax[size_], held_);
+    } else if (visible == cleared_) {
+      amax_known_ = true;
+    }
+    if (!amax_want && amax_known_ && top_.amax[size_] != 0) {
+      fail("amax not cleared after it was taken", cycle, top_.amax[size_], 0);
     }
   }
 
@@ -157,8 +164,9 @@ class Checker {
   uint32_t running_ = 0;
   std::deque<AmaxEvent> amax_events_;
   bool amax_known_ = false;
+  uint64_t cleared_ = 0;
+  uint64_t tile_end_ = 0;
   uint64_t last_send_ = 0;
-  uint32_t held_ = 0;
   uint64_t steps_ = 0;
   uint64_t tiles_ = 0;
   uint64_t saturations_ = 0;
