@@ -116,3 +116,39 @@ Two static IR analyses of the block are made, and the 3% limit holds in both.
 
 The chip top must feed the straps at least as densely as the second case, and
 must budget its own drop separately, since the drops of the two levels add.
+
+B1 stepping
+-----------
+
+B1 is a metal-only change of A0 (specification, section Respin B1). Its
+ports, pin shapes, outline, placement, clock tree and power grid are those of
+A0, and its GDS equals A0's on every device layer, M1 and V0. At the
+registers, B1 adds STATUS bit 2 (NONFINITE), which is set by a NaN or
+infinite dx, cleared by writing one, and raises ctl_irq under IRQ_ENABLE
+bit 1 (interface specification, section NONFINITE (B1)). A0 reads that bit
+as zero. The running amax of B1 leaves non-finite dx out, so the next scale
+of a tile with such values differs from A0's.
+
+.. list-table::
+   :header-rows: 1
+
+   * - View (make b1-views, build/b1/flow/views)
+     - Against A0
+   * - GDS
+     - metal layers M2 and above and vias V1 and above differ
+   * - LEF
+     - the same pins and obstructions
+   * - Liberty, slow and fast
+     - the same arcs; timing of ctl_irq and of paths through the changed
+       nets may differ by a few ps
+   * - netlist
+     - 20 spare cells reconnected (nets eco_amax_* and eco_nonfinite_*),
+       no cell added, removed or resized
+   * - SPEF
+     - the rerouted nets differ
+   * - SDC by mode
+     - the same constraints
+
+The chip top takes the B1 views in place of the A0 ones. Its own timing
+closure against the block need not change, since ports and budgets are the
+same, but its flat timing should be run again on the B1 Liberty and SPEF.
