@@ -159,7 +159,7 @@ and the plan alone.
      - A0 clears the held amax after the scaling unit has taken it and at
        core reset, so the update is a plain compare. The lane choice, the
        update, each lane's exponent decode and the STATUS read select are
-       kept nets. B1 then needs 8 and 11 spare gates (Respin B1
+       kept nets. B1 then needs 9 and 11 spare gates (Respin B1
        implementation).
      - B1 bench runs (eco/b1_bench.patch); equivalence of the B1 netlist
        with the patched RTL; the B1 run record (runs/)
@@ -255,3 +255,20 @@ and the plan alone.
      - None needed. A beat is at the quantizer input for one cycle only,
        since the lane clock gate is open while any lane stage is valid.
      - B1 bench run of a clear while non-finite beats stream
+   * - P7
+     - The new lane choice is driven by one spare INVx1 into 32 select pins,
+       and a spare cannot be resized.
+     - medium
+     - Two inverters share the loads, west and east half.
+     - electrical check of nbu_b1: 325 ps slew over the 320 ps limit in
+       signoff-3 with one inverter; the run with two is in runs/eco-1.rst
+   * - P8
+     - A kept net holds its value but not its fan-out: repair copied the
+       compare's last gate behind high_wins, and an inverter behind the
+       copy drove the other arm of the 31 selects, so B1 qualified only one
+       arm and lane_max_q took wrong values on a non-finite lane.
+     - high
+     - The change finds copies of the kept net's driver by their inputs and
+       moves their loads as well.
+     - equiv and rtl checks of nbu_b1: 31 lane_max_q registers differed in
+       signoff-3, none after the fix (runs/signoff-3.rst)

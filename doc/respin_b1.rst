@@ -57,8 +57,12 @@ Change 1: amax skips non-finite dx
 ----------------------------------
 
 The lane choice becomes (high_wins and not special1) or special0, built as
-an inverter on special1, AOI21 and an inverter. The new select drives the
-loads that high_wins drove. An AND2 of amax_take and nf_max_n takes over the
+an inverter on special1, AOI21 and two inverters. Repair after synthesis
+copied the last gate of the compare (its copy reads the same nets), and an
+inverter behind the copy drives the other arm of the selects. The new choice
+therefore takes over the loads of high_wins and of the copy, that inverter
+included, 32 pins shared between the two inverters, west and east half,
+since one INVx1 gave them a slew over the limit (run signoff-3). An AND2 of amax_take and nf_max_n takes over the
 loads of amax_take, ahead of its OR with the clear. The clear therefore still
 opens the amax clock gate after a tile whose last beat was non-finite.
 
@@ -102,8 +106,8 @@ Gate count
      - Gates by cell
      - Total
    * - 1, amax
-     - INVx1 2, NOR3x1 2, NOR2x1 1, NAND3x1 1, AOI21x1 1, AND2x2 1
-     - 8
+     - INVx1 3, NOR3x1 2, NOR2x1 1, NAND3x1 1, AOI21x1 1, AND2x2 1
+     - 9
    * - 2, NONFINITE
      - NOR2x1 6, NOR3x1 2, OR2x2 2, INVx1 1, and one SDFHx1
      - 11 and a flop

@@ -536,7 +536,10 @@ The margin of 2.16 um is a whole number of sites, rows and M4 tracks. The
 outline is frozen with the RTL: RTL freeze is declared at commit d3e3f92,
 after the first full pass to GDS (run signoff-1). From then on an RTL change
 needs a reason from a report, a review or a failing test, named in its
-commit. The row buffer and gamma store sit in
+commit. Two such changes followed, both to carry B1 on A0 with the outline
+unchanged: the cleared amax and the kept nets (design review F1, commit
+0ed066b) and the kept exponent decode of the quantizer (B1 trial eco-1,
+commit 8b7b0f1). The row buffer and gamma store sit in
 the north-west above the lanes, the accumulators in the north-east above the
 read-modify-write logic and the dw output, each facing pair mirrored so that
 the pins of both face a channel that opens south. The macros are flipped so

@@ -182,7 +182,7 @@ namespace eval eco {
             set y [expr {$y / [llength $inputs]}]
         }
         set inst [spare $kind $x $y]
-        set pins [dict get {INVx1 {A} NAND2x1 {A B} NOR2x1 {A B} AND2x2 {A B} OR2x2 {A B}
+        set pins [dict get {INVx1 {A} BUFx2 {A} NAND2x1 {A B} NOR2x1 {A B} AND2x2 {A B} OR2x2 {A B}
             NAND3x1 {A B C} NOR3x1 {A B C} AOI21x1 {A1 A2 B} OAI21x1 {A1 A2 B}} $kind]
         foreach pin $pins net $inputs {
             connect [$inst findITerm $pin] $net
@@ -250,8 +250,62 @@ set special_low [eco::net {u_quant.g_lane[0].u_quantize.special}]
 set high_finite [eco::gate amax INVx1 [list $special_high]]
 set choice_n [eco::gate amax AOI21x1 [list $high_wins $high_finite $special_low]]
 set choice_gate $eco::last
-set choice [eco::gate amax INVx1 [list $choice_n]]
-eco::move_loads $high_wins $choice [list [$choice_gate findITerm A1]]
+
+# Repair after synthesis may have cloned the choice's last gate, with an
+# inverter behind the clone that drives the other arm of the selects. Such
+# clones read the same nets as the kept driver, and their loads move to the
+# new choice too, so that inverter keeps its own wires to the selects.
+set direct {}
+foreach iterm [$high_wins getITerms] {
+    if {[$iterm isInputSignal] && $iterm ne [$choice_gate findITerm A1]} {
+        lappend direct $iterm
+    }
+}
+set driver ""
+foreach iterm [$high_wins getITerms] {
+    if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+    }
+}
+proc input_nets {inst} {
+    set nets {}
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+            lappend nets [[$iterm getNet] getName]
+        }
+    }
+    return [lsort $nets]
+}
+set family [regsub {x[0-9a-z]+_ASAP7.*$} [[$driver getMaster] getName] {}]
+set driver_inputs [input_nets $driver]
+foreach inst [$eco::block getInsts] {
+    if {$inst eq $driver || [regsub {x[0-9a-z]+_ASAP7.*$} [[$inst getMaster] getName] {}] ne $family} continue
+    if {[input_nets $inst] ne $driver_inputs} continue
+    set clone [[$inst findITerm Y] getNet]
+    puts "eco: [$inst getName] is a copy of the lane choice's driver"
+    foreach iterm [$clone getITerms] {
+        if {[$iterm isInputSignal]} {
+            lappend direct $iterm
+        }
+    }
+}
+
+# The choice drives the select pins of the lane maximum. One spare INVx1
+# gave them a slew of 325 ps at SS, over the 320 ps limit, so two inverters
+# share them, split in x.
+set loads [lsort -integer -index 0 [lmap iterm $direct {
+    list [lindex [eco::center [$iterm getInst]] 0] $iterm
+}]]
+set half [expr {[llength $loads] / 2}]
+set west [lmap entry [lrange $loads 0 [expr {$half - 1}]] { lindex $entry 1 }]
+set east [lmap entry [lrange $loads $half end] { lindex $entry 1 }]
+foreach group [list $west $east] {
+    set choice [eco::gate amax INVx1 [list $choice_n] [[[lindex $group 0] getInst] getName]]
+    foreach iterm $group {
+        eco::connect $iterm $choice
+    }
+}
+puts "eco: the lane choice takes over [llength $direct] pins"
 
 set take [eco::net u_quant.amax_take]
 set maximum_n [eco::exponent_ones_n amax u_quant.lane_max_q]

@@ -7,52 +7,66 @@ reciprocal deviation, returns the FP8 input gradient dx with a per-tensor
 power-of-two scale and a running amax, and accumulates the FP32 weight and
 bias gradients of a tile of rows, which it drains at tile end. It is one
 flat ASAP7 block of about 50,000 cells and 18 SRAMs, closed at 1.0 GHz at
-the slow corner (SS, 0.63 V, 100 C), with spare cells for a metal-only
-respin (B1).
+the slow corner (SS, 0.63 V, 100 C). The A0 stepping carries spare cells,
+and the B1 stepping is a metal-only change of A0 that keeps NaN and infinite
+dx out of the running amax and records them in STATUS bit 2.
 
-![Routed layout of nbu: the SRAMs in a band along the north edge, the logic below them, pins on the west, east and south edges](doc/images/layout.png)
+![Floorplan of nbu: 18 SRAMs along the north edge with the amax history below them, the logic band in the south half, spare clusters in yellow, pins on the west, east and south edges](doc/images/layout.png)
 
-Routed layout, 280.9 x 177.1 um (drawn by `make image` from the final DEF).
+A0, 280.9 x 177.1 um: SRAMs (green), logic cells (blue), spare clusters
+(yellow) and pins (drawn by `make image` from the final DEF, routing left
+out).
 
 ## Targets and results
 
-Figures come from the sign-off runs signoff-1 and signoff-2
-(runs/signoff-1.rst) and from the runs named in runs/README.rst. signoff-2,
-the whole run of `make signoff` on the layout that commit 5df1525 builds,
-ended in **SIGNOFF PASS** (29 checks passed, 5 not applicable). The design
-is nevertheless not yet signed off as a whole: the project's own four-state
-reset simulation, which covers what the command does not, fails on scan_out
-(signoff/pending), and the respin B1 is still to come.
+Release 1.0. The figures come from run signoff-3 (runs/signoff-3.rst), one
+`make signoff SIGNOFF_ARGS=--record` from a clean checkout of commit
+{COMMIT} with an empty build folder, which rebuilt A0, then B1 from the
+routed A0, and ran the sign-off command and the own scripts for both.
 
-| Target (specification) | Limit | Measured | Run |
+| Target (specification) | Limit | A0 | B1 |
 |---|---|---|---|
-| clock, slow corner (SS, 0.63 V, 100 C) | 1.0 ns | setup slack +46.7 ps | signoff-1 |
-| hold, all corners | >= 0 | +9.1 ps (FF) | signoff-1 |
-| shift mode, fast corner hold (R3) | >= 0 | +9.1 ps; setup +4.74 ns | signoff-1 |
-| row_cycles (bench) | <= 4,160 | 4,112 | signoff-1, bench |
-| turnaround_cycles (bench) | <= 40 | 29 | signoff-1, bench |
-| cells after synthesis | about 50,000 with spares | 48,312 + 1,880 spares, 18 SRAMs | synth-1 |
-| clock insertion clk / clk_ctl | <= 350 / 420 ps | 211.7 / 211.0 ps mean (SS) | signoff-1 |
-| clock skew over every sink | <= 80 ps | 42.0 ps (sign-off), 61.6 ps (own script) | signoff-1 |
-| clock slew | <= 60 ps | 46.7 ps | signoff-1 |
-| IR drop (static) | <= 3 % | VDD 1.09 %, VSS 1.00 % | signoff-1 |
-| power, workload at TT | recorded | 148.8 mW (131.3 mW SRAMs) | signoff-1 |
-| routing layers | M2 to M7 | 0 nets above M7, 0 DRC | signoff-1 |
-| SLVT share | <= 32 % | 22.5 % | signoff-1, own scripts |
-| spares | 2 to 3 % of cell area, <= 25 um | 2.67 %, 24.4 um | signoff-1, own scripts |
-| outline | near 1.6:1, 54 % start | die 280.908 x 177.12 um, core 276.588 x 172.8 um (1.60), 54.2 % placed, 55.1 % final | place-1, signoff-1 |
-| scan | 16 chains within one flop | 660 to 661 flops, shift simulation passes | own scripts |
-| coverage | >= 90 % | lines 100 %, branches 99.4 % | signoff-1 |
-| no unknown output after reset | none | 12 scan_out unknown in func mode (open) | own scripts |
+| sign-off command | SIGNOFF PASS | **SIGNOFF PASS**, 28 checks | {B1_VERDICT} |
+| setup slack, SS | >= 0 at 1.0 ns | +24.4 ps | {B1_SETUP} |
+| hold slack, all corners | >= 0 | +8.2 ps (FF) | {B1_HOLD} |
+| shift mode (100 MHz) | >= 0 | setup +4.72 ns, hold +8.2 ps | {B1_SHIFT} |
+| row_cycles, bench | <= 4,160 | 4,112 | {B1_ROW} |
+| turnaround_cycles, bench | <= 40 | 29 | {B1_TURN} |
+| cells | about 50,000 with spares | 47,952 after synthesis, 1,880 spares, 18 SRAMs | the same cells |
+| clock insertion clk / clk_ctl, SS | <= 350 / 420 ps | 211.6 / 206.5 ps | {B1_LAT} |
+| clock skew | <= 80 ps | 35.7 ps | {B1_SKEW} |
+| clock slew | <= 60 ps | 45.8 ps | {B1_SLEW} |
+| static IR drop | <= 3 % | 1.09 % | {B1_IR} |
+| power, workload | recorded | 148.3 mW (131.3 mW SRAMs) | {B1_POWER} |
+| DRC, routing | 0 | 0, 0 | {B1_DRC} |
+| signal layers | M1 to M7 | M2 to M7 | M2 to M7 |
+| coverage, lines and branches | >= 90 % | 100 %, 100 % | {B1_COV} |
+| mutants caught, all and control | bars of the command | 100 %, 90 % | {B1_MUT} |
+| SLVT share | <= 32 % | 13.95 % (8,060 of 57,772 cells) | {B1_SLVT} |
+| spares | 2 to 3 % of cell area, <= 25 um | 2.68 %, farthest logic cell 24.4 um | the same cells |
+| outline | near 1.6:1, 54 % start, fixed | die 280.908 x 177.12 um, core 1.60:1, 54.1 % placed, 55.0 % final | the same |
+| scan | 16 balanced chains | 16 chains of 660 to 661 flops, shift simulation passes | {B1_SCAN} |
+| no unknown output after reset | none | none (13 control outputs over 380 cycles, four-state) | {B1_XCHECK} |
+| clock gates close when idle | every gate | 194 of 199 gates closed in every idle window, 5 open by their enable | RTL test of A0 only |
+| B1 change size | <= 30 gates a change | | amax 8, NONFINITE 11 and a flop |
+| cells added, moved, resized | 0 | | 0, 0, 0 |
+| base-layer XOR, A0 against B1 | empty | | {B1_XOR} |
 
-Closed: RTL (frozen, see below), model, bench (11 runs, mutants),
-constraints, layout to GDS with the hand-off views, sign-off checks other
-than those named above. Open: the four-state miss on scan_out, mutant 92
-(a clock-gate enable that changes power only), and the metal-only respin (B1).
+Closed: A0 and B1 RTL, model and bench, constraints, layout to GDS, the B1
+change, the hand-off views of both steppings, the sign-off runs and own
+scripts listed above. Open, each in signoff/pending or below:
 
-RTL freeze: the RTL is frozen at commit d3e3f92 (rtl/ last changed in
-0d1fe71 and 9968f72). From here an RTL change needs a reason from a report,
-a review or a failing test, named in its commit.
+- The sign-off command's frozen check counts each new VIA12 on an M1 pin as
+  an M1 change (628 in B1), though no M1 shape changes. The item is a tool
+  row in signoff/pending, and the base-layer XOR stands in for it.
+- {B1_EQUIV_NOTE}
+- Two mutants of the sign-off draw survive: a read-data clock gate of a
+  256x128 bank that also opens on writes, and an adder's zero flag stuck at
+  0 in a row sum. Neither changes a port in any test so far.
+- The four-lane form of the B1 lane reduction is written but neither built
+  nor simulated; the build has two lanes.
+
+{SIGNED_OFF}
 
 ## Use
 
@@ -60,28 +74,32 @@ a review or a failing test, named in its commit.
 |---|---|
 | `make ci` | the checks of every landing (the test command of CI) |
 | `make synth`, `make place` | synthesis, and the layout through detailed placement, into build/ |
-| `make final`, `make views` | the routed GDS and DEF, and the hand-off views (LEF, Liberty and SPEF by corner, netlist, SDC by mode) |
-| `make signoff` | the whole design from a clean checkout to GDS, then the full sign-off and the project's own scripts |
-| `make image` | the layout picture of the routed DEF |
+| `make final`, `make views` | the routed A0 GDS and DEF, and its hand-off views (LEF, Liberty and SPEF for the slow and fast corners, netlist, SDC by mode) |
+| `make b1` | B1 from the routed A0: the patched RTL copy and its synthesis, the metal-only change, GDS, views, base-layer XOR and spare map |
+| `make b1-equiv`, `make b1-timing` | equivalence of the B1 netlist with the patched RTL; slack of the touched paths, A0 against B1 |
+| `make signoff` | A0, then B1, from a clean checkout, then the sign-off command and the own scripts for both |
+| `make image` | the layout picture of the routed A0 DEF |
 
 The project needs the `signoff` command, which is its sign-off, and the
 synthesis, layout, simulation and equivalence tools listed in
 [tools/README.rst](tools/README.rst), with OpenROAD-flow-scripts, OpenROAD,
 Yosys, Verilator, KLayout and Python 3. build/ may be a link to a folder
-elsewhere; every result is rebuilt from committed files.
+elsewhere; every result is rebuilt from committed files, and nothing built
+is committed.
 
 ## Contents
 
 | Folder | Contents |
 |---|---|
-| doc/ | specification, interface, integration notes, design review |
-| rtl/ | SystemVerilog, one module per file, top `nbu` |
-| model/ | bit-exact reference model and the generator of tests/cases/ |
+| doc/ | specification, interface, integration notes, design review, B1 implementation |
+| rtl/ | SystemVerilog of A0, one module per file, top `nbu` |
+| eco/ | the B1 changes of the RTL and bench, as patches |
+| model/ | bit-exact reference model with its B1 switch, and the generator of tests/cases/ |
 | tb/ | self-checking top-level testbench and simulation models |
-| tests/ | generated test cases, unit tests of the arithmetic |
+| tests/ | generated test cases, unit tests, the clock-gate activity test, bad inputs of the own checks |
 | constraints/ | func and shift modes, and the flow's own file |
-| flow/ | floorplan, macro, pin, grid, scan, spare, clock and routing scripts |
+| flow/ | floorplan, macro, pin, grid, scan, spare, clock, routing and B1 change scripts |
 | scripts/ | checks of the project's own, reports, CI |
-| signoff/ | sign-off configuration, locked limits, open items |
+| signoff/ | sign-off configurations of A0 and B1, locked limits, open items |
 | runs/ | table of runs and a record of each that decided something |
 | tools/ | everything that names the four tools, with their versions |
