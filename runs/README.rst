@@ -70,3 +70,43 @@ are estimates.
      - 57,586 with fill and taps
      - 8,566
      - signoff-1.rst
+   * - eco-1
+     - B1 change on the routed A0, GDS
+     - +160.7 on the lane choice (own script, no derate)
+     - 
+     - +43.9 (touched paths)
+     - 0
+     - 0 after two further passes
+     - 21 spares reconnected, none added
+     - 8,541
+     - eco-1.rst
+   * - signoff-3 (A0)
+     - GDS, whole sign-off from a clean checkout (make signoff)
+     - +24.4
+     - 0
+     - +8.2 (FF)
+     - 0 (routed)
+     - 0
+     - 57,772 with fill and taps
+     - 8,541
+     - signoff-3.rst
+   * - signoff-3 (B1)
+     - GDS, sign-off of the first B1 change, stopped
+     - met
+     - 
+     - met
+     - 0 (routed)
+     - 0
+     - 57,772 with fill and taps
+     - 8,541
+     - signoff-3.rst (equiv, rtl, slew failed)
+   * - signoff-4
+     - GDS, sign-off of B1 (b7e80f3), stopped
+     - -45.5
+     - -1,285
+     - +8.2 (FF)
+     - 0 (routed)
+     - 0
+     - 57,772 with fill and taps
+     - 8,541
+     - signoff-3.rst

@@ -1,8 +1,8 @@
 eco-1: the B1 change on the routed A0 database
 ===============================================
 
-The B1 change (doc/respin_b1.rst) was tried on the routed A0 database of
-commit 8df6fb0 with ``make b1``: flow/eco_b1.tcl reconnects spares on
+The B1 change (doc/respin_b1.rst) was tried on the routed A0 database with
+``make b1`` (first at commit 8df6fb0, last at commit b7e80f3): flow/eco_b1.tcl reconnects spares on
 6_final.odb, the touched nets are routed again on M2 to M7, and the flow's
 final report and GDS merge run on the result in build/b1/flow.
 
@@ -35,13 +35,25 @@ router leaves 2 violations and one further pass ends with none.
 Spares and timing
 -----------------
 
-scripts/spare_use.py on the A0 and B1 netlists:
+Run signoff-3 then found two faults of that change on B1 (runs/signoff-3.rst).
+The equiv and rtl checks failed on the 31 lane_max_q registers: repair had
+copied the last gate of the compare behind high_wins (remap5767, which reads
+the same nets), and an inverter behind the copy drove the other arm of the
+selects, which the change did not reach. The electrical check failed on a
+325 ps slew (limit 320 ps) at the 32 select pins that one spare INVx1 drove.
+The change now finds copies of the kept net's driver by their inputs and
+moves their loads too, and two inverters share the 32 pins. A trial that
+drove the inverted arm's 31 pins from a spare BUFx2 instead left 6 routing
+violations and 5 opens after three further passes; moving the copy's
+inverter input touches one pin, and the route ends with none after two.
+
+scripts/spare_use.py on the A0 and B1 netlists of commit b7e80f3:
 
 .. code-block:: text
 
-   change amax: 8 of 30 spares, 8 logic gates and 0 flops
+   change amax: 9 of 30 spares, 9 logic gates and 0 flops
    change nonfinite: 12 of 30 spares, 11 logic gates and 1 flop
-   SPARE USE PASS: 20 spares used (amax 8, nonfinite 12), no cell added, removed or resized
+   SPARE USE PASS: 21 spares used (amax 9, nonfinite 12), no cell added, removed or resized
 
 The spares are in clusters 20, 25 and 26 (the list is build/b1/spare_use.txt
 and the map build/b1/spare_map.txt). Slack of the touched paths at the slow
@@ -57,7 +69,7 @@ corner, func mode, with extracted parasitics (make b1-timing):
      - B1 hold (ps)
    * - lane_max_q (lane choice)
      - 253.1
-     - 165.3
+     - 160.7
      - 73.7
      - 73.7
    * - amax clock gate enable
@@ -81,7 +93,10 @@ corner, func mode, with extracted parasitics (make b1-timing):
      - 
      - 43.9
 
-The lane choice gains an AOI21 and an inverter, 88 ps with their wires.
+The lane choice gains an AOI21 and an inverter, 92 ps with their wires, by
+this script, which times without derates at the typical extraction. The
+sign-off command, with 5 % derates at maximum RC, puts the worst of these
+paths at -45.5 ps (run signoff-4), where A0 meets timing.
 
 Layers and the frozen check
 ---------------------------
@@ -103,5 +118,12 @@ failed with 628 changes, each a new or moved VIA12 (on the spare pins and on
 neighbours that the router moved), which that check counts as M1. The item
 stands in signoff/pending as a tool row, with the XOR in its place.
 
-Not yet run here: the equivalence of the B1 netlist with the patched RTL,
-and the whole sign-off of nbu_b1 (see the sign-off run records).
+The equivalence tool did not decide the B1 netlist against the patched RTL
+(make b1-equiv) in four tries of up to 25 minutes: with the stages of the B1
+synthesis as hints, with those of A0, with both and the resets named, and
+with registers without reset chosen after it. Each ended with no relation
+found between the registers, where the same job proves the A0 final netlist
+against the A0 RTL in two minutes. The B1 RTL is proved equal to the B1
+synthesis netlist, and the sign-off command's equiv check passed on the B1
+netlist of commit b7e80f3 (run signoff-4 in runs/signoff-3.rst); its rtl
+check was not reached there.
