@@ -19,54 +19,69 @@ out).
 
 ## Targets and results
 
-Release 1.0. The figures come from run signoff-3 (runs/signoff-3.rst), one
-`make signoff SIGNOFF_ARGS=--record` from a clean checkout of commit
-{COMMIT} with an empty build folder, which rebuilt A0, then B1 from the
-routed A0, and ran the sign-off command and the own scripts for both.
+A0 is signed off; B1 is not, and release 1.0 is therefore not made. The A0
+figures come from run signoff-3 (runs/signoff-3.rst): `make signoff
+SIGNOFF_ARGS=--record` from a clean checkout of commit 29646b8 with an empty
+build folder, which ended in SIGNOFF PASS for nbu with every own script
+passing. Its B1 part, on the first form of the change, failed equiv, rtl and
+electrical and was stopped once the cause was found. The B1 figures come from
+run signoff-4 on the corrected change of commit b7e80f3 (runs/eco-1.rst and
+runs/signoff-3.rst), a sign-off run of nbu_b1 in the working build that was
+stopped after its timing, equivalence and layout checks, and from the own
+scripts on that layout (8 of 8 passed). The documents are those of the last commit.
 
 | Target (specification) | Limit | A0 | B1 |
 |---|---|---|---|
-| sign-off command | SIGNOFF PASS | **SIGNOFF PASS**, 28 checks | {B1_VERDICT} |
-| setup slack, SS | >= 0 at 1.0 ns | +24.4 ps | {B1_SETUP} |
-| hold slack, all corners | >= 0 | +8.2 ps (FF) | {B1_HOLD} |
-| shift mode (100 MHz) | >= 0 | setup +4.72 ns, hold +8.2 ps | {B1_SHIFT} |
-| row_cycles, bench | <= 4,160 | 4,112 | {B1_ROW} |
-| turnaround_cycles, bench | <= 40 | 29 | {B1_TURN} |
+| sign-off command | SIGNOFF PASS | **SIGNOFF PASS**, 28 checks | not signed off: setup misses; 12 checks passed before the run was stopped |
+| setup slack, SS | >= 0 at 1.0 ns | +24.4 ps | **-45.5 ps**, 31 lane_max_q endpoints (signoff/pending) |
+| hold slack, all corners | >= 0 | +8.2 ps (FF) | +8.2 ps (FF) |
+| shift mode (100 MHz) | >= 0 | setup +4.72 ns, hold +8.2 ps | setup +4.72 ns, hold met |
+| row_cycles, bench | <= 4,160 | 4,112 | 4,112 (B1 bench, first change) |
+| turnaround_cycles, bench | <= 40 | 29 | 29 (B1 bench, first change) |
 | cells | about 50,000 with spares | 47,952 after synthesis, 1,880 spares, 18 SRAMs | the same cells |
-| clock insertion clk / clk_ctl, SS | <= 350 / 420 ps | 211.6 / 206.5 ps | {B1_LAT} |
-| clock skew | <= 80 ps | 35.7 ps | {B1_SKEW} |
-| clock slew | <= 60 ps | 45.8 ps | {B1_SLEW} |
-| static IR drop | <= 3 % | 1.09 % | {B1_IR} |
-| power, workload | recorded | 148.3 mW (131.3 mW SRAMs) | {B1_POWER} |
-| DRC, routing | 0 | 0, 0 | {B1_DRC} |
+| clock insertion clk / clk_ctl, SS | <= 350 / 420 ps | 211.6 / 206.5 ps | the A0 tree, frozen |
+| clock skew | <= 80 ps | 35.7 ps | the A0 tree, frozen |
+| clock slew | <= 60 ps | 45.8 ps | met (electrical check passed) |
+| static IR drop | <= 3 % | 1.09 % | not run on B1 |
+| power, workload | recorded | 148.3 mW (131.3 mW SRAMs) | not run on B1 |
+| DRC, routing | 0 | 0, 0 | 0 router violations; DRC deck not run on B1 |
 | signal layers | M1 to M7 | M2 to M7 | M2 to M7 |
-| coverage, lines and branches | >= 90 % | 100 %, 100 % | {B1_COV} |
-| mutants caught, all and control | bars of the command | 100 %, 90 % | {B1_MUT} |
-| SLVT share | <= 32 % | 13.95 % (8,060 of 57,772 cells) | {B1_SLVT} |
+| coverage, lines and branches | >= 90 % | 100 %, 100 % | coverage check passed (first change) |
+| mutants caught, all and control | bars of the command | 100 %, 90 % | not run on B1 |
+| SLVT share | <= 32 % | 13.95 % (8,060 of 57,772 cells) | 13.95 % (the same cells) |
 | spares | 2 to 3 % of cell area, <= 25 um | 2.68 %, farthest logic cell 24.4 um | the same cells |
 | outline | near 1.6:1, 54 % start, fixed | die 280.908 x 177.12 um, core 1.60:1, 54.1 % placed, 55.0 % final | the same |
-| scan | 16 balanced chains | 16 chains of 660 to 661 flops, shift simulation passes | {B1_SCAN} |
-| no unknown output after reset | none | none (13 control outputs over 380 cycles, four-state) | {B1_XCHECK} |
+| scan | 16 balanced chains | 16 chains of 660 to 661 flops, shift simulation passes | the same 16 chains, shift simulation passes |
+| no unknown output after reset | none | none (13 control outputs over 380 cycles, four-state) | none (the same simulation on B1) |
 | clock gates close when idle | every gate | 194 of 199 gates closed in every idle window, 5 open by their enable | RTL test of A0 only |
-| B1 change size | <= 30 gates a change | | amax 8, NONFINITE 11 and a flop |
+| B1 change size | <= 30 gates a change | | amax 9, NONFINITE 11 and a flop (21 spares) |
 | cells added, moved, resized | 0 | | 0, 0, 0 |
-| base-layer XOR, A0 against B1 | empty | | {B1_XOR} |
+| base-layer XOR, A0 against B1 | empty | | **empty** over 25 layer and datatype pairs (every device layer, M1, V0) |
 
-Closed: A0 and B1 RTL, model and bench, constraints, layout to GDS, the B1
-change, the hand-off views of both steppings, the sign-off runs and own
-scripts listed above. Open, each in signoff/pending or below:
+Closed: A0 from RTL to GDS, its hand-off views and its sign-off from a
+clean checkout; the B1 RTL and bench patches, the B1 change as a scripted
+metal-only stage with an empty base-layer XOR, the spare count and map, and
+the B1 views. Open, each in signoff/pending or below:
 
+- B1 misses setup by 45.5 ps at SS on the lane choice, which the change
+  lengthens by an AOI21 and a spare inverter on A0's most critical compare.
+  The next step, a third spare inverter for the repair inverter of the
+  other select arm, left 8 routing violations and is not in this commit.
 - The sign-off command's frozen check counts each new VIA12 on an M1 pin as
-  an M1 change (628 in B1), though no M1 shape changes. The item is a tool
+  an M1 change (461 in B1), though no M1 shape changes. The item is a tool
   row in signoff/pending, and the base-layer XOR stands in for it.
-- {B1_EQUIV_NOTE}
+- The equivalence tool does not decide the B1 netlist against the patched
+  RTL (own check make b1-equiv, in signoff/pending); the sign-off command's
+  equiv check passed on B1 and its rtl check was not reached on the
+  corrected change.
+- The whole sign-off of B1 and one `make signoff` of both steppings from a
+  clean checkout remain to be run once setup is met, and with them power,
+  IR, DRC, gate simulation and mutants of B1.
 - Two mutants of the sign-off draw survive: a read-data clock gate of a
   256x128 bank that also opens on writes, and an adder's zero flag stuck at
   0 in a row sum. Neither changes a port in any test so far.
 - The four-lane form of the B1 lane reduction is written but neither built
   nor simulated; the build has two lanes.
-
-{SIGNED_OFF}
 
 ## Use
 
