@@ -36,8 +36,8 @@ scripts on that layout (8 of 8 passed). The documents are those of the last comm
 | setup slack, SS | >= 0 at 1.0 ns | +24.4 ps | **-45.5 ps**, 31 lane_max_q endpoints (signoff/pending) |
 | hold slack, all corners | >= 0 | +8.2 ps (FF) | +8.2 ps (FF) |
 | shift mode (100 MHz) | >= 0 | setup +4.72 ns, hold +8.2 ps | setup +4.72 ns, hold met |
-| row_cycles, bench | <= 4,160 | 4,112 | 4,112 (B1 bench, first change) |
-| turnaround_cycles, bench | <= 40 | 29 | 29 (B1 bench, first change) |
+| row_cycles, bench | <= 4,160 | 4,112 | 4,112 (B1 bench) |
+| turnaround_cycles, bench | <= 40 | 29 | 29 (B1 bench) |
 | cells | about 50,000 with spares | 47,952 after synthesis, 1,880 spares, 18 SRAMs | the same cells |
 | clock insertion clk / clk_ctl, SS | <= 350 / 420 ps | 211.6 / 206.5 ps | the A0 tree, frozen |
 | clock skew | <= 80 ps | 35.7 ps | the A0 tree, frozen |
@@ -61,7 +61,8 @@ scripts on that layout (8 of 8 passed). The documents are those of the last comm
 Closed: A0 from RTL to GDS, its hand-off views and its sign-off from a
 clean checkout; the B1 RTL and bench patches, the B1 change as a scripted
 metal-only stage with an empty base-layer XOR, the spare count and map, and
-the B1 views. Open, each in signoff/pending or below:
+the make targets of the B1 views (built in signoff-3 for the first form of
+the change). Open, each in signoff/pending or below:
 
 - B1 misses setup by 45.5 ps at SS on the lane choice, which the change
   lengthens by an AOI21 and a spare inverter on A0's most critical compare.
