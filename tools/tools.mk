@@ -31,6 +31,9 @@ SIMULATE = poppy sim -f "$$SIM_FILES" --top "$$SIM_TOP" --seed 1 --threads 1 --b
 # a script of the project's own in a session of the router
 ROUTER_SCRIPT = $(LAYPNR) -exit -no_init -no_splash -threads $(THREADS)
 
+# the routing of the B1 change, sourced by flow/eco_b1.tcl
+ECO_ROUTE_TCL = tools/eco_route.tcl
+
 # equivalence: the reference from the RTL, then the check in the real folder
 equiv_reference_of = $(GATESYN) ref --top nbu -G LANES=$(LANES) $(foreach lib,$(SYNTH_LIBS) $(MACRO_LIBS),--lib $(lib)) \
 	--remove-port scan_out --threads $(THREADS) -o $(1)/in/ref.v $(2)/*.sv
