@@ -204,11 +204,11 @@ $(B1_SYNTH)/nbu.v: $(B1_SRC)/design.json $(SYNTH_LIBS) FORCE
 # the flow's (flow/config.mk).
 B1_ECO_ENV = ECO_START=$(FLOW)/6_final.odb ECO_OUT=$(B1_FLOW)/6_1_fill.odb \
 	ECO_REPORT=$(B1_FLOW)/reports/eco_spares.txt REPORTS_DIR=$(B1_FLOW)/reports \
-	PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 MIN_ROUTING_LAYER=M2 MAX_ROUTING_LAYER=M7 MIN_CLK_ROUTING_LAYER=M4
+	ECO_ROUTE_TCL=$(ECO_ROUTE_TCL) PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 MIN_ROUTING_LAYER=M2 MAX_ROUTING_LAYER=M7 MIN_CLK_ROUTING_LAYER=M4
 
-$(B1_FLOW)/6_1_fill.odb: $(FLOW)/6_final.odb flow/eco_b1.tcl FORCE
+$(B1_FLOW)/6_1_fill.odb: $(FLOW)/6_final.odb flow/eco_b1.tcl $(ECO_ROUTE_TCL) FORCE
 	@mkdir -p $(B1_FLOW)/reports $(B1_FLOW)/logs
-	@$(STAMP) $(B1_FLOW)/eco.stamp $(FLOW)/6_final.odb $(FLOW)/6_final.sdc flow/eco_b1.tcl --output $@ -- bash -c '\
+	@$(STAMP) $(B1_FLOW)/eco.stamp $(FLOW)/6_final.odb $(FLOW)/6_final.sdc flow/eco_b1.tcl $(ECO_ROUTE_TCL) --output $@ -- bash -c '\
 		cp $(FLOW)/6_final.sdc $(B1_FLOW)/6_1_fill.sdc && cp $(FLOW)/6_final.sdc $(B1_FLOW)/5_route.sdc \
 		&& $(B1_ECO_ENV) $(ROUTER_SCRIPT) flow/eco_b1.tcl > $(B1_FLOW)/logs/eco.log 2>&1 \
 		|| { tail -30 $(B1_FLOW)/logs/eco.log; false; }'

@@ -240,7 +240,8 @@ puts $eco::report [format "%-10s %-24s %-20s %8s %8s" change spare master x_um y
 
 source $::env(PLATFORM_DIR)/setRC.tcl
 source $::env(PLATFORM_DIR)/fastroute.tcl
-follow_edits
+source $::env(ECO_ROUTE_TCL)
+eco_route_open
 
 # amax: the lane choice and the update leave out non-finite dx. Each lane's
 # quantizer keeps its all-ones exponent flag as a net.
@@ -292,14 +293,27 @@ foreach inst [$eco::block getInsts] {
 
 # The choice drives the select pins of the lane maximum. One spare INVx1
 # gave them a slew of 325 ps at SS, over the 320 ps limit, so two inverters
-# share them, split in x.
-set loads [lsort -integer -index 0 [lmap iterm $direct {
-    list [lindex [eco::center [$iterm getInst]] 0] $iterm
-}]]
+# share the direct selects, split in x. The inverter behind the copy drives
+# the other arm of 31 selects itself; a spare INVx1 of its own drives it,
+# since sharing one with 16 selects cost 125 ps on the compare's path.
+set loads {}
+set behind_copy {}
+foreach iterm $direct {
+    if {[string match INVx* [[[$iterm getInst] getMaster] getName]]} {
+        lappend behind_copy $iterm
+    } else {
+        lappend loads [list [lindex [eco::center [$iterm getInst]] 0] $iterm]
+    }
+}
+set loads [lsort -integer -index 0 $loads]
 set half [expr {[llength $loads] / 2}]
 set west [lmap entry [lrange $loads 0 [expr {$half - 1}]] { lindex $entry 1 }]
 set east [lmap entry [lrange $loads $half end] { lindex $entry 1 }]
-foreach group [list $west $east] {
+set groups [list $west $east]
+foreach iterm $behind_copy {
+    lappend groups [list $iterm]
+}
+foreach group $groups {
     set choice [eco::gate amax INVx1 [list $choice_n] [[[lindex $group 0] getInst] getName]]
     foreach iterm $group {
         eco::connect $iterm $choice
@@ -347,19 +361,6 @@ close $eco::report
 # with their vias kept inside the M1 pins
 puts "eco: [dict size $eco::touched] nets touched"
 set route_args [list -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER) \
-    -via_in_pin_bottom_layer M1 -via_in_pin_top_layer M1 -output_drc $::env(REPORTS_DIR)/eco_drc.rpt]
-set result [follow_edits -detailed -route_args $route_args]
-puts "eco: $result"
-
-# the router goes on from its own wires where a few violations are left
-proc violations {file} {
-    set handle [open $file]
-    set count [regexp -all -line {^violation type} [read $handle]]
-    close $handle
-    return $count
-}
-for {set pass 1} {$pass <= 3 && [violations $::env(REPORTS_DIR)/eco_drc.rpt] > 0} {incr pass} {
-    detailed_route {*}$route_args
-    puts "eco: further pass $pass, [violations $::env(REPORTS_DIR)/eco_drc.rpt] violations"
-}
+    -via_in_pin_bottom_layer M1 -via_in_pin_top_layer M1]
+set left [eco_route_close $route_args $::env(REPORTS_DIR)/eco_drc.rpt]
 write_db $::env(ECO_OUT)
