@@ -48,6 +48,15 @@ others were made for that run and removed.
        held at 1 (the surviving mutant 92)
      - both lane gates passed every idle edge (166 of 166 after the last
        beat, 1,033 of 1,033 before the first row), exit 1
+   * - tests/sram_access/run.sh
+     - tests/cases/sram_access: a row-buffer read that ignores the read
+       request (mutants 20 and 102 of the sign-off draw), a read-late flag
+       set on writes (mutant 18), a row buffer that strobes every bank for
+       one word, and a renamed bank
+     - caught on all four row-buffer banks (read strobe with no read request
+       of the unit), on all eight accumulator banks (read-late flag after a
+       write strobe), on all four banks (one of 4 banks strobed for 1 read
+       word); the renamed bank "cannot judge", exit 1
    * - scripts/gds_xor.py
      - a copy of the A0 GDS with one 18 x 300 nm M1 bar added
        (tests/cases/xor); a missing file, a missing top cell and a missing

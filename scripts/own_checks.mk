@@ -7,7 +7,7 @@
 OWN_DEF ?= build/flow/final.def
 OWN_PLACED_DEF ?= build/flow/3_5_place_dp.def
 OWN_DIR := build/own
-OWN_CHECKS := own-gating own-scan-shift own-xcheck own-clock-tree own-slvt-share own-spares own-outline
+OWN_CHECKS := own-gating own-sram-access own-scan-shift own-xcheck own-clock-tree own-slvt-share own-spares own-outline
 
 .PHONY: own-checks own-checks-b1 $(OWN_CHECKS)
 
@@ -34,6 +34,9 @@ own-checks-b1:
 
 own-gating:
 	@bash tests/gating/run.sh --build $(OWN_DIR)/gating
+
+own-sram-access:
+	@bash tests/sram_access/run.sh --build $(OWN_DIR)/sram_access
 
 own-scan-shift:
 	@python3 scripts/scan_shift.py --def $(OWN_DEF) --out $(OWN_DIR)/scan
