@@ -8,7 +8,7 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--reference", required=True)
     parser.add_argument("--netlist", required=True)
-    parser.add_argument("--stages", required=True)
+    parser.add_argument("--stages", help="register hints of the synthesis, where the reference is RTL")
     parser.add_argument("--libs", nargs="+", required=True)
     parser.add_argument("--budget", type=int, default=2400)
     arguments = parser.parse_args()
@@ -30,7 +30,8 @@ def main():
     print("control_rule: off")
     # scan shift is outside the function
     print("constants: {scan_en: 0}")
-    print(f"hints: {quoted([arguments.stages])}")
+    if arguments.stages:
+        print(f"hints: {quoted([arguments.stages])}")
     print(f"budget_wall_s: {arguments.budget}")
     print("threads: 4")
 

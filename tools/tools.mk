@@ -38,5 +38,10 @@ ECO_ROUTE_TCL = tools/eco_route.tcl
 equiv_reference_of = $(GATESYN) ref --top nbu -G LANES=$(LANES) $(foreach lib,$(SYNTH_LIBS) $(MACRO_LIBS),--lib $(lib)) \
 	--remove-port scan_out --threads $(THREADS) -o $(1)/in/ref.v $(2)/*.sv
 equiv_command_in = cd "$$(realpath $(1))" && $(EQCHECK) --config job.yaml > equiv.log 2>&1
+# a synthesized netlist as the reference: its file, the netlist
+equiv_netlist_reference_of = $(GATESYN) ref --top nbu $(foreach lib,$(SYNTH_LIBS) $(MACRO_LIBS),--lib $(lib)) \
+	--remove-port scan_out --threads $(THREADS) -o $(1) $(2)
+# one job of a folder: folder, job file, log
+equiv_job_in = cd "$$(realpath $(1))" && $(EQCHECK) --config $(2) > $(3) 2>&1
 EQUIV_REFERENCE = $(call equiv_reference_of,$(EQUIV),rtl)
 EQUIV_COMMAND = $(call equiv_command_in,$(EQUIV))
