@@ -181,7 +181,7 @@ B1_VIEWS := $(B1_FLOW)/views
 B1_PATCHES := $(sort $(wildcard eco/b1_*.patch))
 BENCH_FILES := $(sort $(wildcard tb/*.sv tb/*.f tb/models/*))
 
-.PHONY: b1-source b1-synth b1-eco b1-final b1-views b1-equiv b1-xor b1-spares b1-timing b1
+.PHONY: b1-source b1-synth b1-eco b1-final b1-views b1-equiv b1-xor b1-spares b1-timing b1 unit-b1
 b1-source: $(B1_SRC)/design.json
 b1-synth: $(B1_SYNTH)/nbu.v
 b1-eco: $(B1_FLOW)/6_1_fill.odb
@@ -203,7 +203,7 @@ $(B1_SYNTH)/nbu.v: $(B1_SRC)/design.json $(SYNTH_LIBS) FORCE
 # The change is a script on the routed A0 database. The routing layers are
 # the flow's (flow/config.mk).
 B1_ECO_ENV = ECO_START=$(FLOW)/6_final.odb ECO_OUT=$(B1_FLOW)/6_1_fill.odb \
-	ECO_REPORT=$(B1_FLOW)/reports/eco_spares.txt REPORTS_DIR=$(B1_FLOW)/reports \
+	ECO_REPORT=$(B1_FLOW)/reports/eco_spares.txt ECO_REGISTERS=$(B1_FLOW)/reports/eco_registers.txt REPORTS_DIR=$(B1_FLOW)/reports \
 	ECO_ROUTE_TCL=$(ECO_ROUTE_TCL) PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 MIN_ROUTING_LAYER=M2 MAX_ROUTING_LAYER=M7 MIN_CLK_ROUTING_LAYER=M4
 
 $(B1_FLOW)/6_1_fill.odb: $(FLOW)/6_final.odb flow/eco_b1.tcl $(ECO_ROUTE_TCL) FORCE
@@ -236,20 +236,33 @@ $(B1_FLOW)/final.gds: $(B1_FLOW)/6_final.gds
 
 $(eval $(call views_of,$(B1_FLOW),$(B1_VIEWS)))
 
-# equivalence of the B1 netlist with the patched RTL
+# equivalence of the B1 netlist with the patched RTL, in two proofs: the
+# patched RTL against its synthesis, with the register hints of that
+# synthesis, and that synthesis against the B1 netlist, whose NONFINITE
+# spare flop carries the name of its RTL register. The scan outputs are
+# left out of both sides, and each proof must end equivalent.
 B1_EQUIV := $(B1)/equiv
+B1_EQUIV_LIBS = $(addprefix in/lib/,$(notdir $(SYNTH_LIBS) $(MACRO_LIBS)))
 
 b1-equiv: $(B1_FLOW)/6_final.odb $(B1_SYNTH)/nbu.v $(SYNTH_LIBS)
 	@rm -rf $(B1_EQUIV) && mkdir -p $(B1_EQUIV)/in/lib
 	cp $(SYNTH_LIBS) $(MACRO_LIBS) $(B1_EQUIV)/in/lib/
 	cp -r $(B1_SYNTH)/stages $(B1_EQUIV)/in/stages
-	NETLIST_DB=$(B1_FLOW)/6_final.odb NETLIST_OUT=$(B1_EQUIV)/in/net.v \
-		$(ROUTER_SCRIPT) scripts/write_netlist.tcl > $(B1_EQUIV)/write_netlist.log 2>&1
+	NETLIST_DB=$(B1_FLOW)/6_final.odb NETLIST_OUT=$(B1_EQUIV)/in/net.v NETLIST_REGISTERS=$(B1_FLOW)/reports/eco_registers.txt \
+		$(ROUTER_SCRIPT) scripts/write_netlist.tcl > $(B1_EQUIV)/write_netlist.log 2>&1 \
+		|| { tail -20 $(B1_EQUIV)/write_netlist.log; false; }
 	$(call equiv_reference_of,$(B1_EQUIV),$(B1_SRC)/rtl) > $(B1_EQUIV)/reference.log 2>&1 \
 		|| { tail -20 $(B1_EQUIV)/reference.log; false; }
-	python3 tools/equiv_job.py --netlist in/net.v --reference in/ref.v --stages in/stages \
-		--libs $(addprefix in/lib/,$(notdir $(SYNTH_LIBS) $(MACRO_LIBS))) > $(B1_EQUIV)/job.yaml
-	@( $(call equiv_command_in,$(B1_EQUIV)) ); status=$$?; tail -5 $(B1_EQUIV)/equiv.log; exit $$status
+	$(call equiv_netlist_reference_of,$(B1_EQUIV)/in/syn.v,$(B1_SYNTH)/nbu.v) > $(B1_EQUIV)/synthesis.log 2>&1 \
+		|| { tail -20 $(B1_EQUIV)/synthesis.log; false; }
+	python3 tools/equiv_job.py --reference in/ref.v --netlist in/syn.v --stages in/stages \
+		--libs $(B1_EQUIV_LIBS) > $(B1_EQUIV)/job_rtl.yaml
+	python3 tools/equiv_job.py --reference in/syn.v --netlist in/net.v --libs $(B1_EQUIV_LIBS) \
+		> $(B1_EQUIV)/job_layout.yaml
+	@status=0; for proof in rtl layout; do \
+		( $(call equiv_job_in,$(B1_EQUIV),job_$$proof.yaml,equiv_$$proof.log) ) || status=1; \
+		echo "b1-equiv $$proof: $$(grep -o 'Verdict: [A-Z]*[^:]*' $(B1_EQUIV)/equiv_$$proof.log || echo 'no verdict')"; \
+	done; exit $$status
 
 # base-layer XOR of the two GDS, and the spares that B1 takes
 b1-xor: $(B1)/xor/report.txt
@@ -277,6 +290,10 @@ $(B1)/timing_%.txt: scripts/eco_timing.tcl constraints/func.sdc
 		|| { tail -20 $(B1)/timing_$*.log; false; }
 
 b1: b1-final b1-synth b1-views b1-xor b1-spares
+
+# unit test of the B1 quantizer at two and four lanes, on the patched copy
+unit-b1: b1-source
+	bash tests/unit_b1/run.sh --build build/unit_b1
 
 # sign-off of the routed block: timing alone while closing, then the whole
 # run of the sign-off command and the project's own scripts

@@ -334,6 +334,11 @@ set event [eco::gate nonfinite NOR3x1 [list [eco::register_n {g_lane[0].u_lane.v
 lassign [eco::center [eco::inst u_ctl_regs.status_clear_q\$_DFF_P_]] x y
 set flop [eco::spare SDFHx1 $x $y clk]
 eco::record nonfinite $flop
+# the register of the patched RTL that this spare flop stands for, for the
+# equivalence check of the B1 netlist
+set names [open $::env(ECO_REGISTERS) w]
+puts $names "[$flop getName] u_ctl_regs.nonfinite_q\$_DFF_P_"
+close $names
 set status_n [[$flop findITerm QN] getNet]
 $status_n rename eco_nonfinite_status_n
 set clear [eco::gate nonfinite NOR2x1 [list [eco::register_n u_ctl_regs.status_clear_q] \

@@ -19,7 +19,8 @@ own-checks:
 	[ $$failed -eq 0 ]
 
 # B1: its layout through the same scripts but the RTL test of the gates,
-# then the base-layer XOR and the count of the spares it takes
+# then the base-layer XOR, the count of the spares it takes and the
+# equivalence of its netlist with the patched RTL
 OWN_CHECKS_B1 := own-scan-shift own-xcheck own-clock-tree own-slvt-share own-spares own-outline
 
 own-checks-b1:
@@ -29,7 +30,8 @@ own-checks-b1:
 	done; \
 	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) b1-xor || failed=$$((failed + 1)); \
 	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) b1-spares || failed=$$((failed + 1)); \
-	echo "own checks of B1: $$failed of $$(( $(words $(OWN_CHECKS_B1)) + 2 )) failed"; \
+	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) b1-equiv || failed=$$((failed + 1)); \
+	echo "own checks of B1: $$failed of $$(( $(words $(OWN_CHECKS_B1)) + 3 )) failed"; \
 	[ $$failed -eq 0 ]
 
 own-gating:

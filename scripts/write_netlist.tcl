@@ -52,4 +52,21 @@ foreach inst [$block getInsts] {
     incr removed
 }
 puts "netlist: $removed spare cells and lockup latches left out"
+
+# spare flops that a metal-only change has taken carry the name of the RTL
+# register that they stand for (a file of lines: spare, register)
+if {[info exists ::env(NETLIST_REGISTERS)]} {
+    set names [open $::env(NETLIST_REGISTERS)]
+    foreach line [split [read $names] \n] {
+        if {[llength $line] != 2} continue
+        lassign $line spare register
+        set inst [$block findInst $spare]
+        if {$inst eq "NULL"} {
+            error "netlist: no instance $spare"
+        }
+        $inst rename $register
+        puts "netlist: $spare stands for $register"
+    }
+    close $names
+}
 write_verilog -remove_cells {TAPCELL_ASAP7_75t_R FILLER* DECAP*} $::env(NETLIST_OUT)
