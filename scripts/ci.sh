@@ -31,6 +31,7 @@ step model python3 model/test_model.py
 step arithmetic bash tests/unit/run.sh
 step gating bash tests/gating/run.sh --build build/ci/gating
 step sram_access bash tests/sram_access/run.sh --build build/ci/sram_access
+step unit_b1 make unit-b1
 step function signoff run signoff/nbu.toml --only lock,design,bench,coverage,mutants -j 8 --out "$out/function"
 step flow make ci-flow
 
