@@ -137,17 +137,21 @@ of a tile with such values differs from A0's.
    * - GDS
      - metal layers M2 and above and vias V1 and above differ
    * - LEF
-     - the same pins and obstructions
+     - identical
    * - Liberty, slow and fast
-     - the same arcs; timing of ctl_irq and of paths through the changed
-       nets may differ by a few ps
+     - the same pins and arcs. The clock-to-output arcs of ctl_arready,
+       ctl_awready, ctl_wready, ctl_bvalid, ctl_rvalid and ctl_irq are up
+       to 16.2 ps later at the slow corner and 7.5 ps at the fast one,
+       because the NONFINITE logic also loads the control reset register
+       that gates them. dx_tvalid, row_tready and dw_tvalid move by up to
+       4.5 ps, and every other pin by less than 0.1 ps
    * - netlist
-     - 20 spare cells reconnected (nets eco_amax_* and eco_nonfinite_*),
+     - 22 spare cells reconnected (nets eco_amax_* and eco_nonfinite_*),
        no cell added, removed or resized
    * - SPEF
      - the rerouted nets differ
    * - SDC by mode
-     - the same constraints
+     - identical
 
 The chip top takes the B1 views in place of the A0 ones. Its own timing
 closure against the block need not change, since ports and budgets are the

@@ -5,7 +5,10 @@ B1 is built from the routed A0 database by a metal-only change. The RTL and
 bench changes are patches in eco/ (b1_rtl.patch, b1_bench.patch) that make
 applies to a copy in build/b1/src. The change itself is flow/eco_b1.tcl, which
 reconnects spare cells of the A0 spare clusters, takes out the wires of the
-touched nets only, and routes them again on M2 to M7. No cell is added, moved
+touched nets only, and routes them again on M2 to M7 (tools/eco_route.tcl).
+Where the router leaves violations, the signal nets that its report names,
+A0 nets beside the change among them, lose their wires and are routed again
+in a further round; clock and supply nets are never among them. No cell is added, moved
 or resized, and the clock tree is not touched. The specification (section
 Respin B1) and the interface specification (section NONFINITE (B1)) give the
 behaviour.
@@ -57,12 +60,16 @@ Change 1: amax skips non-finite dx
 ----------------------------------
 
 The lane choice becomes (high_wins and not special1) or special0, built as
-an inverter on special1, AOI21 and two inverters. Repair after synthesis
+an inverter on special1, AOI21 and three inverters. Repair after synthesis
 copied the last gate of the compare (its copy reads the same nets), and an
-inverter behind the copy drives the other arm of the selects. The new choice
-therefore takes over the loads of high_wins and of the copy, that inverter
-included, 32 pins shared between the two inverters, west and east half,
-since one INVx1 gave them a slew over the limit (run signoff-3). An AND2 of amax_take and nf_max_n takes over the
+inverter behind the copy drives the other arm of 31 selects. The new choice
+therefore takes over the loads of high_wins and of the copy, 32 pins: the 31
+direct selects are shared between two inverters, west and east half, since
+one INVx1 gave them a slew over the limit (run signoff-3), and the inverter
+behind the copy has a spare INVx1 of its own. Sharing one of the two with
+that inverter left setup at -45.5 ps (run signoff-4): 125 ps in the shared
+INVx1 and 95 ps in the inverter behind it, from a 190 ps slew.
+An AND2 of amax_take and nf_max_n takes over the
 loads of amax_take, ahead of its OR with the clear. The clear therefore still
 opens the amax clock gate after a tile whose last beat was non-finite.
 
@@ -106,8 +113,8 @@ Gate count
      - Gates by cell
      - Total
    * - 1, amax
-     - INVx1 3, NOR3x1 2, NOR2x1 1, NAND3x1 1, AOI21x1 1, AND2x2 1
-     - 9
+     - INVx1 4, NOR3x1 2, NOR2x1 1, NAND3x1 1, AOI21x1 1, AND2x2 1
+     - 10
    * - 2, NONFINITE
      - NOR2x1 6, NOR3x1 2, OR2x2 2, INVx1 1, and one SDFHx1
      - 11 and a flop

@@ -110,3 +110,23 @@ are estimates.
      - 57,772 with fill and taps
      - 8,541
      - signoff-3.rst
+   * - eco-1 (2122b25)
+     - B1 change with a third spare inverter, GDS
+     - +200.0 on the lane choice (own script, no derate)
+     - 
+     - +43.9 (touched paths)
+     - 0
+     - 0 after one round of rerouting
+     - 22 spares reconnected, none added
+     - 8,541
+     - eco-1.rst
+   * - signoff-5
+     - GDS, whole sign-off of B1 in the working build
+     - +4.6
+     - 0
+     - +8.2 (FF)
+     - 0 (routed)
+     - 0
+     - 57,772 with fill and taps
+     - 8,541
+     - signoff-5.rst

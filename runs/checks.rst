@@ -57,6 +57,17 @@ others were made for that run and removed.
        of the unit), on all eight accumulator banks (read-late flag after a
        write strobe), on all four banks (one of 4 banks strobed for 1 read
        word); the renamed bank "cannot judge", exit 1
+   * - tests/unit_b1/run.sh
+     - tests/cases/unit_b1: 8 patches of the B1 quantizer, each dropping one
+       qualification (the four-lane final and pair choices, the two-lane
+       choice, the amax update, the flag's valid term and its decode), and
+       the A0 RTL in place of the B1 copy
+     - each patch failed the build whose logic it changes (7,970 to 262,197
+       mismatches), exit 1; the A0 RTL "cannot run", exit 1
+   * - make b1-equiv, its second proof
+     - the compared copy of the B1 netlist with one OR2 of the change drawn
+       as an AND2
+     - INCONCLUSIVE (exit 2), the target failed
    * - scripts/gds_xor.py
      - a copy of the A0 GDS with one 18 x 300 nm M1 bar added
        (tests/cases/xor); a missing file, a missing top cell and a missing
