@@ -122,3 +122,14 @@ Gate count
 scripts/spare_use.py counts the spares of each change from the
 A0 and B1 netlists and names each one. The spares taken, their places and the
 timing before and after are in the run record of the change (runs/).
+
+Verification
+------------
+
+The B1 bench runs (eco/b1_bench.patch) and the model's B1 cases check the
+change at the ports, and tests/unit_b1 checks the B1 quantizer alone at two
+and four lanes. make b1-equiv proves the B1 netlist equal to the patched RTL
+in two steps: the patched RTL against its own synthesis, and that synthesis
+against the routed B1 netlist. In the second step the NONFINITE spare flop
+carries the name of its RTL register (u_ctl_regs.nonfinite_q), which the
+change writes into build/b1/flow/reports/eco_registers.txt.

@@ -19,70 +19,71 @@ out).
 
 ## Targets and results
 
-A0 is signed off; B1 is not, and release 1.0 is therefore not made. The A0
-figures come from run signoff-3 (runs/signoff-3.rst): `make signoff
-SIGNOFF_ARGS=--record` from a clean checkout of commit 29646b8 with an empty
-build folder, which ended in SIGNOFF PASS for nbu with every own script
-passing. Its B1 part, on the first form of the change, failed equiv, rtl and
-electrical and was stopped once the cause was found. The B1 figures come from
-run signoff-4 on the corrected change of commit b7e80f3 (runs/eco-1.rst and
-runs/signoff-3.rst), a sign-off run of nbu_b1 in the working build that was
-stopped after its timing, equivalence and layout checks, and from the own
-scripts on that layout (8 of 8 passed). The documents are those of the last commit.
+Release 1.0 is commit fdfb6ba: A0, and B1 built from it. All figures below
+come from run signoff-6 (runs/signoff-6.rst), `make signoff
+SIGNOFF_ARGS=--record` from a clean checkout of that commit with an empty
+build folder; the documents are those of the last commit.
+
+- **A0 is signed off**: SIGNOFF PASS for nbu, and every own script passes.
+- **B1 is not signed off**: the sign-off command ends SIGNOFF OPEN for
+  nbu_b1. Every check passes but one item of the frozen check, which counts
+  each new VIA12 on an M1 pin as a change of M1 (508), although no M1 shape
+  changes. That item is a tool row in signoff/pending, and the base-layer
+  XOR of A0 and B1, which is empty over every device layer, M1 and V0,
+  stands in for it. Every own script of B1 passes.
 
 | Target (specification) | Limit | A0 | B1 |
 |---|---|---|---|
-| sign-off command | SIGNOFF PASS | **SIGNOFF PASS**, 28 checks | not signed off: setup misses; 12 checks passed before the run was stopped |
-| setup slack, SS | >= 0 at 1.0 ns | +24.4 ps | **-45.5 ps**, 31 lane_max_q endpoints (signoff/pending) |
+| sign-off command | SIGNOFF PASS | **SIGNOFF PASS** | **SIGNOFF OPEN**: frozen M1 item, tool row (signoff/pending) |
+| setup slack, SS | >= 0 at 1.0 ns | +24.4 ps | +4.6 ps |
 | hold slack, all corners | >= 0 | +8.2 ps (FF) | +8.2 ps (FF) |
-| shift mode (100 MHz) | >= 0 | setup +4.72 ns, hold +8.2 ps | setup +4.72 ns, hold met |
-| row_cycles, bench | <= 4,160 | 4,112 | 4,112 (B1 bench) |
-| turnaround_cycles, bench | <= 40 | 29 | 29 (B1 bench) |
+| shift mode (100 MHz) | >= 0 | setup +4.72 ns, hold +8.2 ps | setup +4.72 ns, hold +8.2 ps |
+| row_cycles, bench | <= 4,160 | 4,112 | 4,112 |
+| turnaround_cycles, bench | <= 40 | 29 | 29 |
 | cells | about 50,000 with spares | 47,952 after synthesis, 1,880 spares, 18 SRAMs | the same cells |
-| clock insertion clk / clk_ctl, SS | <= 350 / 420 ps | 211.6 / 206.5 ps | the A0 tree, frozen |
+| clock insertion clk / clk_ctl, SS | <= 350 / 420 ps | 211.6 / 206.5 ps | the A0 tree, frozen (clocks check passed) |
 | clock skew | <= 80 ps | 35.7 ps | the A0 tree, frozen |
-| clock slew | <= 60 ps | 45.8 ps | met (electrical check passed) |
-| static IR drop | <= 3 % | 1.09 % | not run on B1 |
-| power, workload | recorded | 148.3 mW (131.3 mW SRAMs) | not run on B1 |
-| DRC, routing | 0 | 0, 0 | 0 router violations; DRC deck not run on B1 |
+| clock slew | <= 60 ps | 45.8 ps | 45.8 ps |
+| static IR drop | <= 3 % | 1.09 % | 1.09 % |
+| power, workload | recorded | 148.3 mW (131.3 mW SRAMs) | 148.3 mW |
+| DRC, routing | 0 | 0, 0 | 0, 0 |
 | signal layers | M1 to M7 | M2 to M7 | M2 to M7 |
-| coverage, lines and branches | >= 90 % | 100 %, 100 % | coverage check passed (first change) |
-| mutants caught, all and control | bars of the command | 100 %, 90 % | not run on B1 |
+| coverage, lines and branches | >= 90 % | 100 %, 100 % | 100 %, 100 % |
+| mutants caught, all and control | bars of the command | 100 %, 90 % | 96.7 %, 90 % |
+| equivalence, netlist against RTL | proved | equiv and rtl checks passed | equiv and rtl checks passed; make b1-equiv proves both steps |
 | SLVT share | <= 32 % | 13.95 % (8,060 of 57,772 cells) | 13.95 % (the same cells) |
 | spares | 2 to 3 % of cell area, <= 25 um | 2.68 %, farthest logic cell 24.4 um | the same cells |
 | outline | near 1.6:1, 54 % start, fixed | die 280.908 x 177.12 um, core 1.60:1, 54.1 % placed, 55.0 % final | the same |
 | scan | 16 balanced chains | 16 chains of 660 to 661 flops, shift simulation passes | the same 16 chains, shift simulation passes |
 | no unknown output after reset | none | none (13 control outputs over 380 cycles, four-state) | none (the same simulation on B1) |
 | clock gates close when idle | every gate | 194 of 199 gates closed in every idle window, 5 open by their enable | RTL test of A0 only |
-| B1 change size | <= 30 gates a change | | amax 9, NONFINITE 11 and a flop (21 spares) |
+| memories read only when asked | every macro | 18 of 18 macros, no read or write without its request | RTL test of A0 only |
+| B1 change size | <= 30 gates a change | | amax 10, NONFINITE 11 and a flop (22 spares) |
 | cells added, moved, resized | 0 | | 0, 0, 0 |
 | base-layer XOR, A0 against B1 | empty | | **empty** over 25 layer and datatype pairs (every device layer, M1, V0) |
 
-Closed: A0 from RTL to GDS, its hand-off views and its sign-off from a
-clean checkout; the B1 RTL and bench patches, the B1 change as a scripted
-metal-only stage with an empty base-layer XOR, the spare count and map, and
-the make targets of the B1 views (built in signoff-3 for the first form of
-the change). Open, each in signoff/pending or below:
+Closed: A0 from RTL to GDS with its hand-off views, signed off from a clean
+checkout; B1 as a scripted metal-only change of the routed A0 (22 spare
+cells, no cell added, moved or resized, the clock tree untouched), meeting
+timing, proved equal to the patched RTL, with its bench and unit tests, its
+views, the XOR and the spare map (runs/eco-1.rst).
 
-- B1 misses setup by 45.5 ps at SS on the lane choice, which the change
-  lengthens by an AOI21 and a spare inverter on A0's most critical compare.
-  The next step, a third spare inverter for the repair inverter of the
-  other select arm, left 8 routing violations and is not in this commit.
-- The sign-off command's frozen check counts each new VIA12 on an M1 pin as
-  an M1 change (461 in B1), though no M1 shape changes. The item is a tool
-  row in signoff/pending, and the base-layer XOR stands in for it.
-- The equivalence tool does not decide the B1 netlist against the patched
-  RTL (own check make b1-equiv, in signoff/pending); the sign-off command's
-  equiv check passed on B1 and its rtl check was not reached on the
-  corrected change.
-- The whole sign-off of B1 and one `make signoff` of both steppings from a
-  clean checkout remain to be run once setup is met, and with them power,
-  IR, DRC, gate simulation and mutants of B1.
-- Two mutants of the sign-off draw survive: a read-data clock gate of a
-  256x128 bank that also opens on writes, and an adder's zero flag stuck at
-  0 in a row sum. Neither changes a port in any test so far.
-- The four-lane form of the B1 lane reduction is written but neither built
-  nor simulated; the build has two lanes.
+Open:
+
+- The frozen check of the sign-off command counts new VIA12s on M1 pins as
+  M1 changes, so B1 ends SIGNOFF OPEN, not PASS, and is not signed off by
+  the command. The XOR stands in (signoff/pending).
+- Mutant 27 of the B1 draw survives: the zero flag of one operand of a
+  partial-sum adder stuck at 0. By reading the RTL, no subnormal reaches
+  that operand, so the change is equivalent in this context; this is not
+  proved by a tool (runs/signoff-5.rst).
+- The memory wrappers' own single-port assertion ends the simulator with an
+  error, but the bench still prints BENCH PASS, and the sign-off command's
+  bench did not see it (mutants 20 and 102 survived there). The memory
+  access test (tests/sram_access) now catches that class of change.
+- B1 setup slack is thin: +4.6 ps at SS, on the amax clock gate's enable.
+- The clock-gate and memory access tests run on the A0 RTL only; B1 leaves
+  those units unchanged.
 
 ## Use
 
@@ -92,7 +93,8 @@ the change). Open, each in signoff/pending or below:
 | `make synth`, `make place` | synthesis, and the layout through detailed placement, into build/ |
 | `make final`, `make views` | the routed A0 GDS and DEF, and its hand-off views (LEF, Liberty and SPEF for the slow and fast corners, netlist, SDC by mode) |
 | `make b1` | B1 from the routed A0: the patched RTL copy and its synthesis, the metal-only change, GDS, views, base-layer XOR and spare map |
-| `make b1-equiv`, `make b1-timing` | equivalence of the B1 netlist with the patched RTL; slack of the touched paths, A0 against B1 |
+| `make b1-equiv`, `make b1-timing`, `make unit-b1` | equivalence of the B1 netlist with the patched RTL, in two proofs; slack of the touched paths, A0 against B1; unit test of the B1 quantizer at two and four lanes |
+| `make own-checks`, `make own-checks-b1` | the project's own sign-off scripts on A0 and on B1 |
 | `make signoff` | A0, then B1, from a clean checkout, then the sign-off command and the own scripts for both |
 | `make image` | the layout picture of the routed A0 DEF |
 
@@ -112,7 +114,7 @@ is committed.
 | eco/ | the B1 changes of the RTL and bench, as patches |
 | model/ | bit-exact reference model with its B1 switch, and the generator of tests/cases/ |
 | tb/ | self-checking top-level testbench and simulation models |
-| tests/ | generated test cases, unit tests, the clock-gate activity test, bad inputs of the own checks |
+| tests/ | generated test cases, unit tests (A0, and the B1 quantizer), the clock-gate activity and memory access tests, bad inputs of the own checks |
 | constraints/ | func and shift modes, and the flow's own file |
 | flow/ | floorplan, macro, pin, grid, scan, spare, clock, routing and B1 change scripts |
 | scripts/ | checks of the project's own, reports, CI |
