@@ -130,3 +130,23 @@ are estimates.
      - 57,772 with fill and taps
      - 8,541
      - signoff-5.rst
+   * - signoff-6 (A0)
+     - GDS, whole sign-off from a clean checkout (make signoff), release 1.0
+     - +24.4
+     - 0
+     - +8.2 (FF)
+     - 0 (routed)
+     - 0
+     - 57,772 with fill and taps
+     - 8,541
+     - signoff-6.rst
+   * - signoff-6 (B1)
+     - GDS, whole sign-off from a clean checkout (make signoff), release 1.0
+     - +4.6
+     - 0
+     - +8.2 (FF)
+     - 0 (routed)
+     - 0
+     - 57,772 with fill and taps
+     - 8,541
+     - signoff-6.rst

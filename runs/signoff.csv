@@ -13,3 +13,17 @@ nbu,setup_slack_ns,0.024372
 nbu,synth_cells,47952
 nbu,timed_endpoints,56341
 nbu,wire_length_um,532970
+nbu_b1,bench_row_cycles,4112
+nbu_b1,bench_turnaround_cycles,29
+nbu_b1,cell_area_um2,8540.75
+nbu_b1,core_area_um2,47794.4
+nbu_b1,die_area_um2,49754.4
+nbu_b1,excepted_endpoints,0
+nbu_b1,exceptions,3
+nbu_b1,hold_slack_ns,0.008209
+nbu_b1,period_ns,1
+nbu_b1,power_mw,148.273
+nbu_b1,setup_slack_ns,0.004566
+nbu_b1,synth_cells,47963
+nbu_b1,timed_endpoints,56343
+nbu_b1,wire_length_um,534093

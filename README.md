@@ -73,10 +73,14 @@ Open:
 - The frozen check of the sign-off command counts new VIA12s on M1 pins as
   M1 changes, so B1 ends SIGNOFF OPEN, not PASS, and is not signed off by
   the command. The XOR stands in (signoff/pending).
-- Mutant 27 of the B1 draw survives: the zero flag of one operand of a
-  partial-sum adder stuck at 0. By reading the RTL, no subnormal reaches
-  that operand, so the change is equivalent in this context; this is not
-  proved by a tool (runs/signoff-5.rst).
+- Mutants that the sign-off command's bench does not catch: 92 and 93
+  (the lane clock-gate enable stuck at 1) and 102 and 103 (a row-buffer bank
+  that reads without its read request) in the control draws of A0 and B1;
+  tests/gating and tests/sram_access catch them. Mutant 27 of the B1 draw
+  (the zero flag of one operand of a partial-sum adder stuck at 0)
+  survives: by reading the RTL, no subnormal reaches that operand, so the
+  change is equivalent in this context; no tool proved it
+  (runs/signoff-5.rst).
 - The memory wrappers' own single-port assertion ends the simulator with an
   error, but the bench still prints BENCH PASS, and the sign-off command's
   bench did not see it (mutants 20 and 102 survived there). The memory
