@@ -4,6 +4,7 @@ module gating_monitor (
   input logic gclk
 );
 
+  import hier_names_pkg::*;
   import gating_pkg::*;
 
   int index;

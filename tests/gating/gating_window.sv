@@ -23,6 +23,7 @@ module gating_window (
   input logic ctl_rready
 );
 
+  import hier_names_pkg::*;
   import gating_pkg::*;
 
   // Reset terms hold gates open for a few edges after both resets end. The

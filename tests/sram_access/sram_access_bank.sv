@@ -8,6 +8,7 @@ module sram_access_bank (
   input logic read_clock
 );
 
+  import hier_names_pkg::*;
   import sram_access_pkg::*;
 
   int index;

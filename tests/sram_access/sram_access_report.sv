@@ -3,6 +3,7 @@ module sram_access_report (
   input logic core_rst_n
 );
 
+  import hier_names_pkg::*;
   import sram_access_pkg::*;
 
   localparam int MIN_CYCLES = 1000;

@@ -12,6 +12,7 @@ module sram_access_unit #(
   input logic [1:0]  write_words
 );
 
+  import hier_names_pkg::*;
   import sram_access_pkg::*;
 
   localparam int NONE = -1;
