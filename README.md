@@ -19,10 +19,12 @@ out).
 
 ## Targets and results
 
-Release 1.0 is commit fdfb6ba: A0, and B1 built from it. All figures below
-come from run signoff-6 (runs/signoff-6.rst), `make signoff
-SIGNOFF_ARGS=--record` from a clean checkout of that commit with an empty
-build folder; the documents are those of the last commit.
+This is release 1.0: A0, and B1 built from it. All figures below come from
+run signoff-6 (runs/signoff-6.rst), `make signoff SIGNOFF_ARGS=--record`
+from a clean checkout of commit fdfb6ba with an empty build folder. Later
+commits change documents and records only, and give the clock-gate and
+memory access tests one shared runner (their results are unchanged); the
+documents are those of the last commit.
 
 - **A0 is signed off**: SIGNOFF PASS for nbu, and every own script passes.
 - **B1 is not signed off**: the sign-off command ends SIGNOFF OPEN for
