@@ -85,8 +85,9 @@ Open:
   (runs/signoff-5.rst).
 - The memory wrappers' own single-port assertion ends the simulator with an
   error, but the bench still prints BENCH PASS, and the sign-off command's
-  bench did not see it (mutants 20 and 102 survived there). The memory
-  access test (tests/sram_access) now catches that class of change.
+  bench did not see it (mutant 102 survived there, and 18 and 20 were set
+  aside as idle-pin changes). The memory access test (tests/sram_access)
+  now catches that class of change.
 - B1 setup slack is thin: +4.6 ps at SS, on the amax clock gate's enable.
 - The clock-gate and memory access tests run on the A0 RTL only; B1 leaves
   those units unchanged.
