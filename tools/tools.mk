@@ -31,6 +31,10 @@ SIMULATE = poppy sim -f "$$SIM_FILES" --top "$$SIM_TOP" --seed 1 --threads 1 --b
 # a script of the project's own in a session of the router
 ROUTER_SCRIPT = $(LAYPNR) -exit -no_init -no_splash -threads $(THREADS)
 
+# the router's count of violations over a whole routed database; the caller
+# adds DRC_DB and DRC_REPORT
+ROUTER_DRC_COMMAND = MIN_ROUTING_LAYER=M2 MAX_ROUTING_LAYER=M7 $(ROUTER_SCRIPT) tools/router_drc.tcl
+
 # the routing of the B1 change, sourced by flow/eco_b1.tcl
 ECO_ROUTE_TCL = tools/eco_route.tcl
 
