@@ -3,6 +3,10 @@ FLOW_HOME ?= /opt/orfs/flow
 PDK_LIB_DIR := $(FLOW_HOME)/platforms/asap7/lib/NLDM
 MACRO_LIB_DIR := $(PDK_LIB_DIR)
 MACRO_LIBS := $(addprefix $(MACRO_LIB_DIR)/,fakeram_256x64.lib fakeram_256x128.lib fakeram7_256x32.lib)
+# the library's LEFs, for sessions that read a DEF
+LEF_DIR := $(FLOW_HOME)/platforms/asap7/lef
+LEF_FILES := $(LEF_DIR)/asap7_tech_1x_201209.lef $(foreach vt,R L SL,$(LEF_DIR)/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+	$(addprefix $(LEF_DIR)/,fakeram_256x64.lef fakeram_256x128.lef fakeram7_256x32.lef)
 
 LANES ?= 2
 THREADS ?= 4
@@ -181,7 +185,7 @@ B1_VIEWS := $(B1_FLOW)/views
 B1_PATCHES := $(sort $(wildcard eco/b1_*.patch))
 BENCH_FILES := $(sort $(wildcard tb/*.sv tb/*.f tb/models/*))
 
-.PHONY: b1-source b1-synth b1-eco b1-final b1-views b1-equiv b1-xor b1-spares b1-timing b1 unit-b1
+.PHONY: b1-source b1-synth b1-eco b1-final b1-views b1-equiv b1-xor b1-wiring b1-spares b1-timing b1 unit-b1
 b1-source: $(B1_SRC)/design.json
 b1-synth: $(B1_SYNTH)/nbu.v
 b1-eco: $(B1_FLOW)/6_1_fill.odb
@@ -200,19 +204,37 @@ $(B1_SYNTH)/nbu.v: $(B1_SRC)/design.json $(SYNTH_LIBS) FORCE
 	@$(STAMP) $(B1_SYNTH)/synth.stamp --word LANES=$(LANES) $(RTL) $(B1_PATCHES) tools/synth.tcl \
 		constraints/flow.sdc $(SYNTH_LIBS) --output $@ -- bash -c '$(call synth_copy,$(B1_SYNTH),$(B1_SRC)/rtl)'
 
-# The change is a script on the routed A0 database. The routing layers are
-# the flow's (flow/config.mk).
-B1_ECO_ENV = ECO_START=$(FLOW)/6_final.odb ECO_OUT=$(B1_FLOW)/6_1_fill.odb \
-	ECO_REPORT=$(B1_FLOW)/reports/eco_spares.txt ECO_REGISTERS=$(B1_FLOW)/reports/eco_registers.txt REPORTS_DIR=$(B1_FLOW)/reports \
-	ECO_ROUTE_TCL=$(ECO_ROUTE_TCL) PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 MIN_ROUTING_LAYER=M2 MAX_ROUTING_LAYER=M7 MIN_CLK_ROUTING_LAYER=M4
+# The change is a script on the routed A0 database, in three steps. The
+# edits (flow/eco_b1.tcl) rewire spares and take the wires off the nets they
+# touch; a scratch session (flow/eco_route.tcl) routes those nets with every
+# other net held as fixed metal; scripts/def_splice.py takes their wiring into
+# the patched DEF, which becomes the database. The routing layers are the
+# flow's (flow/config.mk) but the top: the change is routed on M2 to M5 alone,
+# so that the V5, M6, V6 and M7 masks of A0 serve B1 as they are.
+B1_ECO_LAYERS := M2-M5
+B1_ECO_ENV = ECO_START=$(FLOW)/6_final.odb ECO_OUT=$(B1_FLOW)/eco_edit.odb ECO_DEF=$(B1_FLOW)/eco_edit.def \
+	ECO_NETS=$(B1_FLOW)/reports/eco_nets.txt ECO_ROUTED_DEF=$(B1_FLOW)/eco_routed.def ECO_DRC=$(B1_FLOW)/reports/eco_drc.rpt \
+	ECO_REPORT=$(B1_FLOW)/reports/eco_spares.txt ECO_REGISTERS=$(B1_FLOW)/reports/eco_registers.txt \
+	LEF_FILES="$(LEF_FILES)" PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
+	MIN_ROUTING_LAYER=$(word 1,$(subst -, ,$(B1_ECO_LAYERS))) MAX_ROUTING_LAYER=$(word 2,$(subst -, ,$(B1_ECO_LAYERS))) MIN_CLK_ROUTING_LAYER=M4
+B1_ECO_INPUTS = $(FLOW)/6_final.odb $(FLOW)/6_final.sdc flow/eco_b1.tcl flow/eco_route.tcl \
+	scripts/def_splice.py flow/def_to_odb.tcl
 
-$(B1_FLOW)/6_1_fill.odb: $(FLOW)/6_final.odb flow/eco_b1.tcl $(ECO_ROUTE_TCL) FORCE
+$(B1_FLOW)/6_1_fill.odb: $(B1_ECO_INPUTS) FORCE
 	@mkdir -p $(B1_FLOW)/reports $(B1_FLOW)/logs
-	@$(STAMP) $(B1_FLOW)/eco.stamp $(FLOW)/6_final.odb $(FLOW)/6_final.sdc flow/eco_b1.tcl $(ECO_ROUTE_TCL) --output $@ -- bash -c '\
+	@$(STAMP) $(B1_FLOW)/eco.stamp $(B1_ECO_INPUTS) $(LEF_FILES) --word eco_layers=$(B1_ECO_LAYERS) --output $@ -- bash -c '\
 		cp $(FLOW)/6_final.sdc $(B1_FLOW)/6_1_fill.sdc && cp $(FLOW)/6_final.sdc $(B1_FLOW)/5_route.sdc \
-		&& $(B1_ECO_ENV) $(ROUTER_SCRIPT) flow/eco_b1.tcl > $(B1_FLOW)/logs/eco.log 2>&1 \
-		|| { tail -30 $(B1_FLOW)/logs/eco.log; false; }'
-	@grep -E "^eco:" $(B1_FLOW)/logs/eco.log
+		&& { $(B1_ECO_ENV) $(ROUTER_SCRIPT) flow/eco_b1.tcl > $(B1_FLOW)/logs/eco_edit.log 2>&1 \
+			|| { tail -30 $(B1_FLOW)/logs/eco_edit.log; false; }; } \
+		&& { $(B1_ECO_ENV) $(ROUTER_SCRIPT) flow/eco_route.tcl > $(B1_FLOW)/logs/eco_route.log 2>&1 \
+			|| { tail -30 $(B1_FLOW)/logs/eco_route.log; false; }; } \
+		&& python3 scripts/def_splice.py --base $(B1_FLOW)/eco_edit.def --routed $(B1_FLOW)/eco_routed.def \
+			--nets $(B1_FLOW)/reports/eco_nets.txt --out $(B1_FLOW)/6_1_fill.def > $(B1_FLOW)/logs/eco_splice.log \
+		&& LEF_FILES="$(LEF_FILES)" DEF_IN=$(B1_FLOW)/6_1_fill.def ODB_OUT=$@ \
+			$(ROUTER_SCRIPT) flow/def_to_odb.tcl > $(B1_FLOW)/logs/eco_odb.log 2>&1 \
+		|| { cat $(B1_FLOW)/logs/eco_splice.log; tail -30 $(B1_FLOW)/logs/eco_odb.log; false; }'
+	@grep -hE "^eco:|^eco_route:|^DEF SPLICE" $(B1_FLOW)/logs/eco_edit.log $(B1_FLOW)/logs/eco_route.log \
+		$(B1_FLOW)/logs/eco_splice.log
 
 $(B1_FLOW)/6_final.odb: $(B1_FLOW)/6_1_fill.odb flow/route.mk flow/final_report.tcl flow/post_final.tcl \
 	flow/clock_report.tcl FORCE
@@ -264,14 +286,22 @@ b1-equiv: $(B1_FLOW)/6_final.odb $(B1_SYNTH)/nbu.v $(SYNTH_LIBS)
 		echo "b1-equiv $$proof: $$(grep -o 'Verdict: [A-Z]*[^:]*' $(B1_EQUIV)/equiv_$$proof.log || echo 'no verdict')"; \
 	done; exit $$status
 
-# base-layer XOR of the two GDS, and the spares that B1 takes
-b1-xor: $(B1)/xor/report.txt
+# XOR of the two GDS over every layer, with the verdict on the base layers;
+# the wiring of every net against A0; and the spares that B1 takes
+b1-xor: $(B1)/xor/xor_report.txt
 b1-spares: $(B1)/spare_use.txt $(B1)/spare_map.txt
 
-$(B1)/xor/report.txt: $(FLOW)/final.gds $(B1_FLOW)/final.gds scripts/gds_xor.py
+$(B1)/xor/xor_report.txt: $(FLOW)/final.gds $(B1_FLOW)/final.gds scripts/gds_xor.py
 	@mkdir -p $(@D)
 	python3 scripts/gds_xor.py $(FLOW)/final.gds $(B1_FLOW)/final.gds --out $(@D) --threads $(THREADS) \
-		> $(@D)/xor.log 2>&1; status=$$?; tail -1 $(@D)/xor.log; exit $$status
+		> $(@D)/xor.log 2>&1; status=$$?; tail -2 $(@D)/xor.log; exit $$status
+
+# every net of B1 keeps the wiring of A0 unless it is the change's own or is
+# named in flow/eco_moved_nets.txt with a reason; clock and supply nets keep
+# theirs without exception
+b1-wiring: $(FLOW)/final.def $(B1_FLOW)/final.def
+	@python3 scripts/wiring_check.py --base $(FLOW)/final.def --eco $(B1_FLOW)/final.def \
+		--moved flow/eco_moved_nets.txt --report $(B1)/wiring.txt
 
 $(B1)/spare_use.txt: $(FLOW)/6_final.v $(B1_FLOW)/6_final.odb scripts/spare_use.py
 	python3 scripts/spare_use.py --base $(FLOW)/6_final.v --eco $(B1_FLOW)/6_final.v --def $(B1_FLOW)/final.def \
@@ -352,9 +382,6 @@ equiv: place $(SYNTH_LIBS)
 # ASAP7 cells where OpenSTA takes their default arc, and read up to 110 ps
 # later on one path; so OpenSTA times the sign-off modes from the DEF, and
 # the router its own constraints from the database.
-LEF_DIR := $(FLOW_HOME)/platforms/asap7/lef
-LEF_FILES := $(LEF_DIR)/asap7_tech_1x_201209.lef $(foreach vt,R L SL,$(LEF_DIR)/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
-	$(addprefix $(LEF_DIR)/,fakeram_256x64.lef fakeram_256x128.lef fakeram7_256x32.lef)
 OPENSTA_ENV = PLACED_DEF=$(PLACED_DEF) LEF_FILES="$(LEF_FILES)" LIB_FILES="$(SYNTH_LIBS) $(MACRO_LIBS)" \
 	PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7
 

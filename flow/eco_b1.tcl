@@ -238,11 +238,6 @@ set eco::dbu [expr {double([$eco::block getDbUnitsPerMicron])}]
 set eco::report [open $::env(ECO_REPORT) w]
 puts $eco::report [format "%-10s %-24s %-20s %8s %8s" change spare master x_um y_um]
 
-source $::env(PLATFORM_DIR)/setRC.tcl
-source $::env(PLATFORM_DIR)/fastroute.tcl
-source $::env(ECO_ROUTE_TCL)
-eco_route_open
-
 # amax: the lane choice and the update leave out non-finite dx. Each lane's
 # quantizer keeps its all-ones exponent flag as a net.
 set high_wins [eco::net u_quant.g_max_two.high_wins]
@@ -362,10 +357,18 @@ set irq [eco::gate nonfinite OR2x2 [list [$irq_pin getNet] $raise]]
 eco::connect $irq_pin $irq
 close $eco::report
 
-# only the nets that the edit touched are routed again, on the signal layers,
-# with their vias kept inside the M1 pins
+# The nets that the edits touched lose their A0 wires, and are listed for
+# flow/eco_route.tcl, which routes them with every other net held. Nothing
+# else of A0 is changed here.
+set listed [open $::env(ECO_NETS) w]
+foreach net [dict values $eco::touched] {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+    }
+    puts $listed [$net getName]
+}
+close $listed
 puts "eco: [dict size $eco::touched] nets touched"
-set route_args [list -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER) \
-    -via_in_pin_bottom_layer M1 -via_in_pin_top_layer M1]
-set left [eco_route_close $route_args $::env(REPORTS_DIR)/eco_drc.rpt]
 write_db $::env(ECO_OUT)
+write_def $::env(ECO_DEF)

@@ -10,9 +10,13 @@ import klayout.db as db
 
 USAGE = "gds_xor.py A.gds B.gds --out DIR [--top CELL] [--layer-map FILE] [--threads N] [--tile UM]"
 
-# Interconnect above M1 and V0 may change in a metal-only revision. Labels,
-# net markers and blockages carry no mask geometry, and TEXT and the die area
-# are annotations, as are entries without a name.
+# Every named layer of the map with drawing or pin purpose is compared and
+# listed with its count of differences. Interconnect above M1 and V0 may
+# change in a metal-only revision; every other compared layer is a base
+# layer, and the verdict is on those alone. The interconnect layers that
+# differ are the masks that the revision changes. Labels, net markers and
+# blockages carry no mask geometry, and TEXT and the die area are
+# annotations, as are entries without a name.
 INTERCONNECT = re.compile(r"^[MV](\d+)$")
 KEPT_INTERCONNECT = {"M1", "V0"}
 KEPT_PURPOSES = {"drawing", "pin"}
@@ -54,15 +58,17 @@ def read_layer_map(path):
     return layers
 
 
-def base_layers(layer_map):
+def compared_layers(layer_map):
     compared = []
     for layer, datatype, name, purpose in layer_map:
         if not name or name in ANNOTATIONS or purpose.lower() not in KEPT_PURPOSES:
             continue
-        if INTERCONNECT.match(name) and name not in KEPT_INTERCONNECT:
-            continue
         compared.append((layer, datatype, name, purpose.lower()))
     return sorted(set(compared))
+
+
+def is_base(name):
+    return not INTERCONNECT.match(name) or name in KEPT_INTERCONNECT
 
 
 def read_gds(path):
@@ -113,10 +119,10 @@ def main():
 def compare(arguments):
     started = time.time()
     layer_map = read_layer_map(arguments.layer_map)
-    compared = base_layers(layer_map)
+    compared = compared_layers(layer_map)
     print(f"layer map {arguments.layer_map}: {len(layer_map)} entries, {len(compared)} compared")
     for layer, datatype, name, purpose in compared:
-        print(f"  {name:8} {purpose:8} {layer}/{datatype}")
+        print(f"  {name:8} {purpose:8} {layer}/{datatype} {'base' if is_base(name) else 'interconnect'}")
 
     first = read_gds(arguments.first)
     second = read_gds(arguments.second)
@@ -172,12 +178,15 @@ def compare(arguments):
         })
     processor.queue("".join(script))
     xor_started = time.time()
-    processor.execute("base-layer XOR")
+    processor.execute("layer XOR")
     xor_time = time.time() - xor_started
 
     differing = []
+    changed_masks = []
     absent = 0
-    lines = [f"{'layer':8} {'purpose':8} {'gds':7} {'shapes A':>10} {'shapes B':>10} {'xor':>6} {'xor um2':>12}  note"]
+    base_count = 0
+    lines = [f"{'layer':8} {'purpose':8} {'gds':7} {'kind':12} {'shapes A':>10} {'shapes B':>10} {'xor':>6} "
+             f"{'xor um2':>12}  note"]
     difference_layout = db.Layout()
     difference_layout.dbu = first.dbu
     difference_top = difference_layout.create_cell(top_name)
@@ -187,18 +196,27 @@ def compare(arguments):
         count = difference.count()
         area = difference.area() * first.dbu * first.dbu
         source = f"{result['layer']}/{result['datatype']}"
+        base = is_base(result["name"])
         note = ""
         if not result["count_a"] and not result["count_b"]:
             note = "absent from both"
-            absent += 1
+            if base:
+                absent += 1
         elif not result["count_a"] or not result["count_b"]:
             note = "absent from " + ("A" if not result["count_a"] else "B")
+        if base:
+            base_count += 1
         if count:
-            differing.append(f"{result['name']} {result['purpose']} {source}")
+            if base:
+                differing.append(f"{result['name']} {result['purpose']} {source}")
+            elif result["name"] not in changed_masks:
+                changed_masks.append(result["name"])
             target = difference_layout.layer(result["layer"], result["datatype"])
             difference_top.shapes(target).insert(difference)
-        lines.append(f"{result['name']:8} {result['purpose']:8} {source:7} {result['count_a']:>10} "
+        kind = "base" if base else "interconnect"
+        lines.append(f"{result['name']:8} {result['purpose']:8} {source:7} {kind:12} {result['count_a']:>10} "
                      f"{result['count_b']:>10} {count:>6} {area:>12.6f}  {note}".rstrip())
+    masks_line = ("MASKS CHANGED: " + " ".join(changed_masks)) if changed_masks else "MASKS CHANGED: none"
     if unmapped:
         lines.append("")
         lines.append("not in the layer map, not compared: "
@@ -209,15 +227,18 @@ def compare(arguments):
     shapes_file = os.path.join(arguments.out, "xor.gds")
     if os.path.exists(shapes_file):
         os.remove(shapes_file)
+    if differing or changed_masks:
+        difference_layout.write(shapes_file)
     if differing:
         result_line = "XOR NOT EMPTY: " + ", ".join(differing)
-        difference_layout.write(shapes_file)
     else:
-        result_line = f"XOR EMPTY: {len(results)} layers of {top_name} compared, {absent} of them absent from both"
+        result_line = (f"XOR EMPTY: {base_count} base layers of {top_name} compared, {absent} of them absent "
+                       f"from both; {len(results) - base_count} interconnect layers listed")
     timing = (f"{arguments.tile:g} um tiles, {arguments.threads} threads, "
               f"XOR {xor_time:.1f} s, run {time.time() - started:.1f} s")
     print("\n".join(lines))
     print(timing)
+    print(masks_line)
     print(result_line)
 
     header = [
@@ -229,7 +250,7 @@ def compare(arguments):
         "",
     ]
     with open(os.path.join(arguments.out, "xor_report.txt"), "w") as report:
-        report.write("\n".join(header + lines + ["", result_line]) + "\n")
+        report.write("\n".join(header + lines + ["", masks_line, result_line]) + "\n")
     return 1 if differing else 0
 
 
