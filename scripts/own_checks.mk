@@ -7,9 +7,14 @@
 OWN_DEF ?= build/flow/final.def
 OWN_PLACED_DEF ?= build/flow/3_5_place_dp.def
 OWN_DIR := build/own
-OWN_CHECKS := own-gating own-sram-access own-scan-shift own-xcheck own-clock-tree own-slvt-share own-spares own-outline
+# the copy of the design and bench that the RTL tests run: the repository's
+# own, or the patched B1 copy (build/b1/src)
+OWN_SOURCE ?= .
+OWN_DB ?= build/flow/6_final.odb
+OWN_CHECKS := own-gating own-sram-access own-scan-shift own-xcheck own-clock-tree own-slvt-share own-spares own-outline \
+	own-router-drc
 
-.PHONY: own-checks own-checks-b1 $(OWN_CHECKS)
+.PHONY: own-checks own-checks-b1 router-drc-bad $(OWN_CHECKS)
 
 own-checks:
 	@failed=0; for check in $(OWN_CHECKS); do \
@@ -18,27 +23,29 @@ own-checks:
 	echo "own checks: $$failed of $(words $(OWN_CHECKS)) failed"; \
 	[ $$failed -eq 0 ]
 
-# B1: its layout through the same scripts but the RTL test of the gates,
-# then the base-layer XOR, the count of the spares it takes and the
-# equivalence of its netlist with the patched RTL
-OWN_CHECKS_B1 := own-scan-shift own-xcheck own-clock-tree own-slvt-share own-spares own-outline
+# B1: the RTL tests on the patched copy and its layout through the same
+# scripts, then the XOR of every layer, the wiring of every net against A0,
+# the count of the spares it takes and the equivalence of its netlist with
+# the patched RTL
+OWN_CHECKS_B1 := $(OWN_CHECKS)
+OWN_CHECKS_B1_MORE := b1-xor b1-wiring b1-spares b1-equiv
 
-own-checks-b1:
+own-checks-b1: b1-source
 	@failed=0; for check in $(OWN_CHECKS_B1); do \
 		$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $$check OWN_DEF=build/b1/flow/final.def \
-			OWN_DIR=build/own-b1 || failed=$$((failed + 1)); \
+			OWN_DIR=build/own-b1 OWN_SOURCE=build/b1/src OWN_DB=build/b1/flow/6_final.odb || failed=$$((failed + 1)); \
 	done; \
-	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) b1-xor || failed=$$((failed + 1)); \
-	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) b1-spares || failed=$$((failed + 1)); \
-	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) b1-equiv || failed=$$((failed + 1)); \
-	echo "own checks of B1: $$failed of $$(( $(words $(OWN_CHECKS_B1)) + 3 )) failed"; \
+	for check in $(OWN_CHECKS_B1_MORE); do \
+		$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $$check || failed=$$((failed + 1)); \
+	done; \
+	echo "own checks of B1: $$failed of $(words $(OWN_CHECKS_B1) $(OWN_CHECKS_B1_MORE)) failed"; \
 	[ $$failed -eq 0 ]
 
 own-gating:
-	@bash tests/gating/run.sh --build $(OWN_DIR)/gating
+	@bash tests/gating/run.sh --build $(OWN_DIR)/gating --source $(OWN_SOURCE)
 
 own-sram-access:
-	@bash tests/sram_access/run.sh --build $(OWN_DIR)/sram_access
+	@bash tests/sram_access/run.sh --build $(OWN_DIR)/sram_access --source $(OWN_SOURCE)
 
 own-scan-shift:
 	@python3 scripts/scan_shift.py --def $(OWN_DEF) --out $(OWN_DIR)/scan
@@ -57,3 +64,23 @@ own-spares:
 
 own-outline:
 	@python3 scripts/outline_check.py --def $(OWN_DEF) --placed $(OWN_PLACED_DEF) --config flow/config.mk
+
+# the router's own count of violations over the whole die, routing nothing;
+# the sign-off command's drc check runs its deck on a share of the die's
+# windows, so this count covers the rest. router-drc-bad is its bad input.
+own-router-drc:
+	@mkdir -p $(OWN_DIR)
+	@DRC_DB=$(OWN_DB) DRC_REPORT=$(OWN_DIR)/router_drc.rpt $(ROUTER_DRC_COMMAND) > $(OWN_DIR)/router_drc.log 2>&1; \
+		line=$$(grep '^ROUTER DRC:' $(OWN_DIR)/router_drc.log); \
+		echo "$${line:-ROUTER DRC: FAIL cannot run, see $(OWN_DIR)/router_drc.log}"; \
+		echo "$$line" | grep -q '^ROUTER DRC: 0 violations'
+
+router-drc-bad:
+	@mkdir -p build/own-bad
+	@DRC_DB=$(OWN_DB) BAD_DB=build/own-bad/shifted.odb $(ROUTER_SCRIPT) tests/cases/router_drc/shift_cell.tcl \
+		> build/own-bad/shift_cell.log 2>&1 || { tail -5 build/own-bad/shift_cell.log; false; }
+	@$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) own-router-drc OWN_DB=build/own-bad/shifted.odb \
+		OWN_DIR=build/own-bad; \
+		if grep -qE '^ROUTER DRC: [1-9][0-9]* violations' build/own-bad/router_drc.log; then \
+			echo "router-drc-bad: PASS, the moved cell was seen"; \
+		else echo "router-drc-bad: MISS, the moved cell was not seen"; false; fi

@@ -1,6 +1,10 @@
 #!/bin/bash
 # the top-level bench with monitors bound into the design, judged by the
-# monitors' last line: monitored_bench.sh NAME TAG MONITOR.sv... -- [--build DIR] [--mutant PATCH]
+# monitors' last line:
+#   monitored_bench.sh NAME TAG MONITOR.sv... -- [--build DIR] [--source DIR] [--mutant PATCH]
+# --source runs another copy of the design and bench, a folder with rtl/ and
+# tb/ (the B1 copy is build/b1/src, from make b1-source); the default is the
+# repository's own rtl/ and tb/.
 set -u
 cd "$(dirname "$0")/../.."
 
@@ -16,6 +20,7 @@ done
 
 build=build/$name
 mutant=""
+source=.
 
 fail() {
   echo "$name: FAIL $1"
@@ -26,6 +31,7 @@ while [ $# -gt 0 ]; do
   case "$1" in
     --mutant) [ $# -ge 2 ] || fail "cannot run: --mutant needs a patch"; mutant=$2; shift 2 ;;
     --build) [ $# -ge 2 ] || fail "cannot run: --build needs a folder"; build=$2; shift 2 ;;
+    --source) [ $# -ge 2 ] || fail "cannot run: --source needs a folder"; source=$2; shift 2 ;;
     *) fail "cannot run: unknown argument $1" ;;
   esac
 done
@@ -40,21 +46,26 @@ fi
 [ -n "${SIMULATE// /}" ] || fail "cannot run: tools/tools.mk defines no SIMULATE"
 
 # design sources, or a patched copy of them
-rtl=rtl
+source=${source%/}
+[ -d "$source/rtl" ] && [ -f "$source/tb/files.f" ] || fail "cannot run: $source has no rtl/ or tb/files.f"
+[ "$(ls "$source"/rtl/*.sv 2>/dev/null | wc -l)" -gt 0 ] || fail "cannot run: $source/rtl holds no design files"
+rtl=$source/rtl
 sim_dir=$build
 if [ -n "$mutant" ]; then
   [ -f "$mutant" ] || fail "cannot run: no patch $mutant"
   sim_dir=$build/mutant
   rm -rf "$sim_dir/rtl"
-  mkdir -p "$sim_dir" && cp -r rtl "$sim_dir/rtl" || fail "cannot run: rtl/ not copied"
+  mkdir -p "$sim_dir" && cp -r "$source/rtl" "$sim_dir/rtl" || fail "cannot run: $source/rtl not copied"
   patch --quiet --batch -p1 -d "$sim_dir" < "$mutant" > "$sim_dir/patch.log" 2>&1 \
     || fail "cannot run: $mutant does not apply, see $sim_dir/patch.log"
   rtl=$sim_dir/rtl
 fi
 
+# the bench's file list names rtl/ and tb/ from the root; those of another
+# copy are its own
 {
   printf '%s\n' "$rtl"/*.sv
-  cat tb/files.f
+  sed -e "s|^-y rtl\$|-y $rtl|" -e "s|^tb/|$source/tb/|" "$source/tb/files.f"
   printf '%s\n' tests/lib/hier_names_pkg.sv "${monitors[@]}"
 } > "$sim_dir/files.f"
 
