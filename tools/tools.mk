@@ -35,8 +35,6 @@ ROUTER_SCRIPT = $(LAYPNR) -exit -no_init -no_splash -threads $(THREADS)
 # adds DRC_DB and DRC_REPORT
 ROUTER_DRC_COMMAND = MIN_ROUTING_LAYER=M2 MAX_ROUTING_LAYER=M7 $(ROUTER_SCRIPT) tools/router_drc.tcl
 
-# the routing of the B1 change, sourced by flow/eco_b1.tcl
-ECO_ROUTE_TCL = tools/eco_route.tcl
 
 # equivalence: the reference from the RTL, then the check in the real folder
 equiv_reference_of = $(GATESYN) ref --top nbu -G LANES=$(LANES) $(foreach lib,$(SYNTH_LIBS) $(MACRO_LIBS),--lib $(lib)) \
