@@ -314,7 +314,7 @@ $(B1)/spare_map.txt: $(B1)/spare_use.txt scripts/spare_map.py
 b1-timing: $(B1)/timing_a0.txt $(B1)/timing_b1.txt
 	@paste $(B1)/timing_a0.txt $(B1)/timing_b1.txt | awk '{ printf "%-14s A0 setup %8s hold %8s   B1 setup %8s hold %8s\n", $$1, $$2, $$3, $$5, $$6 }'
 
-$(B1)/timing_%.txt: scripts/eco_timing.tcl constraints/func.sdc
+$(B1)/timing_%.txt: scripts/eco_timing.tcl constraints/func.sdc FORCE
 	$(VIEW_ENV) FINAL_DB=$(if $(filter a0,$*),$(FLOW),$(B1_FLOW))/6_final.odb LIB_FILES="$(VIEW_LIBS_slow)" \
 		MODE_SDC=constraints/func.sdc ECO_TIMING_OUT=$@ $(ROUTER_SCRIPT) scripts/eco_timing.tcl > $(B1)/timing_$*.log 2>&1 \
 		|| { tail -20 $(B1)/timing_$*.log; false; }

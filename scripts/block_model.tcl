@@ -4,8 +4,10 @@ foreach lib $::env(LIB_FILES) {
     read_liberty $lib
 }
 read_db $::env(FINAL_DB)
+# the timer sees the extracted wires only once they are read back
 extract_parasitics -ext_model_file $::env(RCX_RULES)
 write_spef $::env(VIEW_DIR)/nbu_$::env(VIEW_CORNER).spef
+read_spef $::env(VIEW_DIR)/nbu_$::env(VIEW_CORNER).spef
 
 # The constraints set no driving cell, which the model would count into
 # every arc from a clock port.

@@ -6,7 +6,8 @@ foreach lib $::env(LIB_FILES) {
     read_liberty $lib
 }
 read_db $::env(FINAL_DB)
-extract_parasitics -ext_model_file $::env(RCX_RULES)
+# -for_timing: without it the timer would not see the extracted wires
+extract_parasitics -for_timing -ext_model_file $::env(RCX_RULES)
 set ::clock_tree_built 1
 source $::env(MODE_SDC)
 set_propagated_clock [all_clocks]
