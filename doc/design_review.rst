@@ -32,7 +32,15 @@ whether that run exists yet.
      - high
      - Fewer than eight words in flight at LANES = 2, pairing at 1, bank
        map at 4, and a wrapper assertion.
-     - bench runs stalls (seeds 1 and 2) with the wrapper assertion
+     - bench runs stalls (seeds 1 and 2) with the wrapper assertion. The
+       sign-off command draws its mutants from the RTL without its
+       assertions, so there the assertion catches none. Without assertions
+       the collision is covered by the memory access test
+       (tests/sram_access), whose monitor is bound from outside the RTL and
+       reports a read and a write requested in one cycle; its bad input
+       row_buf_read_on_write.patch is caught in both runs, on the A0 and the
+       B1 copy. A collision that drops a read the bench also sees in the
+       data, since the write wins in the wrapper
    * - R3
      - With scan_en held at 1, OpenSTA passes no edge through the ICGs, so
        shift hold is never repaired.
@@ -214,7 +222,7 @@ and the plan alone.
        would change M1, and nothing under V1 can change after A0.
      - high
      - A0 routes signals on M2 and above only (M1 wire length 0 in the
-       route), and the change routes on M2 to M7 with vias kept inside the
+       route), and the change routes on M2 to M5 with vias kept inside the
        M1 pins.
      - XOR of A0 and B1 GDS over M1 and V0
    * - P2
@@ -247,7 +255,8 @@ and the plan alone.
        B1 RTL.
      - low
      - The B1 patch qualifies it too. The build has two lanes.
-     - none: the four-lane form is not built or simulated
+     - tests/unit_b1 simulates the B1 quantizer at two and at four lanes;
+       the four-lane form is not synthesized or laid out
    * - P6
      - A beat held at the quantizer input would set NONFINITE again after
        a clear.
@@ -272,3 +281,70 @@ and the plan alone.
        moves their loads as well.
      - equiv and rtl checks of nbu_b1: 31 lane_max_q registers differed in
        signoff-3, none after the fix (runs/signoff-3.rst)
+
+Review of release 1.0
+---------------------
+
+A reading of the release 1.0 build, from a make signoff in a clean
+checkout, found H1 to H6. A0 stays as released; H1 changes only how B1 is
+routed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - H1
+     - B1 rewired 660 A0 nets that the change does not touch, 27 of them
+       clock nets: the router's incremental mode moves neighbours and clock
+       trunks. Every mask from M2 to M7 changed.
+     - high
+     - The change's 48 nets are routed in a scratch session in which every
+       other net is held as special wires (flow/eco_route.tcl), on M2 to M5,
+       and spliced into the patched DEF (scripts/def_splice.py).
+     - make b1-wiring (scripts/wiring_check.py) on every net of the A0 and
+       B1 DEFs, with bad inputs in tests/cases/wiring_check; the XOR of
+       every layer (make b1-xor); runs/eco-2.rst
+   * - H2
+     - B1 changes the enable of the amax clock gate, but the clock-gate and
+       memory access tests ran on the A0 RTL only.
+     - medium
+     - Both tests take --source and run on the B1 copy too, in CI and in
+       make own-checks-b1.
+     - CI steps gating_b1 and sram_access_b1; bad input
+       tests/cases/gating/b1_amax_gate_open.patch
+   * - H3
+     - The B1 bench ran only in a full make signoff, so a change that broke
+       it was found late.
+     - low
+     - CI runs the sign-off command's design and bench checks on B1.
+     - CI step bench_b1
+   * - H4
+     - The statement on the wrappers' single-port assertion was not exact:
+       the sign-off command's bench fails a run on a failed assertion, but
+       it draws mutants from the RTL without assertions.
+     - low
+     - README and row R2 say so, and name what covers the collision
+       without assertions.
+     - row R2; tests/cases/sram_access/row_buf_read_on_write.patch
+   * - H5
+     - Mutant 27 of the B1 draw survives, and its equivalence in context
+       rested on a reading of the RTL.
+     - low
+     - An equivalence proof of the mutated copy against the unmutated one
+       from reset was tried.
+     - runs/eco-2.rst (the proof's outcome); the mutant stays listed
+       unless the proof is decided
+   * - H6
+     - The DRC figure of the README rested on the 105 of 522 windows that
+       the sign-off command's deck runs, which the README did not say.
+     - low
+     - Further runs of the drc check with other seeds, a count of the
+       windows drawn (scripts/drc_windows.py), and the router's own count
+       over the whole die (make own-router-drc).
+     - runs/signoff-7.rst; own-router-drc in the own checks of A0 and B1,
+       with its bad input make router-drc-bad

@@ -122,12 +122,19 @@ B1 stepping
 
 B1 is a metal-only change of A0 (specification, section Respin B1). Its
 ports, pin shapes, outline, placement, clock tree and power grid are those of
-A0, and its GDS equals A0's on every device layer, M1 and V0. At the
-registers, B1 adds STATUS bit 2 (NONFINITE), which is set by a NaN or
-infinite dx, cleared by writing one, and raises ctl_irq under IRQ_ENABLE
-bit 1 (interface specification, section NONFINITE (B1)). A0 reads that bit
-as zero. The running amax of B1 leaves non-finite dx out, so the next scale
-of a tile with such values differs from A0's.
+A0, and its GDS equals A0's on every device layer, M1 and V0. Every wire of
+A0 but those of the change's own 48 nets is where A0 has it, clock and supply
+wires included. At the registers, B1 adds STATUS bit 2 (NONFINITE), which
+is set by a NaN or infinite dx, cleared by writing one, and raises ctl_irq
+under IRQ_ENABLE bit 1 (interface specification, section NONFINITE (B1)). A0
+reads that bit as zero. The running amax of B1 leaves non-finite dx out, so
+the next scale of a tile with such values differs from A0's.
+
+Masks. The XOR of the A0 and B1 GDS over every layer (make b1-xor) differs
+on ten masks, which a mask order for the B1 stepping needs: V1, M2, V2, M3,
+V3, M4, V4, M5, V5 and M6. V5 and M6 change only where the A0 wiring of one
+rerouted net is gone; the change itself is routed on M2 to M5. M7, V6 and
+all above, M1, V0 and every device layer are those of A0.
 
 .. list-table::
    :header-rows: 1
@@ -135,23 +142,30 @@ of a tile with such values differs from A0's.
    * - View (make b1-views, build/b1/flow/views)
      - Against A0
    * - GDS
-     - metal layers M2 and above and vias V1 and above differ
+     - the ten masks above differ
    * - LEF
-     - identical
+     - the same pins, shapes and obstructions (scripts/lef_compare.py),
+       with the pins in another order in the file
    * - Liberty, slow and fast
      - the same pins and arcs. The clock-to-output arcs of ctl_arready,
        ctl_awready, ctl_wready, ctl_bvalid, ctl_rvalid and ctl_irq are up
-       to 16.2 ps later at the slow corner and 7.5 ps at the fast one,
+       to 55.9 ps later at the slow corner and 22.6 ps at the fast one,
        because the NONFINITE logic also loads the control reset register
        that gates them. dx_tvalid, row_tready and dw_tvalid move by up to
-       4.5 ps, and every other pin by less than 0.1 ps
+       13.6 ps, and every other pin by less than 2.5 ps (first table
+       entry, scripts/liberty_delta.py)
    * - netlist
      - 22 spare cells reconnected (nets eco_amax_* and eco_nonfinite_*),
        no cell added, removed or resized
    * - SPEF
-     - the rerouted nets differ
+     - the change's 48 nets differ
    * - SDC by mode
      - identical
+
+The Liberty views of both steppings are timed on the extracted wires of
+their SPEF since release 1.1; those of release 1.0 were timed without the
+wires, and their clock-to-output arcs were up to 316 ps early at the slow
+corner (scan_out[10]; row_tready 250 ps).
 
 The chip top takes the B1 views in place of the A0 ones. Its own timing
 closure against the block need not change, since ports and budgets are the

@@ -3,15 +3,14 @@ Respin B1 implementation
 
 B1 is built from the routed A0 database by a metal-only change. The RTL and
 bench changes are patches in eco/ (b1_rtl.patch, b1_bench.patch) that make
-applies to a copy in build/b1/src. The change itself is flow/eco_b1.tcl, which
-reconnects spare cells of the A0 spare clusters, takes out the wires of the
-touched nets only, and routes them again on M2 to M7 (tools/eco_route.tcl).
-Where the router leaves violations, the signal nets that its report names,
-A0 nets beside the change among them, lose their wires and are routed again
-in a further round; clock and supply nets are never among them. No cell is added, moved
-or resized, and the clock tree is not touched. The specification (section
-Respin B1) and the interface specification (section NONFINITE (B1)) give the
-behaviour.
+applies to a copy in build/b1/src. The change itself is flow/eco_b1.tcl,
+which reconnects spare cells of the A0 spare clusters and takes the wires
+off the nets whose connections change. flow/eco_route.tcl routes those nets
+alone, on M2 to M5, with every other wire of A0 held where it is (section
+Routing of the change). No cell is added, moved or resized, and no wire of
+the clock tree, the supply grid or any other A0 net moves. The
+specification (section Respin B1) and the interface specification (section
+NONFINITE (B1)) give the behaviour.
 
 A0 structure
 ------------
@@ -123,12 +122,49 @@ scripts/spare_use.py counts the spares of each change from the
 A0 and B1 netlists and names each one. The spares taken, their places and the
 timing before and after are in the run record of the change (runs/).
 
+Routing of the change
+---------------------
+
+The router's incremental mode, which release 1.0 used, routes the touched
+nets but also moves neighbouring wires and clock trunks to make way; it
+changed the wiring of 660 A0 nets outside the change, 27 of them clock nets.
+B1 is therefore routed in three steps, each a script of make b1-eco:
+
+1. flow/eco_b1.tcl edits the routed A0 database, takes the wires off the
+   48 nets whose connections change (the 22 new nets, and the 26 A0 nets
+   that gain or lose pins: the nets that the change reads or moves loads
+   from, and the tie nets of the three spare clusters whose inputs it
+   takes), lists them, and writes the patched DEF.
+2. flow/eco_route.tcl reads that DEF with the library's LEFs in a scratch
+   session. Every other net that has wires becomes a special net whose
+   segments, patches and vias are special wires of the same shapes, so the
+   router takes them as fixed metal of their nets. Global and detailed
+   routing then see only the 48 nets, and route them on M2 to M5 with vias
+   kept inside the M1 pins. The step fails if any violation is left or if a
+   net with two pins or more has no wire.
+3. scripts/def_splice.py takes the wiring of the 48 nets from the scratch
+   DEF into the patched DEF, and fails if their connections differ or if
+   any other line would change. flow/def_to_odb.tcl makes the B1 database
+   from the spliced DEF, and the flow's final report and GDS merge follow.
+
+The 48 nets are the change's own. The tie nets lose pins and are routed
+anew whole, since their A0 wire to a taken spare input would touch the new
+net there. Routing on M2 to M5 keeps the V6 and M7 masks and everything
+above them as in A0; V5 and M6 change only where the A0 wiring of one
+rerouted net (_010126_) is gone. make b1-wiring compares every net of the
+two DEFs and fails on any change of a clock or supply net and on any other
+A0 net that moved without a reason in flow/eco_moved_nets.txt, which names
+none. The figures are in runs/eco-2.rst.
+
 Verification
 ------------
 
 The B1 bench runs (eco/b1_bench.patch) and the model's B1 cases check the
 change at the ports, and tests/unit_b1 checks the B1 quantizer alone at two
-and four lanes. make b1-equiv proves the B1 netlist equal to the patched RTL
+and four lanes. The clock-gate activity and memory access tests
+(tests/gating, tests/sram_access) run on the B1 copy as on A0, since B1
+changes the enable of the amax clock gate; a B1 bad input that holds that
+gate open is caught. CI runs the B1 bench through the sign-off command. make b1-equiv proves the B1 netlist equal to the patched RTL
 in two steps: the patched RTL against its own synthesis, and that synthesis
 against the routed B1 netlist. In the second step the NONFINITE spare flop
 carries the name of its RTL register (u_ctl_regs.nonfinite_q), which the
