@@ -337,8 +337,8 @@ routed.
      - low
      - An equivalence proof of the mutated copy against the unmutated one
        from reset was tried.
-     - runs/eco-2.rst (the proof's outcome); the mutant stays listed
-       unless the proof is decided
+     - tests/mutant_b1_27: two runs ended undecided (23 and 16 minutes),
+       and a bad case was found different; the mutant stays listed
    * - H6
      - The DRC figure of the README rested on the 105 of 522 windows that
        the sign-off command's deck runs, which the README did not say.
@@ -346,5 +346,6 @@ routed.
      - Further runs of the drc check with other seeds, a count of the
        windows drawn (scripts/drc_windows.py), and the router's own count
        over the whole die (make own-router-drc).
-     - runs/signoff-7.rst; own-router-drc in the own checks of A0 and B1,
+     - runs/signoff-7.rst: 192 of 522 windows over three seeds, no
+       marker; own-router-drc in the own checks of A0 and B1 (0 and 0),
        with its bad input make router-drc-bad

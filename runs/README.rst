@@ -150,3 +150,33 @@ are estimates.
      - 57,772 with fill and taps
      - 8,541
      - signoff-6.rst
+   * - eco-2
+     - B1 change routed with every other A0 wire held, GDS
+     - +14.6 (sign-off command, --only)
+     - 0
+     - +8.2 (FF)
+     - 0
+     - 0 (router), 49 nets changed, 0 clock nets
+     - 22 spares reconnected, none added
+     - 8,541
+     - eco-2.rst
+   * - signoff-7 (A0)
+     - GDS, whole sign-off from a clean checkout (make signoff), release 1.1
+     - +24.4
+     - 0
+     - +8.2 (FF)
+     - 0 (routed)
+     - 0 (105 windows; 0 over the whole die by the router)
+     - 57,772 with fill and taps
+     - 8,541
+     - signoff-7.rst
+   * - signoff-7 (B1)
+     - GDS, whole sign-off from a clean checkout (make signoff), release 1.1
+     - +14.6
+     - 0
+     - +8.2 (FF)
+     - 0 (routed)
+     - 0 (105 windows; 0 over the whole die by the router)
+     - 57,772 with fill and taps
+     - 8,541
+     - signoff-7.rst

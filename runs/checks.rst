@@ -72,7 +72,46 @@ others were made for that run and removed.
      - a copy of the A0 GDS with one 18 x 300 nm M1 bar added
        (tests/cases/xor); a missing file, a missing top cell and a missing
        layer map
-     - "XOR NOT EMPTY: M1 drawing 19/0", exit 1; "XOR FAILED", exit 2
+     - "XOR NOT EMPTY: M1 drawing 19/0", exit 1; "XOR FAILED", exit 2;
+       with every layer listed (release 1.1) the bar again gave "XOR NOT
+       EMPTY: M1 drawing 19/0" and "MASKS CHANGED: none", exit 1
+   * - scripts/wiring_check.py (make b1-wiring)
+     - tests/cases/wiring_check: a signal net moved without a reason, a
+       clock net moved (with and without a reason given), a supply net
+       changed, a moved-list entry for a net that did not move, one without
+       a reason, and a DEF cut before the end of its NETS section
+     - each of the 7 "WIRING FAIL", exit 1 (tests/wiring_check/run.sh,
+       in CI); the good change and a listed move pass
+   * - flow/eco_route.tcl
+     - its first run, which took the copy's output net5665, left with its
+       driver alone, for a net without wires
+     - "the change is not routed clean" (FLW-0072), the stage failed; a
+       net with one pin now needs no wire
+   * - scripts/def_splice.py
+     - a net list with one name that the patched DEF does not have
+     - "DEF SPLICE FAIL: no_such_net: not a net of ...", exit 1
+   * - own-router-drc (tools/router_drc.tcl)
+     - make router-drc-bad: a copy of the routed A0 database with one
+       flop moved by one site after routing
+       (tests/cases/router_drc/shift_cell.tcl)
+     - "ROUTER DRC: 29 violations", the bad-input target passes only then
+   * - tests/gating/run.sh --source build/b1/src
+     - tests/cases/gating/b1_amax_gate_open.patch (the amax gate held
+       open, its register enabled by amax_update)
+     - the gate reported in both runs, exit 0 of the --mutant run
+   * - tests/sram_access/run.sh, its one-cycle read and write rule
+     - tests/cases/sram_access/row_buf_read_on_write.patch, on the A0 and
+       the B1 copy
+     - "read and write requested in one cycle" on four banks in both runs
+   * - scripts/drc_windows.py
+     - a run folder with no window clips
+     - "DRC WINDOWS FAIL: ... holds no drc/window*.gds", exit 1
+   * - scripts/liberty_delta.py
+     - the B1 slow Liberty with the pin dx_tvalid renamed
+     - "LIBERTY DELTA FAIL: 2 pins or arcs differ in kind", exit 1
+   * - scripts/lef_compare.py
+     - the B1 LEF with one VDD rectangle moved by 10 nm
+     - "LEF DIFFERENT: VDD", exit 1
    * - scripts/spare_map.py
      - tests/cases/spare_map: a DEF without spares, a cut DEF, and a used
        list that names a cell that is not a spare

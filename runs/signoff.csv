@@ -22,8 +22,8 @@ nbu_b1,excepted_endpoints,0
 nbu_b1,exceptions,3
 nbu_b1,hold_slack_ns,0.008209
 nbu_b1,period_ns,1
-nbu_b1,power_mw,148.273
-nbu_b1,setup_slack_ns,0.004566
+nbu_b1,power_mw,148.27
+nbu_b1,setup_slack_ns,0.014643
 nbu_b1,synth_cells,47963
 nbu_b1,timed_endpoints,56343
-nbu_b1,wire_length_um,534093
+nbu_b1,wire_length_um,533817
