@@ -109,6 +109,10 @@ others were made for that run and removed.
    * - scripts/liberty_delta.py
      - the B1 slow Liberty with the pin dx_tvalid renamed
      - "LIBERTY DELTA FAIL: 2 pins or arcs differ in kind", exit 1
+   * - tests/mutant_b1_27/run.sh
+     - tests/cases/mutant_b1_27/bad_center_a_zero_high.patch (the zero
+       flag of operand a held at 1 on the lanes' centering adders)
+     - NOT-EQUIVALENT in 2 minutes, exit 1
    * - scripts/lef_compare.py
      - the B1 LEF with one VDD rectangle moved by 10 nm
      - "LEF DIFFERENT: VDD", exit 1
