@@ -1,7 +1,3 @@
-# Clock tree figures from the timer: insertion delay, skew and clock-pin
-# slew of every sink of each clock at each corner, memory clock pins
-# included, and each memory's clock arrival against the registers that
-# launch into it.
 namespace eval clock_report {
     # early and late arrival of the rising edge of clock at a pin, in ps
     proc arrival {pin clock scene} {

@@ -1,5 +1,5 @@
-# A database from a DEF and the library's LEFs, for the B1 change, whose
-# spliced DEF is its layout. Environment: LEF_FILES, DEF_IN, ODB_OUT.
+# The B1 change's layout is its spliced DEF, so its database is read back
+# from that DEF.
 foreach lef $::env(LEF_FILES) {
     read_lef $lef
 }

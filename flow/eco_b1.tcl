@@ -1,4 +1,3 @@
-# B1 on the routed A0 database: spare gates only, rewired above V0.
 # Every net that the change creates is named eco_<change>_<n>, and every
 # spare that it takes is listed in the report, so the change can be counted
 # from the two netlists alone.

@@ -1,14 +1,5 @@
-# Routing of the B1 change with every other wire of A0 held. A scratch
-# session reads the patched DEF of flow/eco_b1.tcl, in which the change's
-# nets have no wires. Each other net that has wires becomes a special net
-# whose shapes are special wires of the same layers, places and vias, so the
-# router sees them as fixed metal and cannot move them. Only the change's
-# nets are routed. The session writes its DEF, from which
-# scripts/def_splice.py takes the change's nets into the patched DEF.
-#
-# Environment: LEF_FILES, ECO_DEF (patched DEF), ECO_NETS (the change's
-# nets, one a line), ECO_ROUTED_DEF (out), ECO_DRC (violation report),
-# PLATFORM_DIR, MIN_ROUTING_LAYER, MAX_ROUTING_LAYER, MIN_CLK_ROUTING_LAYER.
+# Every net other than the change's becomes a special net of the same shapes,
+# so that the router holds it as fixed metal and cannot move it.
 
 foreach lef $::env(LEF_FILES) {
     read_lef $lef

@@ -1,5 +1,4 @@
-# Timing view and parasitics of the routed block at one corner, in a session
-# that holds that corner alone, and with VIEW_LEF its abstract.
+# Each corner has a session of its own, which holds that corner alone.
 foreach lib $::env(LIB_FILES) {
     read_liberty $lib
 }

@@ -1,5 +1,3 @@
-# One SDC on the placed design: fails on a constraint query that matches
-# nothing, an unconstrained endpoint or an unclocked register.
 set failures 0
 
 foreach lib $::env(LIB_FILES) {

@@ -1,6 +1,3 @@
-# Fails on an illegal macro (outside the core, off the placement or
-# manufacturing grid, overlapping another) and on a supply pin that is not
-# on a supply net of its kind or a supply net that the grid leaves open.
 read_db $::env(PLACED_DB)
 set block [ord::get_db_block]
 set tech [ord::get_db_tech]

@@ -1,6 +1,4 @@
-# Clock arrival at every register and macro clock pin of a routed DEF, at
-# one corner, from the clock's port. Without derates, so that the figures are
-# those of the tree itself.
+# Derates are left out, so that the figures are those of the tree itself.
 foreach lef $::env(LEF_FILES) {
     read_lef $lef
 }

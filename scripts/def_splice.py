@@ -1,15 +1,10 @@
 #!/usr/bin/env python3
 """Splice the wiring of listed nets from one DEF into another.
 
-The patched DEF of the B1 change holds every A0 net with its wires, and the
-change's nets without wires. The routed DEF of flow/eco_route.tcl holds the
-change's nets with their new wires (every other net there is special). This
-script writes the patched DEF with each listed net's entry taken from the
-routed DEF, and fails if a listed net is missing from either file, if its
-connections differ between them, or if an entry of the patched DEF that is
-not listed would change.
-
 usage: def_splice.py --base PATCHED.def --routed ROUTED.def --nets NETS.txt --out OUT.def
+
+The routed DEF holds every net but the listed ones as special nets, so only
+the listed entries are taken from it.
 """
 import argparse
 import re

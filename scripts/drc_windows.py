@@ -1,21 +1,11 @@
 #!/usr/bin/env python3
 """Count the die windows that runs of the sign-off command's drc check drew.
 
-On ASAP7 the drc check runs its deck on a share of the die's 10 um windows,
-one clipped GDS a window (drc/windowN.gds in the run's folder), and --seed
-draws others. The clip keeps every shape that touches its window, so the
-window of a clip is taken from the layers that it cuts: each layer whose
-bounding box lies within one window and its halo (0.6 um was seen; --halo
-allows 0.75) votes for that window, on each axis, with the length of its
-span, so that a sliver of a cell in the halo weighs little; the window with
-most votes is the clip's. The windows divide the die evenly, as many as 10 um
-windows would take (29 x 18 on this die); the clips of one run were seen to
-match that grid, each in a window of its own. This script reads the clips of each run folder given and prints how
-many windows of the die each run drew and how many all of them drew
-together. It fails when a folder holds no clip, or a clip cannot be read or
-placed.
-
 usage: drc_windows.py --die W H RUN_FOLDER... [--window UM] [--halo UM]
+
+A clip keeps every shape that touches its window, so its window is found by
+a vote of the layers that lie within one window and its halo (0.6 um was
+seen; --halo allows 0.75).
 """
 import argparse
 import glob

@@ -1,7 +1,4 @@
-# Slack of the paths that the B1 change touches, at the slow corner with
-# extracted parasitics, for one routed database. Each line gives the worst
-# setup and hold slack to a group of endpoints; a group that matches no pin
-# fails the run.
+# A group of endpoints that matches no pin fails the run.
 foreach lib $::env(LIB_FILES) {
     read_liberty $lib
 }

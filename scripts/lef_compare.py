@@ -1,12 +1,7 @@
 #!/usr/bin/env python3
-"""Compare two LEF abstracts of one block as sets of blocks.
+"""usage: lef_compare.py FIRST.lef SECOND.lef
 
-Each PIN and OBS block of the macro, and the macro's other statements, are
-compared as text without regard to their order in the file; comments are
-left out. Exits 0 and prints LEF SAME when both hold the same blocks, 1
-otherwise or when a file cannot be read.
-
-usage: lef_compare.py FIRST.lef SECOND.lef
+PIN and OBS blocks are compared as text in any order, with comments left out.
 """
 import re
 import sys

@@ -1,15 +1,10 @@
 #!/usr/bin/env python3
 """Compare two Liberty views of one block, pin by pin.
 
-For each pin, each timing arc (related pin and timing type) and each table
-of the arc, the difference of the table's first entry (the smallest input
-slew and load) between the two files, second minus first; the two files may
-index their tables differently, so only that entry is compared. Pins, arcs
-or tables that only one file has are listed. Prints the pins sorted by their
-largest difference and exits 1 if the two files differ in pins or arcs, or
-if either cannot be read.
-
 usage: liberty_delta.py FIRST.lib SECOND.lib [--top N]
+
+The two files may index their tables differently, so only each table's first
+entry (the smallest input slew and load) is compared.
 """
 import argparse
 import re

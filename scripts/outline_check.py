@@ -1,12 +1,6 @@
 #!/usr/bin/env python3
-"""Outline and utilization of the final layout against the floorplan: the
-die and the rows as the flow's settings give them, the core's aspect ratio,
-and the utilization of the placed design that the final one grew from.
-
-Utilization is the area of the standard cells (spares and taps included,
-fillers and decaps left out) and the macros over the core. The floorplan
-check reads the placed design the same way, but counts every component, so
-on a filled final DEF it would count the fillers.
+"""Utilization leaves out fillers and decaps. The floorplan check counts
+every component, so on a filled final DEF it would count the fillers.
 """
 
 import argparse

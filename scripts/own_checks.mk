@@ -1,8 +1,3 @@
-# The project's own sign-off scripts, for the targets that the sign-off
-# command does not measure. Each is one command from the root, reads
-# build/flow/final.def unless told otherwise, prints one result line and
-# exits non-zero on a miss or when it cannot run.
-
 # one target a script, on another database if OWN_DEF is given
 OWN_DEF ?= build/flow/final.def
 OWN_PLACED_DEF ?= build/flow/3_5_place_dp.def

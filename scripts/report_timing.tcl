@@ -1,6 +1,3 @@
-# Placed timing at the slow corner with estimated parasitics: summary,
-# worst paths in full, and every endpoint within 50 ps of failing with its
-# startpoint.
 foreach lib $::env(LIB_FILES) {
     read_liberty $lib
 }

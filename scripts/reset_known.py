@@ -1,13 +1,8 @@
 #!/usr/bin/env python3
-"""List the flip-flops whose value is known after both resets are held.
+"""usage: reset_known.py --netlist NET.v --lib LIB.. [--cycles N] --out FILE
 
-usage: reset_known.py --netlist NET.v --lib LIB.. [--cycles N] --out FILE
-
-The netlist is simulated in three values (0, 1, unknown) from an unknown
-start: rst_n and ctl_rst_n low, scan_en low, every other input unknown,
-memories unknown. Every clock edge of both clocks is taken as one step, and
-a clock gate passes the edge only where its enable is known high. The
-scan stitching ends each chain on a flip-flop of this list, so that no scan
+A clock gate passes an edge only where its enable is known high. The scan
+stitching ends each chain on a flip-flop of this list, so that no scan
 output is unknown after reset in functional mode.
 """
 import argparse

@@ -1,10 +1,6 @@
 #!/usr/bin/env python3
-"""Share of SLVT cells among the standard cells of a layout DEF.
-
-Every standard-cell instance counts: logic, flops, clock gates, buffers of
-the clock tree and of repair, ties and spares. Macros and the physical-only
-cells (taps, fillers, decaps) do not, since they have no threshold choice
-that timing could make.
+"""Clock tree buffers, ties and spares count in the share; macros and
+physical-only cells, which have no threshold choice, do not.
 """
 
 import argparse

@@ -1,11 +1,7 @@
 #!/usr/bin/env python3
-"""Spare cells of a layout DEF: their share of the standard-cell area, the
-distance of every logic cell to the nearest spare cluster, and the clock of
-every spare flop.
-
-The floorplan check applies the same targets to the placed design. Here the
-cells that routing adds count too, and the physical-only cells (taps,
-fillers, decaps) count neither as logic nor in the area.
+"""Unlike in the floorplan check of the placed design, the cells that
+routing adds count here, and the physical-only cells (taps, fillers, decaps)
+count neither as logic nor in the area.
 """
 
 import argparse

@@ -1,12 +1,8 @@
 #!/usr/bin/env python3
-"""Run a build step only when the content of its inputs has changed.
+"""usage: stamp.py STAMP [--output FILE]... [--word TEXT]... [--settings FILE]... INPUT... -- COMMAND...
 
-    stamp.py STAMP [--output FILE]... [--word TEXT]... [--settings FILE]... INPUT... -- COMMAND...
-
-The SHA-256 of the inputs (names and bytes), of the settings files without
-their comments and blank lines, and of the words is kept in STAMP.
-The command runs when that digest differs from the stored one or an output is
-missing, and the stamp is written only after the command has succeeded.
+Inputs count byte for byte, comments included, but settings files count
+without their comments and blank lines.
 """
 
 import hashlib

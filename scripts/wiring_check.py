@@ -1,25 +1,10 @@
 #!/usr/bin/env python3
 """Compare the wiring of every net between two DEFs of one design.
 
-For a metal-only change: the base DEF (A0) against the changed one (B1).
-Every net is sorted into one of these kinds:
-
-  held         same connections and the same wiring in both
-  changed      the change's own nets: new in the changed DEF, gone from it,
-               or with other connections
-  moved        same connections, other wiring, and named in the moved list
-               with a reason
-  unexplained  same connections, other wiring, and not in the moved list
-
-The check fails on any unexplained net, on any difference of a clock net
-(USE CLOCK in either file; connections or wiring), on any difference of a
-special (supply) net, on a moved-list entry without a reason or for a net
-that did not move, and on a file that it cannot parse.
-
 usage: wiring_check.py --base A0.def --eco B1.def [--moved LIST] [--report FILE]
 
-The moved list holds one net a line, its name then its reason; '#' starts a
-comment.
+A clock net that differs fails even when the moved list names it, and so
+does a moved-list line without a reason after the net's name.
 """
 import argparse
 import re

@@ -1,10 +1,7 @@
 #!/bin/bash
-# the top-level bench with monitors bound into the design, judged by the
-# monitors' last line:
-#   monitored_bench.sh NAME TAG MONITOR.sv... -- [--build DIR] [--source DIR] [--mutant PATCH]
-# --source runs another copy of the design and bench, a folder with rtl/ and
-# tb/ (the B1 copy is build/b1/src, from make b1-source); the default is the
-# repository's own rtl/ and tb/.
+# usage: monitored_bench.sh NAME TAG MONITOR.sv... -- [--build DIR] [--source DIR] [--mutant PATCH]
+# --source takes the folder that holds rtl/ and tb/, such as build/b1/src for
+# the B1 copy, not rtl/ itself.
 set -u
 cd "$(dirname "$0")/../.."
 

@@ -1,6 +1,5 @@
 #!/bin/bash
-# RTL_DIR points the tests at another copy of rtl/, such as a broken one, and
-# UNIT_BUILD gives another build folder.
+# usage: [RTL_DIR=COPY_OF_RTL] [UNIT_BUILD=DIR] tests/unit/run.sh
 set -u
 root=$(cd "$(dirname "$0")/../.." && pwd)
 rtl=${RTL_DIR:-$root/rtl}

@@ -1,6 +1,4 @@
 #!/bin/bash
-# Cases of scripts/wiring_check.py on small DEFs of tests/cases/wiring_check:
-# one change that passes, and bad inputs that must each fail.
 cd "$(dirname "$0")/../.."
 cases=tests/cases/wiring_check
 failed=0
