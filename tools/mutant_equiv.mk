@@ -1,6 +1,5 @@
-# equivalence from reset of a mutated copy of the B1 RTL (MUTANT_RTL) with the
-# unmutated copy (MUTANT_GOLDEN), for tests/mutant_b1_27/run.sh. Read after
-# the root Makefile, which sets LANES, THREADS, the libraries and tools.mk.
+# Read after the root Makefile, which sets LANES, THREADS, the libraries and
+# tools.mk.
 MUTANT_GOLDEN ?= build/h5p/golden/rtl
 MUTANT_RTL ?= build/h5p/case/rtl
 MUTANT_DIR ?= build/h5p/case

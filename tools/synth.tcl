@@ -1,6 +1,9 @@
-lassign $argv out_dir lib_dir macro_lib_dir lanes kind rtl_dir
+lassign $argv out_dir lib_dir macro_lib_dir lanes kind rtl_dir sdc
 if {$rtl_dir eq ""} {
     set rtl_dir rtl
+}
+if {$sdc eq ""} {
+    set sdc constraints/flow.sdc
 }
 set_thread_count 4
 
@@ -30,7 +33,7 @@ if {$kind eq "units"} {
 }
 
 read_rtl -top nbu -parameter LANES=$lanes {*}[lsort [glob $rtl_dir/*.sv]]
-read_sdc -read_dir /opt/signoff constraints/flow.sdc
+read_sdc -read_dir /opt/signoff $sdc
 
 if {$kind eq "units"} {
     synthesize -effort medium

@@ -8,9 +8,12 @@ EQCHECK ?= eqcheck
 # synthesis
 SYNTH_COMMAND = $(GATESYN) tools/synth.tcl $(SYNTH) $(SYNTH)/lib $(MACRO_LIB_DIR) $(LANES) flat \
 	> $(SYNTH)/synth.log 2>&1 || { tail -40 $(SYNTH)/synth.log; false; }
-# the same synthesis of another copy of the RTL: folder, RTL folder
-synth_copy = $(GATESYN) tools/synth.tcl $(1) $(SYNTH)/lib $(MACRO_LIB_DIR) $(LANES) flat $(2) \
+# the same synthesis of another copy of the RTL: folder, RTL folder, and
+# the flow's constraints if not A0's
+synth_copy = $(GATESYN) tools/synth.tcl $(1) $(SYNTH)/lib $(MACRO_LIB_DIR) $(LANES) flat $(2) $(3) \
 	> $(1)/synth.log 2>&1 || { tail -40 $(1)/synth.log; false; }
+synth_units_copy = mkdir -p $(1)/units && $(GATESYN) tools/synth.tcl $(1)/units $(SYNTH)/lib $(MACRO_LIB_DIR) $(LANES) \
+	units $(2) $(3) > $(1)/units/synth.log 2>&1 || { tail -40 $(1)/units/synth.log; false; }
 SYNTH_UNITS_COMMAND = mkdir -p $(SYNTH)/units && $(GATESYN) tools/synth.tcl $(SYNTH)/units $(SYNTH)/lib \
 	$(MACRO_LIB_DIR) $(LANES) units > $(SYNTH)/units/synth.log 2>&1 || { tail -40 $(SYNTH)/units/synth.log; false; }
 
