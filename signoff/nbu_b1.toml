@@ -4,6 +4,14 @@ include = ["signoff/nbu.limits.toml", "signoff/nbu_common.toml"]
 name = "nbu_b1"
 design = "build/b1/src/design.json"
 
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
 [files]
 synth = "build/b1/synth/nbu.v"
 def = "build/b1/flow/final.def"
