@@ -101,6 +101,7 @@ def read_sinks(path):
 def judge(corner, summaries, sinks):
     lines = []
     faults = []
+    means = {}
     origin = {clock: source for clock, (source, earliest, latest) in summaries.items()}
     macros = sum(kind == "macro" for kind, *rest in sinks)
     if macros != MACRO_PINS:
@@ -126,6 +127,8 @@ def judge(corner, summaries, sinks):
             faults.append(f"{corner}: {clock} latest arrival {latest[0]:.1f} ps, but report_clock_latency "
                           f"gives {reported:.1f} ps")
         skew = latest[0] - earliest[0]
+        if registers:
+            means[clock] = sum(registers) / len(registers)
         macro_latency = [late for late, early, pin, kind in latency if kind == "macro"]
         register_range = f"{min(registers):6.1f} to {max(registers):6.1f}" if registers else "none"
         macro_range = f"{min(macro_latency):6.1f} to {max(macro_latency):6.1f}" if macro_latency else "none"
@@ -138,7 +141,25 @@ def judge(corner, summaries, sinks):
         if skew > SKEW_LIMIT_PS:
             faults.append(f"{corner}: {clock} skew {skew:.1f} ps over {SKEW_LIMIT_PS:g} ps "
                           f"({earliest[2]} to {latest[2]})")
-    return lines, faults
+    return lines, faults, means
+
+
+def read_means(path):
+    means = {}
+    try:
+        with open(path) as stream:
+            for number, line in enumerate(stream, 1):
+                fields = line.split()
+                if len(fields) != 3 or fields[0] not in CORNERS or fields[1] not in INSERTION_LIMIT_PS:
+                    raise Failure(f"{path}:{number}: unread line {line.strip()!r}")
+                means[(fields[0], fields[1])] = float(fields[2])
+    except OSError:
+        raise Failure(f"no reference means {path}")
+    missing = [f"{corner} {clock}" for corner in CORNERS for clock in INSERTION_LIMIT_PS
+               if (corner, clock) not in means]
+    if missing:
+        raise Failure(f"{path} has no mean for {', '.join(missing)}")
+    return means
 
 
 def main():
@@ -146,6 +167,10 @@ def main():
     parser.add_argument("--def", dest="def_file", default="build/flow/final.def", help="routed DEF")
     parser.add_argument("--spef", help="parasitics of the DEF; extracted when not given")
     parser.add_argument("--out", default="build/own/clock")
+    # a drop-in stepping keeps its mean insertion near the reference's, since
+    # the chip top's tree was balanced to that
+    parser.add_argument("--reference", help="means.txt of the reference stepping's run of this script")
+    parser.add_argument("--mean-window", type=float, default=30.0, help="ps")
     parser.add_argument("--estimate", action="store_true",
                         help="placement parasitics instead, for a design without routing; never passes")
     arguments = parser.parse_args()
@@ -162,13 +187,32 @@ def main():
         # both corners read one copy, in case the flow rewrites the DEF meanwhile
         routed = os.path.join(arguments.out, "routed.def")
         shutil.copyfile(arguments.def_file, routed)
+        reference = read_means(arguments.reference) if arguments.reference else None
         report = []
         faults = []
+        means = {}
         for corner in CORNERS:
             summaries, sinks = run_corner(routed, corner, arguments.out, spef, arguments.estimate)
-            lines, corner_faults = judge(corner, summaries, sinks)
+            lines, corner_faults, corner_means = judge(corner, summaries, sinks)
             report += lines
             faults += corner_faults
+            means.update({(corner, clock): mean for clock, mean in corner_means.items()})
+        with open(os.path.join(arguments.out, "means.txt"), "w") as stream:
+            for (corner, clock), mean in sorted(means.items()):
+                stream.write(f"{corner} {clock} {mean:.1f}\n")
+        for corner in CORNERS:
+            for clock in INSERTION_LIMIT_PS:
+                if (corner, clock) not in means:
+                    faults.append(f"{corner}: no register mean for {clock}")
+                    continue
+                line = f"{corner:5} {clock:8} mean register insertion {means[(corner, clock)]:6.1f} ps"
+                if reference:
+                    offset = means[(corner, clock)] - reference[(corner, clock)]
+                    line += f", reference {reference[(corner, clock)]:6.1f} ps, {offset:+.1f} ps"
+                    if abs(offset) > arguments.mean_window:
+                        faults.append(f"{corner}: {clock} mean insertion {offset:+.1f} ps from the reference's, "
+                                      f"over {arguments.mean_window:g} ps")
+                report.append(line)
     except Failure as failure:
         print(f"clock tree: FAIL {arguments.def_file}: {failure}")
         return 1
@@ -178,18 +222,24 @@ def main():
     print("\n".join(report))
     for fault in faults:
         print(fault)
-    worst = {clock: max(float(re.search(r"to +([\d.-]+) ps", line).group(1)) for line in report
+    sink_lines = [line for line in report if "insertion" in line and "skew" in line]
+    worst = {clock: max(float(re.search(r"to +([\d.-]+) ps", line).group(1)) for line in sink_lines
                         if line.split()[1] == clock) for clock in INSERTION_LIMIT_PS
-             if any(line.split()[1] == clock for line in report)}
-    skews = [float(re.search(r"skew +([\d.-]+) ps", line).group(1)) for line in report]
+             if any(line.split()[1] == clock for line in sink_lines)}
+    skews = [float(re.search(r"skew +([\d.-]+) ps", line).group(1)) for line in sink_lines]
     figures = ", ".join(f"{clock} insertion at most {value:.1f} ps" for clock, value in worst.items())
     figures += f", skew at most {max(skews):.1f} ps" if skews else ""
     if arguments.estimate:
         print(f"clock tree: NOT JUDGED {arguments.def_file}: placement estimate, {figures}")
         return 2
     verdict = "FAIL" if faults else "PASS"
-    print(f"clock tree: {verdict} {arguments.def_file}: {figures}, against {INSERTION_LIMIT_PS['clk']:g} and "
-          f"{INSERTION_LIMIT_PS['clk_ctl']:g} ps and skew {SKEW_LIMIT_PS:g} ps, slow and fast corners")
+    against = (f"against {INSERTION_LIMIT_PS['clk']:g} and {INSERTION_LIMIT_PS['clk_ctl']:g} ps and skew "
+               f"{SKEW_LIMIT_PS:g} ps")
+    if reference:
+        offsets = [abs(means[key] - reference[key]) for key in reference if key in means]
+        figures += f", mean insertion at most {max(offsets):.1f} ps from the reference's"
+        against += f", and {arguments.mean_window:g} ps from the reference's mean"
+    print(f"clock tree: {verdict} {arguments.def_file}: {figures}, {against}, slow and fast corners")
     return 1 if faults else 0
 
 

@@ -9,7 +9,7 @@ OWN_DB ?= build/flow/6_final.odb
 OWN_CHECKS := own-gating own-sram-access own-scan-shift own-xcheck own-clock-tree own-slvt-share own-spares own-outline \
 	own-router-drc
 
-.PHONY: own-checks own-checks-b1 router-drc-bad $(OWN_CHECKS)
+.PHONY: own-checks own-checks-b1 own-checks-c0 router-drc-bad own-adder own-row-reduce $(OWN_CHECKS)
 
 own-checks:
 	@failed=0; for check in $(OWN_CHECKS); do \
@@ -36,6 +36,35 @@ own-checks-b1: b1-source
 	echo "own checks of B1: $$failed of $(words $(OWN_CHECKS_B1) $(OWN_CHECKS_B1_MORE)) failed"; \
 	[ $$failed -eq 0 ]
 
+# C0: the same scripts on its copy and layout, its mean clock insertion
+# against A0's, its die, pins and macro places against A0's, and the tests of
+# its arithmetic changes
+OWN_CHECKS_C0_MORE := c0-pins own-adder own-row-reduce
+A0_CLOCK_MEANS := build/own/clock/means.txt
+
+own-checks-c0: c0-source
+	@failed=0; for check in $(OWN_CHECKS); do \
+		$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $$check OWN_DEF=build/c0/flow/final.def \
+			OWN_PLACED_DEF=build/c0/flow/3_5_place_dp.def OWN_DIR=build/own-c0 OWN_SOURCE=build/c0/src \
+			OWN_DB=build/c0/flow/6_final.odb OWN_CLOCK_REFERENCE=$(A0_CLOCK_MEANS) || failed=$$((failed + 1)); \
+	done; \
+	for check in $(OWN_CHECKS_C0_MORE); do \
+		$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $$check OWN_DIR=build/own-c0 \
+			OWN_SOURCE=build/c0/src || failed=$$((failed + 1)); \
+	done; \
+	echo "own checks of C0: $$failed of $(words $(OWN_CHECKS) $(OWN_CHECKS_C0_MORE)) failed"; \
+	[ $$failed -eq 0 ]
+
+# A0's means, when C0's clock tree is judged before A0's own checks ran
+$(A0_CLOCK_MEANS):
+	python3 scripts/clock_tree_report.py --def build/flow/final.def --out build/own/clock
+
+own-adder:
+	@bash tests/adder/run.sh --source $(OWN_SOURCE) --build $(OWN_DIR)/adder
+
+own-row-reduce:
+	@bash tests/c0_row_reduce/run.sh --source $(OWN_SOURCE) --build $(OWN_DIR)/row_reduce
+
 own-gating:
 	@bash tests/gating/run.sh --build $(OWN_DIR)/gating --source $(OWN_SOURCE)
 
@@ -48,8 +77,9 @@ own-scan-shift:
 own-xcheck:
 	@bash tools/xcheck.sh $(OWN_DEF)
 
-own-clock-tree:
-	@python3 scripts/clock_tree_report.py --def $(OWN_DEF) --out $(OWN_DIR)/clock
+own-clock-tree: $(OWN_CLOCK_REFERENCE)
+	@python3 scripts/clock_tree_report.py --def $(OWN_DEF) --out $(OWN_DIR)/clock \
+		$(if $(OWN_CLOCK_REFERENCE),--reference $(OWN_CLOCK_REFERENCE))
 
 own-slvt-share:
 	@python3 scripts/slvt_share.py --def $(OWN_DEF)
