@@ -2,4 +2,4 @@
 include $(dir $(DESIGN_CONFIG))route.mk
 include $(dir $(DESIGN_CONFIG))c0_config.mk
 
-export NBU_SDC = $(NBU_ROOT)/build/c0/constraints/flow.sdc
+export NBU_SDC = $(NBU_C0)/constraints/flow.sdc

@@ -2,17 +2,21 @@
 # C0's timing changes), built at 1.2 GHz in A0's die with A0's pins
 include = ["signoff/nbu_c0.limits.toml", "signoff/nbu_common.toml"]
 name = "nbu_c0"
-design = "build/c0/src/design.json"
+design = "$c0/src/design.json"
+
+# the build folder of C0; another one serves a trial build
+[vars]
+c0 = "build/c0"
 
 [[mode]]
 name = "func"
-sdc = ["build/c0/constraints/func.sdc"]
+sdc = ["$c0/constraints/func.sdc"]
 
 [[mode]]
 name = "shift"
-sdc = ["build/c0/constraints/shift.sdc"]
+sdc = ["$c0/constraints/shift.sdc"]
 
 [files]
-synth = "build/c0/synth/nbu.v"
-def = "build/c0/flow/final.def"
-gds = "build/c0/flow/final.gds"
+synth = "$c0/synth/nbu.v"
+def = "$c0/flow/final.def"
+gds = "$c0/flow/final.gds"
