@@ -9,7 +9,7 @@ OWN_DB ?= build/flow/6_final.odb
 OWN_CHECKS := own-gating own-sram-access own-scan-shift own-xcheck own-clock-tree own-slvt-share own-spares own-outline \
 	own-router-drc
 
-.PHONY: own-checks own-checks-b1 own-checks-c0 router-drc-bad own-adder own-row-reduce $(OWN_CHECKS)
+.PHONY: own-checks own-checks-b1 own-checks-c0 router-drc-bad own-adder own-row-reduce own-stream-out $(OWN_CHECKS)
 
 own-checks:
 	@failed=0; for check in $(OWN_CHECKS); do \
@@ -39,7 +39,7 @@ own-checks-b1: b1-source
 # C0: the same scripts on its copy and layout, its mean clock insertion
 # against A0's, its die, pins and macro places against A0's, and the tests of
 # its arithmetic changes
-OWN_CHECKS_C0_MORE := c0-pins own-adder own-row-reduce
+OWN_CHECKS_C0_MORE := c0-pins own-adder own-row-reduce own-stream-out
 A0_CLOCK_MEANS := build/own/clock/means.txt
 
 own-checks-c0: c0-source
@@ -64,6 +64,10 @@ own-adder:
 
 own-row-reduce:
 	@bash tests/c0_row_reduce/run.sh --source $(OWN_SOURCE) --build $(OWN_DIR)/row_reduce
+
+own-stream-out:
+	@bash tests/c0_stream_out/run.sh --source $(OWN_SOURCE) --build $(OWN_DIR)/stream_out | tail -1; \
+		exit $${PIPESTATUS[0]}
 
 own-gating:
 	@bash tests/gating/run.sh --build $(OWN_DIR)/gating --source $(OWN_SOURCE)
