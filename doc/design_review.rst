@@ -349,3 +349,64 @@ routed.
      - runs/signoff-7.rst: 192 of 522 windows over three seeds, no
        marker; own-router-drc in the own checks of A0 and B1 (0 and 0),
        with its bad input make router-drc-bad
+
+Review of the C0 speed grade
+----------------------------
+
+The plan's section on the C0 speed grade was read against the requirements
+by a reviewer who had no part in it. Its cases are numbered S1 to S4 within
+this table, apart from the A0 plan's S rows above.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - A lane sum joins partial i mod 2 every cycle, so each partial's FP32
+       add with its select has two periods, about 1,530 ps after OCV
+       against 1,940 ps in A0. A third stage or partial changes the sums,
+       and useful skew gains nothing around the loop.
+     - high
+     - The loop was read first in the first C0 placement: -56.4 ps over its
+       two cycles, of which the operand select's decode was part. The
+       select is now decoded a cycle early and registered, and the adder
+       is unchanged.
+     - runs c0-1 and c0-2; tests/c0_row_reduce (lockstep with A0's row
+       reduction); tests/adder (217 directed rounding and cancellation
+       cases and 4,000 random pairs against the model) on the C0 copy; the
+       bench on C0
+   * - S2
+     - With the read-to-write distance at 7, a drain word whose two beat
+       cycles meet a write and then a read has no free cycle, unless the
+       drain starts only after the last row's last write.
+     - low
+     - None to the rule. C0 adds no stage to the read-modify-write path,
+       and the drain still starts from the accumulator's own last write.
+     - the bench's stall runs on C0 with the wrappers' single-port
+       assertion; tests/sram_access on the C0 copy
+   * - S3
+     - If dw_tready only reached a register, beat n would be sent twice or
+       lost. dx likewise at half rate.
+     - medium
+     - dx_tready and dw_tready drive only the load enables of the output
+       register and a one-entry skid register, as hold multiplexers.
+       Upstream stalls follow the skid's registered fill state. In c0-1
+       dw_tready still reached clock-gate enables and met by 3.8 ps.
+     - tests/c0_stream_out (lockstep with A0's modules, random ready,
+       resets in mid-stream); the bench's stall runs on C0; the port
+       budgets in C0's sign-off
+   * - S4
+     - The chip top's tree is balanced to A0's insertion. C0 40 ps later
+       passes its own 350 ps limit but sends its outputs 40 ps late at the
+       top; earlier, the top's hold loses as much at the fast corner.
+     - medium
+     - C0's mean register insertion stays within 30 ps of A0's at the slow
+       and fast corners, checked by the own clock-tree script with A0's
+       means as its reference; the integration notes give both.
+     - make own-clock-tree in own-checks-c0; bad reference
+       tests/cases/clock_tree/means_late.txt

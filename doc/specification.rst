@@ -616,6 +616,132 @@ qualifies a single net in each place. Because the held amax is cleared after
 its tile's value is taken, a beat that is not allowed to update it needs no
 zero load, which would take 31 gates.
 
+Speed grade C0
+--------------
+
+C0 is a full-mask stepping that runs the core clock at 1.2 GHz and drops
+into the cluster slot of A0 and B1. It has the function of B1, with the B1
+change written into its RTL, so software sees one behaviour on B1 and C0.
+Its RTL is A0's with eco/b1_rtl.patch and then C0's own timing changes
+(eco/c0_*.patch), applied by make to a copy. Its results equal B1's bit for
+bit, so the reference model and the cases serve both.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Port
+     - A0 and B1
+     - C0
+   * - core
+     - ``clk``
+     - 1.0 ns
+     - 833.33 ps
+   * - control
+     - ``clk_ctl``
+     - 2.0 ns
+     - 1,666.67 ps, divided by two from clk at the chip top
+   * - shift
+     - ``clk``, ``clk_ctl``
+     - 10 ns
+     - 10 ns
+
+The port delays stay those of A0 (400 ps on the row stream and rst_n,
+450 ps on dx, 550 ps on dw, 900 ps on AXI4-Lite, counted from the mean
+clock arrival), as do the die, the pin places and shapes and the macro
+places, so that the chip top's floorplan and its routing to the block are
+unchanged. After 30 ps of uncertainty a port register has 253 ps on dw,
+353 ps on dx, 403 ps on the row stream and 737 ps on AXI4-Lite for its
+clock-to-output or its input path. The chip top's tree is balanced to A0's
+insertion, so C0's mean insertion on clk and clk_ctl stays within 30 ps of
+A0's at the slow and the fast corner.
+
+Three structures cannot gain a stage at C0:
+
+* The running-amax compare stays one cycle.
+* The row sums keep exactly two partials, because a third one changes the
+  order of the additions and with it the sums. Each partial add has the
+  adder's two cycles, 2 x (833 - 30) ps.
+* Fewer than eight accumulator words may be in flight between read and
+  write at LANES = 2 (see Gradient accumulator). The drain starts from the
+  accumulator's own last write of a tile's last row.
+
+C0 changes two structures, and neither adds a cycle:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Change
+     - Cause
+   * - row reductions
+     - The operand selects of the partial adders (the bypass of a partial
+       just written, the fresh start with -0, the combine) are decoded a
+       cycle early from the next state of the step marks and the adder's
+       side pipeline, and held one-hot in registers.
+     - The decode sat inside the two-cycle partial loop, which missed by
+       56 ps over its two cycles in the first placement at 833 ps.
+   * - dx and dw output
+     - Each stream has a one-entry skid register beside its output
+       register. dx_tready and dw_tready reach only the load enables of
+       these two registers, as hold multiplexers on ungated flops. The
+       queue and every stall behind it follow the skid's registered fill
+       state.
+     - dw_tready drove clock-gate enables, whose clock is about 120 ps
+       ahead of the registers and whose setup is 68 ps, and met its 253 ps
+       budget by 3.8 ps.
+
+A beat that the queue gives up while the output register stalls waits in
+the skid register, so a stream never loses or repeats a beat and still
+moves a beat every cycle while its ready is high. Each output stage holds
+one beat more than in A0, and its queue frees an entry (and, for dx, returns
+a credit to the sequencer) when a beat leaves the queue rather than when it
+is transferred. Back-pressure therefore reaches the sequencer a beat later,
+and the order and content of each stream are unchanged.
+
+Because no stage is added, the turnaround budget of C0 in cycles is A0's
+(Row schedule). In time it is 16.7% shorter:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Cycles
+     - At 833.33 ps (ns)
+   * - beat split, last element into its lane
+     - 2
+     - 1.67
+   * - widen, xhat, g * xhat
+     - 6
+     - 5.00
+   * - lane sum
+     - 2
+     - 1.67
+   * - last partial add
+     - 2
+     - 1.67
+   * - partial combine
+     - 2
+     - 1.67
+   * - S / N and the coefficients
+     - 4
+     - 3.33
+   * - pass two, from the coefficients to dx
+     - 6
+     - 5.00
+   * - quantize
+     - 2
+     - 1.67
+   * - pack first beat, output register
+     - 2
+     - 1.67
+   * - first dx beat valid
+     - 28
+     - 23.33
+
+The limits stay 40 cycles of turnaround and 4,160 cycles a row, counted in
+core cycles.
+
 Verification
 ------------
 

@@ -1,13 +1,13 @@
 #!/usr/bin/env bash
-# the checks of every landing; each step counts as one test
+# the checks of every landing; each step counts as one test, and the
+# steppings' steps run side by side in lanes
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
 out=build/ci
 mkdir -p "$out"
-passed=0
-failed=0
-failures=""
+results=$out/results.txt
+: > "$results"
 
 step() {
   local name="$1"
@@ -16,29 +16,64 @@ step() {
   local start=$SECONDS
   echo "ci: $name"
   if "$@" > "$log" 2>&1; then
-    passed=$((passed + 1))
+    echo "pass $name" >> "$results"
     echo "ci: $name passed in $((SECONDS - start)) s"
   else
-    failed=$((failed + 1))
-    failures="$failures $name"
+    echo "fail $name" >> "$results"
     echo "ci: $name FAILED in $((SECONDS - start)) s; last lines of $log:"
     tail -25 "$log"
   fi
 }
 
-# a signoff verdict of FAIL or ERROR exits non-zero
-step model python3 model/test_model.py
-step arithmetic bash tests/unit/run.sh
-step gating bash tests/gating/run.sh --build build/ci/gating
-step sram_access bash tests/sram_access/run.sh --build build/ci/sram_access
-step wiring_check bash tests/wiring_check/run.sh
-step unit_b1 make unit-b1
-step gating_b1 bash tests/gating/run.sh --build build/ci/gating_b1 --source build/b1/src
-step sram_access_b1 bash tests/sram_access/run.sh --build build/ci/sram_access_b1 --source build/b1/src
-step function signoff run signoff/nbu.toml --only lock,design,bench,coverage,mutants -j 8 --out "$out/function"
-step bench_b1 signoff run signoff/nbu_b1.toml --only design,bench -j 8 --out "$out/bench_b1"
-step flow make ci-flow
+# the patched copies, once, before the lanes that read them
+step sources make b1-source c0-source c0-sdc
 
-echo "ci: failed:${failures:- none}"
+# a signoff verdict of FAIL or ERROR exits non-zero
+lane_a0() {
+  step model python3 model/test_model.py
+  step arithmetic bash tests/unit/run.sh
+  step adder bash tests/adder/run.sh --build build/ci/adder
+  step gating bash tests/gating/run.sh --build build/ci/gating
+  step sram_access bash tests/sram_access/run.sh --build build/ci/sram_access
+  step wiring_check bash tests/wiring_check/run.sh
+  step function signoff run signoff/nbu.toml --only lock,design,bench,coverage,mutants -j 4 --out "$out/function"
+}
+
+lane_b1() {
+  step unit_b1 make unit-b1
+  step gating_b1 bash tests/gating/run.sh --build build/ci/gating_b1 --source build/b1/src
+  step sram_access_b1 bash tests/sram_access/run.sh --build build/ci/sram_access_b1 --source build/b1/src
+  step bench_b1 signoff run signoff/nbu_b1.toml --only design,bench -j 4 --out "$out/bench_b1"
+}
+
+lane_c0() {
+  step unit_c0 make unit-c0
+  step adder_c0 bash tests/adder/run.sh --source build/c0/src --build build/ci/adder_c0
+  step row_reduce_c0 bash tests/c0_row_reduce/run.sh --build build/ci/row_reduce_c0
+  step stream_out_c0 bash tests/c0_stream_out/run.sh --build build/ci/stream_out_c0
+  step gating_c0 bash tests/gating/run.sh --build build/ci/gating_c0 --source build/c0/src
+  step sram_access_c0 bash tests/sram_access/run.sh --build build/ci/sram_access_c0 --source build/c0/src
+  step function_c0 signoff run signoff/nbu_c0.toml --only lock,design,bench,coverage,mutants -j 4 \
+    --out "$out/function_c0"
+}
+
+# A0's flow through placement, with C0's synthesis beside it; C0 takes its
+# pins from A0's placement, so its own flow follows
+lane_flow() {
+  step flow make ci-flow &
+  step synth_c0 make c0-synth &
+  wait
+  step flow_c0 make c0-ci-flow
+}
+
+lane_a0 &
+lane_b1 &
+lane_c0 &
+lane_flow &
+wait
+
+passed=$(grep -c '^pass ' "$results")
+failed=$(grep -c '^fail ' "$results")
+echo "ci: failed: $(grep '^fail ' "$results" | cut -d' ' -f2 | tr '\n' ' ')"
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]
