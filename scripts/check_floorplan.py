@@ -270,7 +270,7 @@ def main():
             if instance == "PIN":
                 return driver
             master = components[instance]["master"]
-            if master.startswith(("BUF", "HB", "INV")):
+            if master.startswith(("BUF", "HB", "INV", "CKINV")):
                 pin = "A"
                 continue
             if master.startswith("DLL"):
