@@ -180,3 +180,24 @@ are estimates.
      - 57,772 with fill and taps
      - 8,541
      - signoff-7.rst
+   * - c0-1
+     - C0 synthesis and placement at 833 ps, then GDS and sign-off timing
+     - -58.6 placed (ideal clocks); +3.8 routed (sign-off command, --only)
+     - -6,045 placed; 0 routed
+     - +8.9 (FF)
+     - 0.099 (placement); 20 tracks at global route, 0 routed
+     - 0 (router)
+     - 61,870 with fill and taps
+     - 8,941
+     - c0-1.rst
+   * - c0-2
+     - C0 with the loop's select, the stream skids and the scan budget, GDS
+       and sign-off timing
+     - -10.3 placed (ideal clocks); +17.6 routed (sign-off command, --only)
+     - -55.2 placed; 0 routed
+     - +8.1 (FF)
+     - 0.099 (placement); 5 tracks at global route, 0 routed
+     - 0 (router)
+     - 61,754 with fill and taps
+     - 8,992
+     - c0-2.rst
