@@ -3,7 +3,7 @@ set -u
 cd "$(dirname "$0")/.."
 
 design=${1:-build/flow/final.def}
-out=build/own/xcheck
+out=${2:-build/own/xcheck}
 mkdir -p "$out"
 
 fail() {
