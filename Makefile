@@ -549,14 +549,22 @@ so-timing-c0: c0-final
 # target. SIGNOFF_ARGS=--record renews runs/signoff.csv.
 SIGNOFF_ARGS ?=
 
+# The three levels run side by side, each its sign-off and then its own
+# scripts, with a log each in build/.
+SIGNOFF_JOBS ?= 5
+
 signoff: final views b1 c0
-	@status=0; signoff run signoff/nbu.toml -j 8 --out build/signoff $(SIGNOFF_ARGS) || status=1; \
-	$(MAKE) --no-print-directory own-checks || status=1; \
-	signoff run signoff/nbu_b1.toml -j 8 --out build/signoff-b1 $(SIGNOFF_ARGS) || status=1; \
-	$(MAKE) --no-print-directory own-checks-b1 || status=1; \
-	signoff run signoff/nbu_c0.toml -j 8 --out build/signoff-c0 $(SIGNOFF_ARGS) || status=1; \
-	$(MAKE) --no-print-directory own-checks-c0 || status=1; \
-	exit $$status
+	@rm -f build/signoff.status build/signoff-b1.status build/signoff-c0.status; \
+	for level in nbu:own-checks:signoff nbu_b1:own-checks-b1:signoff-b1 nbu_c0:own-checks-c0:signoff-c0; do \
+		IFS=: read config own out <<< "$$level"; \
+		( status=0; signoff run signoff/$$config.toml -j $(SIGNOFF_JOBS) --out build/$$out $(SIGNOFF_ARGS) || status=1; \
+		  $(MAKE) --no-print-directory $$own || status=1; echo $$status > build/$$out.status ) \
+			> build/$$out.log 2>&1 & \
+	done; wait; \
+	status=0; for out in signoff signoff-b1 signoff-c0; do \
+		grep -h "^SIGNOFF \|^own checks" build/$$out.log; \
+		[ "$$(cat build/$$out.status 2>/dev/null)" = 0 ] || status=1; \
+	done; exit $$status
 
 # checks of the placed design
 PLACED := $(FLOW)/3_5_place_dp.odb

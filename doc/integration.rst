@@ -170,3 +170,88 @@ corner (scan_out[10]; row_tready 250 ps).
 The chip top takes the B1 views in place of the A0 ones. Its own timing
 closure against the block need not change, since ports and budgets are the
 same, but its flat timing should be run again on the B1 Liberty and SPEF.
+
+C0 speed grade
+--------------
+
+C0 (specification, section Speed grade C0) takes the cluster slot of A0 and
+B1 at a core clock of 833.33 ps. Its die, pin names, layers, shapes and
+places and its macro places are those of A0 (make c0-pins compares them),
+and its LEF has the same pins, shapes and obstructions as A0's
+(scripts/lef_compare.py). Its function and registers are B1's. The chip top
+keeps its floorplan and its routing to the block, and is timed again at
+1.2 GHz.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Period
+     - Requirement at the block boundary
+   * - ``clk``
+     - 833.33 ps
+     - cluster clock
+   * - ``clk_ctl``
+     - 1,666.67 ps
+     - clk divided by two at the chip top, edges aligned as for A0
+   * - both, scan shift
+     - 10 ns
+     - as for A0
+
+The port budgets of A0 (Port timing) hold unchanged, so the outside keeps
+400, 450, 550 and 900 ps of each 833.33 ps period and the block the rest.
+The top's clock tree stays as built for A0. C0's mean register insertion
+stays within 30 ps of A0's at the slow and the fast corner:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mean register insertion (ps, own clock-tree script)
+     - A0
+     - C0
+   * - clk, SS
+     - 211.3
+     - 226.1
+   * - clk_ctl, SS
+     - 208.9
+     - 208.7
+   * - clk, FF
+     - 128.3
+     - 140.9
+   * - clk_ctl, FF
+     - 124.9
+     - 125.6
+
+The C0 views (make c0-views, build/c0/flow/views) have the same pins and
+arcs as A0's. Their first table entries, C0 against A0 (scripts/
+liberty_delta.py), differ as follows:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Arcs
+     - Slow corner (ps)
+     - Fast corner (ps)
+   * - clock-to-output of the functional outputs
+     - -114.5 to +27.1
+     - -65.8 to +12.6
+   * - setup of the functional inputs
+     - -130.1 to +56.4
+     - -63.5 to +17.8
+   * - hold of the functional inputs
+     - -4.0 to -1.0
+     - -1.2 to +13.6
+   * - clock-to-output of the scan outputs
+     - -183.2 to +73.9
+     - -74.9 to +42.2
+
+The largest changes are those of row_tready, dx_tready and the scan ports.
+C0's layout repaired the scan ports against their func budget as well, and
+dx_tready and dw_tready reach only hold multiplexers. The views' minimum
+period on clk reads 904.7 ps at the slow corner (A0's 1,031.8 ps), above
+the clock period of each. The block is signed off flat at its own period,
+so a top that checks the block's minimum period against its clock should
+not take that figure. Its cause in the writer of the views was not examined.
+
+With the function of B1, a top that runs B1 and C0 side by side sees the
+same registers and the same results.

@@ -40,7 +40,7 @@ own-checks-b1: b1-source
 # against A0's, its die, pins and macro places against A0's, and the tests of
 # its arithmetic changes
 OWN_CHECKS_C0_MORE := c0-pins own-adder own-row-reduce own-stream-out
-A0_CLOCK_MEANS := build/own/clock/means.txt
+A0_CLOCK_MEANS := build/own-c0/reference/means.txt
 
 own-checks-c0: c0-source
 	@failed=0; for check in $(OWN_CHECKS); do \
@@ -55,9 +55,9 @@ own-checks-c0: c0-source
 	echo "own checks of C0: $$failed of $(words $(OWN_CHECKS) $(OWN_CHECKS_C0_MORE)) failed"; \
 	[ $$failed -eq 0 ]
 
-# A0's means, when C0's clock tree is judged before A0's own checks ran
-$(A0_CLOCK_MEANS):
-	python3 scripts/clock_tree_report.py --def build/flow/final.def --out build/own/clock
+# A0's means, from a run of its own so that A0's checks may run beside
+$(A0_CLOCK_MEANS): build/flow/final.def
+	python3 scripts/clock_tree_report.py --def build/flow/final.def --out $(@D)
 
 own-adder:
 	@bash tests/adder/run.sh --source $(OWN_SOURCE) --build $(OWN_DIR)/adder
@@ -79,7 +79,7 @@ own-scan-shift:
 	@python3 scripts/scan_shift.py --def $(OWN_DEF) --out $(OWN_DIR)/scan
 
 own-xcheck:
-	@bash tools/xcheck.sh $(OWN_DEF)
+	@bash tools/xcheck.sh $(OWN_DEF) $(OWN_DIR)/xcheck
 
 own-clock-tree: $(OWN_CLOCK_REFERENCE)
 	@python3 scripts/clock_tree_report.py --def $(OWN_DEF) --out $(OWN_DIR)/clock \
