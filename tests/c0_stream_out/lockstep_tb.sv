@@ -245,6 +245,18 @@ module dw_pair (
     ready_c0 = control.draining() ? 1'b1 : control.shared ? shared_ready : control.side_c0.next();
   end
 
+  // a reset clears the output registers of both, data included
+  logic reset_edge = 1'b0;
+  always @(posedge clk) reset_edge <= !rst_n;
+
+  always @(negedge clk) begin
+    if (reset_edge && {last_a0, data_a0} !== {last_c0, data_c0}) begin
+      errors++;
+      if (errors <= 5) $display("mismatch %m cycle %0d: in reset, data %h %b and %h %b", cycle, data_a0, last_a0,
+        data_c0, last_c0);
+    end
+  end
+
   // checks
   always @(negedge clk) begin
     seen_live = rst_n;
@@ -355,6 +367,18 @@ module dx_pair #(
     shared_ready = control.side_a0.next();
     ready_a0 = control.draining() ? 1'b1 : shared_ready;
     ready_c0 = control.draining() ? 1'b1 : control.shared ? shared_ready : control.side_c0.next();
+  end
+
+  // a reset clears the output registers of both, data included
+  logic reset_edge = 1'b0;
+  always @(posedge clk) reset_edge <= !rst_n;
+
+  always @(negedge clk) begin
+    if (reset_edge && {last_a0, data_a0} !== {last_c0, data_c0}) begin
+      errors++;
+      if (errors <= 5) $display("mismatch %m cycle %0d: in reset, data %h %b and %h %b", cycle, data_a0, last_a0,
+        data_c0, last_c0);
+    end
   end
 
   // checks
