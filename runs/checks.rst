@@ -135,3 +135,31 @@ others were made for that run and removed.
        detected)
      - A0: formats, registers, nonfinite and nonfinite_reset failed; each
        fault caught by nonfinite or nonfinite_reset
+   * - scripts/pin_die_check.py (tests/pin_die/run.sh)
+     - tests/cases/pin_die: a pin moved by one track, on another layer,
+       0.024 um wider, left out, the die one row taller, a macro moved by a
+       site, a file cut inside PINS, a pin without its y coordinate
+     - "PIN DIE CHECK: FAIL ..." with exit 1 on the first six, exit 2 on
+       the last two; other net names on the scan_out pins pass
+   * - tests/adder/run.sh
+     - tests/cases/adder/ties_away.patch, sticky_dropped.patch
+     - "ADDER: FAIL 272 of 4217" and "ADDER: FAIL 76 of 4217"
+   * - tests/c0_row_reduce/run.sh
+     - tests/cases/c0_row_reduce/odd_partial_held.patch (the bypass of
+       partial 1 lost on odd steps)
+     - "ROW REDUCE LOCKSTEP: FAIL 1762 of 54115 cycles differ"
+   * - tests/c0_stream_out/run.sh
+     - tests/cases/c0_stream_out/skid_lost.patch (the skid's beat lost),
+       reset_data_held.patch (survivor 24 of C0's mutant draw)
+     - "STREAM OUT LOCKSTEP: FAIL 57924 errors ...", "FAIL 61 errors in
+       302111 cycles"
+   * - scripts/clock_tree_report.py --reference
+     - tests/cases/clock_tree/means_late.txt (A0's means plus 40 ps),
+       against A0's own database
+     - "clock tree: FAIL ... mean insertion at most 40.0 ps from the
+       reference's", exit 1
+   * - scripts/check_floorplan.py, chain trace
+     - C0's placed DEF of commit 9747ada, whose repair put a clock
+       inverter into scan chain 10
+     - "FAIL chain 10 runs from scan_in[10] to scan_out[10] through 452
+       flops" in CI; a real miss of the check, mended in 1be1454
