@@ -742,6 +742,13 @@ Because no stage is added, the turnaround budget of C0 in cycles is A0's
 The limits stay 40 cycles of turnaround and 4,160 cycles a row, counted in
 core cycles.
 
+C0 is verified by the B1 testbench on its copy, bit for bit against the
+model, and by two lockstep tests of its changed units against A0's: the row
+reduction (tests/c0_row_reduce) and the dx and dw output stages
+(tests/c0_stream_out, with random ready patterns and resets in
+mid-stream). The FP32 adder test (tests/adder) runs on the C0 copy as on
+A0's RTL.
+
 Verification
 ------------
 
