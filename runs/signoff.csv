@@ -27,3 +27,17 @@ nbu_b1,setup_slack_ns,0.014643
 nbu_b1,synth_cells,47963
 nbu_b1,timed_endpoints,56343
 nbu_b1,wire_length_um,533817
+nbu_c0,bench_row_cycles,4112
+nbu_c0,bench_turnaround_cycles,29
+nbu_c0,cell_area_um2,8992.14
+nbu_c0,core_area_um2,47794.4
+nbu_c0,die_area_um2,49754.4
+nbu_c0,excepted_endpoints,0
+nbu_c0,exceptions,3
+nbu_c0,hold_slack_ns,0.008057
+nbu_c0,period_ns,0.83333
+nbu_c0,power_mw,178.964
+nbu_c0,setup_slack_ns,0.017555
+nbu_c0,synth_cells,49700
+nbu_c0,timed_endpoints,56916
+nbu_c0,wire_length_um,558970
