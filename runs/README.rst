@@ -201,3 +201,33 @@ are estimates.
      - 61,754 with fill and taps
      - 8,992
      - c0-2.rst
+   * - signoff-8 (A0)
+     - GDS, whole sign-off from a clean checkout, release 1.2
+     - +24.4
+     - 0
+     - +8.2 (FF)
+     - 0 (routed)
+     - 0 (105 windows; 0 over the whole die by the router)
+     - 57,772 with fill and taps
+     - 8,541
+     - signoff-8.rst
+   * - signoff-8 (B1)
+     - GDS, whole sign-off from a clean checkout, release 1.2
+     - +14.6
+     - 0
+     - +8.2 (FF)
+     - 0 (routed)
+     - 0 (105 windows; 0 over the whole die by the router)
+     - 57,772 with fill and taps
+     - 8,541
+     - signoff-8.rst
+   * - signoff-8 (C0)
+     - GDS, whole sign-off from a clean checkout at 833.33 ps, release 1.2
+     - +17.6
+     - 0
+     - +8.1 (FF)
+     - 0 (routed)
+     - 0 (105 windows; 0 over the whole die by the router)
+     - 61,754 with fill and taps
+     - 8,992
+     - signoff-8.rst
