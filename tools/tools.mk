@@ -31,6 +31,9 @@ FLOW_MAKE = $(call flow_make_in,$(FLOW),$(FLOW_CONFIG))
 # SIM_TOP, SIM_DIR and SIM_ARGS in the environment
 SIMULATE = poppy sim -f "$$SIM_FILES" --top "$$SIM_TOP" --seed 1 --threads 1 --build-threads 4 --cache "$$SIM_DIR/cache" $$SIM_ARGS
 
+# the router's timer reading paths as sign-off's does, for the views
+VIEW_TIMER_SETTINGS := tools/view_timer.tcl
+
 # a script of the project's own in a session of the router
 ROUTER_SCRIPT = $(LAYPNR) -exit -no_init -no_splash -threads $(THREADS)
 
