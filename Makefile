@@ -535,6 +535,187 @@ $(C0_FLOW)/final.png: $(C0_FLOW)/final.def scripts/layout_image.tcl
 unit-c0: c0-source
 	RTL_DIR=$(abspath $(C0_SRC))/rtl bash tests/unit_b1/run.sh --build build/unit_c0
 
+# Low-power stepping D0: A0's RTL with the B1 change and D0's power changes,
+# applied to a copy as C0's are, built at 1.0 GHz with A0's constraints in
+# A0's die with A0's pins and macro places. Every memory is clocked through
+# its own gate, and D0's clock steps keep it behind that gate.
+D0 := build/d0
+export NBU_D0 := $(abspath $(D0))
+D0_SRC := $(D0)/src
+D0_SYNTH := $(D0)/synth
+D0_FLOW := $(D0)/flow
+D0_VIEWS := $(D0_FLOW)/views
+D0_PATCHES := $(B1_PATCHES) $(sort $(wildcard eco/d0_*.patch))
+D0_SETTINGS := flow/config.mk flow/d0_config.mk
+D0_ROUTE_SETTINGS := flow/config.mk flow/route.mk flow/d0_config.mk flow/d0_route.mk
+
+.PHONY: d0-source d0-synth d0-floorplan d0-place d0-cts d0-grt d0-route d0-final d0-views d0 \
+	d0-flow-checks d0-pins d0-equiv d0-early d0-timing d0-image d0-ci-flow d0-spares unit-d0
+
+d0-source: $(D0_SRC)/design.json
+d0-synth: $(D0_SYNTH)/nbu.v
+
+$(D0_SRC)/design.json: design.json $(RTL) $(BENCH_FILES) $(D0_PATCHES) FORCE
+	@mkdir -p $(D0)
+	@$(STAMP) $(D0)/source.stamp design.json $(RTL) $(BENCH_FILES) $(D0_PATCHES) \
+		--output $@ -- bash -c '\
+		rm -rf $(D0_SRC) && mkdir -p $(D0_SRC) && cp -r rtl tb design.json $(D0_SRC)/ \
+		&& for patch in $(D0_PATCHES); do patch -d $(D0_SRC) -p1 -s < $$patch || exit 1; done \
+		&& python3 scripts/c0_design.py --design $@ --root $(D0_SRC) --sdc constraints/func.sdc \
+			--config flow/d0_config.mk --periods clk=1.0,clk_ctl=2.0'
+
+$(D0_SYNTH)/reset_known.txt: $(D0_SYNTH)/nbu.v ;
+
+$(D0_SYNTH)/nbu.v: $(D0_SRC)/design.json constraints/flow.sdc $(SYNTH_LIBS) FORCE
+	@mkdir -p $(D0_SYNTH)
+	@$(STAMP) $(D0_SYNTH)/synth.stamp --word LANES=$(LANES) $(RTL) $(D0_PATCHES) tools/synth.tcl constraints/flow.sdc \
+		$(SYNTH_LIBS) scripts/reset_known.py --output $@ --output $(D0_SYNTH)/reset_known.txt -- bash -c '\
+		$(call synth_copy,$(D0_SYNTH),$(D0_SRC)/rtl) \
+		&& python3 scripts/cell_count.py $@ > $(D0_SYNTH)/cells.txt \
+		&& $(call synth_units_copy,$(D0_SYNTH),$(D0_SRC)/rtl) \
+		&& python3 scripts/cell_count.py $(D0_SYNTH)/units/nbu.v > $(D0_SYNTH)/cells_by_unit.txt \
+		&& python3 scripts/reset_known.py --netlist $@ --lib $(SYNTH_LIBS) --out $(D0_SYNTH)/reset_known.txt'
+	@tail -2 $(D0_SYNTH)/cells.txt | head -1
+
+# layout stages as A0's, but for the clock steps
+$(eval $(call stage_in,$(D0_FLOW),1_synth,$(D0_SYNTH)/nbu.v constraints/flow.sdc,do-yosys do-1_synth,$(D0_SETTINGS)))
+$(eval $(call stage_in,$(D0_FLOW),2_1_floorplan,$(D0_FLOW)/1_synth.odb $(D0_FLOW)/1_synth.sdc flow/scan_swap.tcl,\
+	do-2_1_floorplan,$(D0_SETTINGS)))
+$(eval $(call stage_in,$(D0_FLOW),2_2_floorplan_macro,$(D0_FLOW)/2_1_floorplan.odb $(D0_FLOW)/1_synth.sdc flow/macros.tcl,\
+	do-2_2_floorplan_macro,$(D0_SETTINGS)))
+$(eval $(call stage_in,$(D0_FLOW),2_3_floorplan_tapcell,$(D0_FLOW)/2_2_floorplan_macro.odb flow/tapcell.tcl,\
+	do-2_3_floorplan_tapcell,$(D0_SETTINGS)))
+$(eval $(call stage_in,$(D0_FLOW),2_4_floorplan_pdn,$(D0_FLOW)/2_3_floorplan_tapcell.odb flow/pdn.tcl flow/spares.tcl,\
+	do-2_4_floorplan_pdn do-2_floorplan do-2_floorplan.sdc,$(D0_SETTINGS)))
+$(eval $(call stage_in,$(D0_FLOW),3_1_place_gp_skip_io,$(D0_FLOW)/2_4_floorplan_pdn.odb $(D0_FLOW)/2_floorplan.sdc \
+	flow/scan_stitch.tcl $(D0_SYNTH)/reset_known.txt,do-3_1_place_gp_skip_io,$(D0_SETTINGS)))
+$(eval $(call stage_in,$(D0_FLOW),3_2_place_iop,$(D0_FLOW)/3_1_place_gp_skip_io.odb flow/c0_pins.tcl \
+	$(FLOW)/3_2_place_iop.def,do-3_2_place_iop,$(D0_SETTINGS)))
+$(eval $(call stage_in,$(D0_FLOW),3_3_place_gp,$(D0_FLOW)/3_2_place_iop.odb $(D0_FLOW)/2_floorplan.sdc,\
+	do-3_3_place_gp,$(D0_SETTINGS)))
+$(eval $(call stage_in,$(D0_FLOW),3_4_place_resized,$(D0_FLOW)/3_3_place_gp.odb $(D0_FLOW)/2_floorplan.sdc,\
+	do-3_4_place_resized,$(D0_SETTINGS)))
+$(eval $(call stage_in,$(D0_FLOW),3_5_place_dp,$(D0_FLOW)/3_4_place_resized.odb,\
+	do-3_5_place_dp do-3_place do-3_place.sdc,$(D0_SETTINGS)))
+$(eval $(call stage_in,$(D0_FLOW),4_1_cts,$(D0_FLOW)/3_place.odb $(D0_FLOW)/3_place.sdc \
+	flow/d0_clock_tree.tcl flow/d0_post_cts.tcl flow/clock_report.tcl constraints/flow.sdc,do-4_1_cts do-4_cts,\
+	$(D0_ROUTE_SETTINGS)))
+$(eval $(call stage_in,$(D0_FLOW),5_1_grt,$(D0_FLOW)/4_cts.odb $(D0_FLOW)/4_cts.sdc flow/post_grt.tcl flow/clock_report.tcl,\
+	do-5_1_grt,$(D0_ROUTE_SETTINGS)))
+$(eval $(call stage_in,$(D0_FLOW),5_2_route,$(D0_FLOW)/5_1_grt.odb $(D0_FLOW)/5_1_grt.sdc,do-5_2_route,$(D0_ROUTE_SETTINGS)))
+$(eval $(call stage_in,$(D0_FLOW),5_3_fillcell,$(D0_FLOW)/5_2_route.odb,do-5_3_fillcell do-5_route do-5_route.sdc,\
+	$(D0_ROUTE_SETTINGS)))
+$(eval $(call stage_in,$(D0_FLOW),6_final,$(D0_FLOW)/5_3_fillcell.odb $(D0_FLOW)/5_route.sdc flow/final_report.tcl \
+	flow/post_final.tcl flow/clock_report.tcl,do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report,\
+	$(D0_ROUTE_SETTINGS),own-def))
+
+$(D0_FLOW)/2_floorplan.sdc: $(D0_FLOW)/2_4_floorplan_pdn.odb ;
+$(D0_FLOW)/3_place.odb: $(D0_FLOW)/3_5_place_dp.odb ;
+$(D0_FLOW)/4_cts.odb: $(D0_FLOW)/4_1_cts.odb ;
+$(D0_FLOW)/5_route.sdc: $(D0_FLOW)/5_3_fillcell.odb ;
+$(D0_FLOW)/6_final.def: $(D0_FLOW)/6_final.odb ;
+$(D0_FLOW)/%.sdc: $(D0_FLOW)/%.odb ;
+
+d0-floorplan: $(D0_FLOW)/2_4_floorplan_pdn.odb
+d0-place: $(D0_FLOW)/3_5_place_dp.odb
+d0-cts: $(D0_FLOW)/4_1_cts.odb
+d0-grt: $(D0_FLOW)/5_1_grt.odb
+d0-route: $(D0_FLOW)/6_final.odb
+
+$(D0_FLOW)/6_final.gds: $(D0_FLOW)/6_final.def FORCE
+	@$(STAMP) $(D0_FLOW)/stamps/6_final_gds $(D0_FLOW)/6_final.def $(foreach file,$(D0_ROUTE_SETTINGS),--settings $(file)) \
+		--output $@ -- bash -c '$(call flow_make_in,$(D0_FLOW),flow/d0_route.mk) do-gds > $(D0_FLOW)/logs/6_gds.make.log 2>&1 \
+			|| { tail -30 $(D0_FLOW)/logs/6_gds.make.log; false; }'
+
+$(D0_FLOW)/final.def: $(D0_FLOW)/6_final.def
+	cp $< $@
+
+$(D0_FLOW)/final.gds: $(D0_FLOW)/6_final.gds
+	cp $< $@
+
+d0-final: $(D0_FLOW)/final.def $(D0_FLOW)/final.gds
+
+$(eval $(call views_of,$(D0_FLOW),$(D0_VIEWS)))
+
+d0-views: $(D0_VIEWS)/all
+
+# the spare map that a metal-only change of D0 starts from
+d0-spares: $(D0)/spare_map.txt
+
+$(D0)/spare_map.txt: $(D0_FLOW)/final.def scripts/spare_map.py
+	python3 scripts/spare_map.py --def $(D0_FLOW)/final.def --out $@
+
+d0: d0-final d0-views d0-spares
+
+# placed checks of D0, as C0's
+D0_PLACED := $(D0_FLOW)/3_5_place_dp.odb
+D0_PLACED_DEF := $(D0_FLOW)/3_5_place_dp.def
+D0_CHECKS := $(D0_FLOW)/checks
+D0_CHECK_ENV = PLACED_DB=$(D0_PLACED) LIB_FILES="$(SYNTH_LIBS) $(MACRO_LIBS)" PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7
+
+d0-flow-checks: d0-place $(SYNTH_LIBS)
+	@mkdir -p $(D0_CHECKS)
+	@for mode in func shift flow; do \
+		$(D0_CHECK_ENV) SDC=constraints/$$mode.sdc \
+			$(ROUTER_SCRIPT) scripts/check_constraints.tcl > $(D0_CHECKS)/constraints_$$mode.log 2>&1 \
+			|| { grep -E "^FAIL|rror" $(D0_CHECKS)/constraints_$$mode.log | head -20; exit 1; }; \
+		tail -1 $(D0_CHECKS)/constraints_$$mode.log; \
+	done
+	@$(D0_CHECK_ENV) $(ROUTER_SCRIPT) scripts/check_layout.tcl > $(D0_CHECKS)/layout.log 2>&1 \
+		|| { grep -E "^FAIL|rror" $(D0_CHECKS)/layout.log | head -20; exit 1; }
+	@tail -1 $(D0_CHECKS)/layout.log
+	python3 scripts/check_floorplan.py --def $(D0_PLACED_DEF) --config flow/config.mk \
+		--netlist $(D0_SYNTH)/nbu.v
+
+D0_PIN_DEF = $(if $(wildcard $(D0_FLOW)/final.def),$(D0_FLOW)/final.def,$(D0_PLACED_DEF))
+
+d0-pins: d0-place
+	@python3 scripts/pin_die_check.py --base $(FLOW)/3_5_place_dp.def --candidate $(D0_PIN_DEF) \
+		--report $(D0)/pin_die.txt
+
+# equivalence of D0's placed netlist with the patched RTL
+D0_EQUIV := $(D0)/equiv
+
+d0-equiv: d0-place $(SYNTH_LIBS)
+	@rm -rf $(D0_EQUIV) && mkdir -p $(D0_EQUIV)/in/lib
+	cp $(SYNTH_LIBS) $(MACRO_LIBS) $(D0_EQUIV)/in/lib/
+	cp -r $(D0_SYNTH)/stages $(D0_EQUIV)/in/stages
+	NETLIST_DB=$(D0_PLACED) NETLIST_OUT=$(D0_EQUIV)/in/net.v \
+		$(ROUTER_SCRIPT) scripts/write_netlist.tcl > $(D0_EQUIV)/write_netlist.log 2>&1
+	$(call equiv_reference_of,$(D0_EQUIV),$(D0_SRC)/rtl) > $(D0_EQUIV)/reference.log 2>&1 \
+		|| { tail -20 $(D0_EQUIV)/reference.log; false; }
+	python3 tools/equiv_job.py --netlist in/net.v --reference in/ref.v --stages in/stages \
+		--libs $(addprefix in/lib/,$(notdir $(SYNTH_LIBS) $(MACRO_LIBS))) > $(D0_EQUIV)/job.yaml
+	@( $(call equiv_command_in,$(D0_EQUIV)) ); status=$$?; tail -5 $(D0_EQUIV)/equiv.log; exit $$status
+
+d0-early: d0-place
+	signoff run signoff/nbu_d0.toml -j $(THREADS) --early $(D0_PLACED_DEF) --out $(D0_FLOW)/early
+
+D0_OPENSTA_ENV = PLACED_DEF=$(D0_PLACED_DEF) LEF_FILES="$(LEF_FILES)" LIB_FILES="$(SYNTH_LIBS) $(MACRO_LIBS)" \
+	PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7
+
+d0-timing: d0-place $(SYNTH_LIBS)
+	@mkdir -p $(D0_FLOW)/timing
+	@for mode in func shift; do \
+		$(D0_OPENSTA_ENV) SDC=constraints/$$mode.sdc REPORT_DIR=$(D0_FLOW)/timing/$$mode \
+			openroad -exit -no_init -threads $(THREADS) scripts/report_timing.tcl > $(D0_FLOW)/timing/$$mode.log 2>&1 \
+			|| { tail -30 $(D0_FLOW)/timing/$$mode.log; exit 1; }; \
+		python3 scripts/paths_by_unit.py $(D0_FLOW)/timing/$$mode | tee $(D0_FLOW)/timing/$$mode/by_unit.txt; \
+	done
+
+d0-ci-flow: d0-synth d0-place d0-flow-checks d0-pins d0-equiv d0-early
+
+d0-image: $(D0_FLOW)/final.png
+
+$(D0_FLOW)/final.png: $(D0_FLOW)/final.def scripts/layout_image.tcl
+	QT_QPA_PLATFORM=offscreen LEF_FILES="$(LEF_FILES)" IMAGE_DEF=$(D0_FLOW)/final.def IMAGE_PNG=$@ IMAGE_WIDTH=800 \
+		openroad -exit -no_init -threads $(THREADS) scripts/layout_image.tcl > $(D0_FLOW)/logs/image.log 2>&1 \
+		|| { tail -20 $(D0_FLOW)/logs/image.log; false; }
+
+# unit test of the B1 quantizer on the D0 copy
+unit-d0: d0-source
+	RTL_DIR=$(abspath $(D0_SRC))/rtl bash tests/unit_b1/run.sh --build build/unit_d0
+
 # the Liberty views' minimum periods against each level's clocks, clk_ctl at
 # half the rate of clk; view-period-bad runs the check on its bad inputs
 view_period_check = python3 scripts/view_period_check.py $(1) --period clk=$(2)ps \
@@ -543,7 +724,7 @@ VIEW_PERIOD_CASES := tests/cases/view_period
 VIEW_PERIOD_LIBS = $(foreach views,$(1),$(foreach corner,$(VIEW_CORNERS),$(views)/nbu_$(corner).lib))
 
 .PHONY: view-period view-period-bad
-view-period: $(call VIEW_PERIOD_LIBS,$(VIEWS) $(B1_VIEWS) $(C0_VIEWS))
+view-period: $(call VIEW_PERIOD_LIBS,$(VIEWS) $(B1_VIEWS) $(C0_VIEWS) $(D0_VIEWS))
 	@failed=0; \
 	for lib in $(filter-out $(C0_VIEWS)/%,$^); do $(call view_period_check,$$lib,1000) || failed=1; done; \
 	for lib in $(filter $(C0_VIEWS)/%,$^); do $(call view_period_check,$$lib,$(C0_CLOCK)) || failed=1; done; \

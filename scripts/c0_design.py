@@ -1,8 +1,9 @@
 #!/usr/bin/env python3
-"""usage: c0_design.py --design FILE --root DIR --sdc FUNC.sdc --config FLOW.mk
+"""usage: c0_design.py --design FILE --root DIR --sdc FUNC.sdc --config FLOW.mk [--periods clk=NS,clk_ctl=NS]
 
-Rewrites the copied design.json in place for the C0 copy: file paths into
-DIR, the C0 clock periods, and C0's constraints and flow settings.
+Rewrites the copied design.json in place for a patched copy (C0, D0): file
+paths into DIR, the clock periods (C0's unless given), and the copy's
+constraints and flow settings.
 """
 
 import argparse
@@ -19,6 +20,7 @@ def main():
     parser.add_argument("--root", required=True)
     parser.add_argument("--sdc", required=True)
     parser.add_argument("--config", required=True)
+    parser.add_argument("--periods", default=",".join(f"{port}={period}" for port, period in PERIODS.items()))
     options = parser.parse_args()
 
     with open(options.design) as stream:
@@ -35,10 +37,14 @@ def main():
         raise SystemExit(f"c0_design: no RTL in {options.root}/rtl")
     design["bench"]["files"] = [moved(path) for path in design["bench"]["files"]]
 
+    periods = {}
+    for item in options.periods.split(","):
+        port, _, period = item.partition("=")
+        periods[port] = float(period)
     clocks = {clock["port"]: clock for clock in design["clocks"]}
-    if set(clocks) != set(PERIODS):
-        raise SystemExit(f"c0_design: clocks {sorted(clocks)} are not {sorted(PERIODS)}")
-    for port, period in PERIODS.items():
+    if set(clocks) != set(periods):
+        raise SystemExit(f"c0_design: clocks {sorted(clocks)} are not {sorted(periods)}")
+    for port, period in periods.items():
         clocks[port]["period_ns"] = period
         clocks[port]["target_ns"] = period
 

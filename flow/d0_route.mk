@@ -1,0 +1,11 @@
+# Low-power stepping D0 from the clock tree on: A0's settings with D0's own
+# clock steps, which keep every memory behind its clock gate
+include $(dir $(DESIGN_CONFIG))route.mk
+include $(dir $(DESIGN_CONFIG))d0_config.mk
+
+export PRE_CTS_TCL = $(NBU_FLOW_DIR)/d0_clock_tree.tcl
+export POST_CTS_TCL = $(NBU_FLOW_DIR)/d0_post_cts.tcl
+
+# The gate and its buffer take about 50 ps, one or two levels of the tree,
+# so the nets that may drive a gate lie farther out than A0's.
+export NBU_MACRO_CLOCK_REACH = 80
