@@ -26,7 +26,7 @@ step() {
 }
 
 # the patched copies, once, before the lanes that read them
-step sources make b1-source c0-source c0-sdc
+step sources make b1-source c0-source c0-sdc d0-source
 
 # a signoff verdict of FAIL or ERROR exits non-zero
 lane_a0() {
@@ -57,18 +57,32 @@ lane_c0() {
     --out "$out/function_c0"
 }
 
-# A0's flow through placement, with C0's synthesis beside it; C0 takes its
-# pins from A0's placement, so its own flow follows
+lane_d0() {
+  step unit_d0 make unit-d0
+  step gating_d0 bash tests/gating/run.sh --build build/ci/gating_d0 --source build/d0/src
+  step gating_d0_bad bash tests/gating/run.sh --build build/ci/gating_d0_bad --source build/d0/src \
+    --mutant tests/cases/gating/d0_macro_gate_open.patch
+  step sram_access_d0 bash tests/sram_access/run.sh --build build/ci/sram_access_d0 --source build/d0/src
+  step function_d0 signoff run signoff/nbu_d0.toml --only lock,design,bench,coverage,mutants -j 4 \
+    --out "$out/function_d0"
+}
+
+# A0's flow through placement, with C0's and D0's synthesis beside it; C0
+# and D0 take their pins from A0's placement, so their own flows follow
 lane_flow() {
   step flow make ci-flow &
   step synth_c0 make c0-synth &
+  step synth_d0 make d0-synth &
   wait
-  step flow_c0 make c0-ci-flow
+  step flow_c0 make c0-ci-flow &
+  step flow_d0 make d0-ci-flow &
+  wait
 }
 
 lane_a0 &
 lane_b1 &
 lane_c0 &
+lane_d0 &
 lane_flow &
 wait
 

@@ -40,6 +40,14 @@ package gating_pkg;
     "u_ctl_regs.u_status_gate"
   };
 
+  // Where every memory is clocked through a gate of its own (D0), the
+  // history sweep opens the history banks' memory gates too. The entry is
+  // required only where such gates exist.
+  string memory_gate = "u_macro_gate";
+  string memory_busy_before_first_row [] = '{
+    "u_scale.g_history[*].u_bank.u_macro_gate"
+  };
+
   // one entry a gate
   string gate_path [$];
   int unsigned clock_edges [$];

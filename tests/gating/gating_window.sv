@@ -115,6 +115,8 @@ module gating_window (
     string missed [$];
     int unsigned open_hits [];
     int unsigned early_hits [];
+    int unsigned memory_hits [];
+    bit memory_gated;
     int unsigned end_judged;
     int unsigned start_judged;
     int unsigned idle_open;
@@ -126,6 +128,14 @@ module gating_window (
     prefix = {parent($sformatf("%m")), "."};
     open_hits = new[open_while_idle.size()];
     early_hits = new[busy_before_first_row.size()];
+    memory_hits = new[memory_busy_before_first_row.size()];
+    memory_gated = 1'b0;
+    for (int i = 0; i < gate_path.size(); i++) begin
+      name = gate_path[i];
+      if (name.len() > memory_gate.len()
+          && name.substr(name.len() - memory_gate.len(), name.len() - 1) == memory_gate)
+        memory_gated = 1'b1;
+    end
     end_judged = 0;
     start_judged = 0;
     idle_open = 0;
@@ -141,6 +151,8 @@ module gating_window (
       name = gate_path[i].substr(prefix.len(), gate_path[i].len() - 1);
       open_gate = listed(name, open_while_idle, open_hits);
       early_gate = listed(name, busy_before_first_row, early_hits);
+      if (memory_gated && listed(name, memory_busy_before_first_row, memory_hits))
+        early_gate = 1'b1;
       gated_at_end = (end_stretch[i] == stretch) ? end_gated[i] : 0;
       clock_at_end = (end_stretch[i] == stretch) ? end_clock[i] : 0;
       faults = "";
@@ -170,6 +182,9 @@ module gating_window (
     foreach (early_hits[i])
       if (early_hits[i] == 0)
         unjudged.push_back($sformatf("no gate %s", busy_before_first_row[i]));
+    foreach (memory_hits[i])
+      if (memory_gated && memory_hits[i] == 0)
+        unjudged.push_back($sformatf("no gate %s", memory_busy_before_first_row[i]));
 
     if (unjudged.size() > 0) begin
       line = "GATING FAIL: cannot judge:";
