@@ -1,6 +1,6 @@
 diff -ru a/rtl/nbu_grad_acc.sv b/rtl/nbu_grad_acc.sv
 --- a/rtl/nbu_grad_acc.sv	2026-12-24 00:50:08.670987273 +0000
-+++ b/rtl/nbu_grad_acc.sv	2026-12-24 00:50:08.834784900 +0000
++++ b/rtl/nbu_grad_acc.sv	2026-12-24 01:17:20.279513732 +0000
 @@ -274,22 +274,31 @@
    assign word_last = read_last_q;
  
@@ -38,17 +38,27 @@ diff -ru a/rtl/nbu_grad_acc.sv b/rtl/nbu_grad_acc.sv
          .y   (write_data[w][64*half+32 +: 32])
 diff -ru a/rtl/nbu_lane.sv b/rtl/nbu_lane.sv
 --- a/rtl/nbu_lane.sv	2026-12-24 00:50:08.671181467 +0000
-+++ b/rtl/nbu_lane.sv	2026-12-24 00:50:18.151931599 +0000
-@@ -60,7 +60,40 @@
++++ b/rtl/nbu_lane.sv	2026-12-24 01:17:20.279204102 +0000
+@@ -35,7 +35,8 @@
+   // step pipeline
+   logic [LAT_P2:1] valid;
+   logic [LAT_P2:1] pass;
+-  logic [TAG_BITS-1:0] tag [LAT_P2+1];
++  logic [TAG_BITS-1:0] tag [LAT_P1+1];
++  logic [TAG_BITS-1:0] tail_tag [LAT_P1+1:LAT_P2];
+   logic            gate_enable;
+   logic            gclk;
+ 
+@@ -60,11 +61,45 @@
  
    always_ff @(posedge gclk) begin
      pass <= {pass[LAT_P2-1:1], in_pass};
 -    for (int stage = 1; stage <= LAT_P2; stage++) begin
 +    for (int stage = 1; stage <= LAT_P1; stage++) begin
-+      tag[stage] <= tag[stage-1];
-+    end
-+  end
-+
+       tag[stage] <= tag[stage-1];
+     end
+   end
+ 
 +  // Stages past LAT_P1 serve pass two alone, and the last two stages of the
 +  // pass-one outputs serve pass one alone. Each group is clocked only while a
 +  // step of its pass enters one of its stages, so that it holds still while
@@ -77,11 +87,25 @@ diff -ru a/rtl/nbu_lane.sv b/rtl/nbu_lane.sv
 +  );
 +
 +  always_ff @(posedge tail_clk) begin
-+    for (int stage = LAT_P1 + 1; stage <= LAT_P2; stage++) begin
-       tag[stage] <= tag[stage-1];
-     end
-   end
-@@ -120,11 +153,16 @@
++    tail_tag[LAT_P1+1] <= tag[LAT_P1];
++    for (int stage = LAT_P1 + 2; stage <= LAT_P2; stage++) begin
++      tail_tag[stage] <= tail_tag[stage-1];
++    end
++  end
++
+   // widening
+   logic [31:0] x_wide;
+   logic [31:0] dy_wide;
+@@ -115,18 +150,25 @@
+   // a widened fp8 code has at most three fraction bits and g, an exact product,
+   // at most eleven, so only the upper bits are carried and the zeros below trim
+   // the multipliers that they feed
+-  logic [11:0] dy_upper [1:LAT_P1];
+-  logic [19:0] gradient_upper [3:LAT_P1];
++  logic [11:0] dy_upper [1:LAT_P1-2];
++  logic [19:0] gradient_upper [3:LAT_P1-2];
++  logic [11:0] dy_output [LAT_P1-1:LAT_P1];
++  logic [19:0] gradient_output [LAT_P1-1:LAT_P1];
  
    always_ff @(posedge gclk) begin
      dy_upper[1] <= dy_wide[31:20];
@@ -91,16 +115,20 @@ diff -ru a/rtl/nbu_lane.sv b/rtl/nbu_lane.sv
      end
      gradient_upper[3] <= gradient[31:12];
 -    for (int stage = 4; stage <= LAT_P1; stage++) begin
+-      gradient_upper[stage] <= gradient_upper[stage-1];
+-    end
 +    gradient_upper[4] <= gradient_upper[3];
 +  end
 +
 +  always_ff @(posedge head_clk) begin
-+    for (int stage = LAT_P1 - 1; stage <= LAT_P1; stage++) begin
-+      dy_upper[stage] <= dy_upper[stage-1];
-       gradient_upper[stage] <= gradient_upper[stage-1];
-     end
++    dy_output[LAT_P1-1] <= dy_upper[LAT_P1-2];
++    dy_output[LAT_P1] <= dy_output[LAT_P1-1];
++    gradient_output[LAT_P1-1] <= gradient_upper[LAT_P1-2];
++    gradient_output[LAT_P1] <= gradient_output[LAT_P1-1];
    end
-@@ -161,7 +199,7 @@
+ 
+   // gx = mul(g, xhat) or t1 = mul(rstd, g)
+@@ -161,7 +203,7 @@
    logic [31:0] offset;
  
    nbu_fp32_add u_offset (
@@ -109,7 +137,7 @@ diff -ru a/rtl/nbu_lane.sv b/rtl/nbu_lane.sv
      .a   (product_x),
      .b   (c1),
      .y   (offset)
-@@ -170,13 +208,13 @@
+@@ -170,13 +212,13 @@
    // dx = sub(t1, t3)
    logic [31:0] scaled_gradient [7:8];
  
@@ -125,3 +153,19 @@ diff -ru a/rtl/nbu_lane.sv b/rtl/nbu_lane.sv
      .a   (scaled_gradient[8]),
      .b   ({~offset[31], offset[30:0]}),
      .y   (p2_dx)
+@@ -185,12 +227,12 @@
+   // outputs
+   assign p1_valid = valid[LAT_P1] & ~pass[LAT_P1];
+   assign p1_tag = tag[LAT_P1];
+-  assign p1_g = {gradient_upper[LAT_P1], 12'h000};
++  assign p1_g = {gradient_output[LAT_P1], 12'h000};
+   assign p1_gx = product_g;
+   assign p1_pw = product_x;
+-  assign p1_df = {dy_upper[LAT_P1], 20'h00000};
++  assign p1_df = {dy_output[LAT_P1], 20'h00000};
+ 
+   assign p2_valid = valid[LAT_P2] & pass[LAT_P2];
+-  assign p2_tag = tag[LAT_P2];
++  assign p2_tag = tail_tag[LAT_P2];
+ 
+ endmodule
