@@ -9,3 +9,9 @@ export POST_CTS_TCL = $(NBU_FLOW_DIR)/d0_post_cts.tcl
 # The gate and its buffer take about 50 ps, one or two levels of the tree,
 # so the nets that may drive a gate lie farther out than A0's.
 export NBU_MACRO_CLOCK_REACH = 80
+
+# The lead is judged on placement estimates. In the first routed D0 the
+# history banks lost up to 13 ps of it to their routed clock wires and were
+# clocked 3 ps after their launching registers at the fast corner, so D0
+# asks twice A0's lead.
+export NBU_MACRO_CLOCK_LEAD = 20

@@ -5,6 +5,7 @@ extracted parasitics."""
 
 import argparse
 import glob
+import math
 import os
 import re
 import shutil
@@ -41,7 +42,7 @@ def corner_libraries(process):
     return files + [os.path.join(LIB_DIR, f"{macro}.lib") for macro in MACROS]
 
 
-def run_corner(def_file, corner, folder, spef, estimate):
+def run_corner(def_file, corner, folder, spef, estimate, lead=False):
     sinks = os.path.join(folder, f"sinks_{corner}.tsv")
     if os.path.exists(sinks):
         os.remove(sinks)
@@ -50,6 +51,11 @@ def run_corner(def_file, corner, folder, spef, estimate):
                LIB_FILES=" ".join(corner_libraries(CORNERS[corner])))
     if estimate:
         env["ESTIMATE"] = "1"
+    launchers = os.path.join(folder, f"launchers_{corner}.tsv")
+    if lead:
+        env["LAUNCHERS_OUT"] = launchers
+        if os.path.exists(launchers):
+            os.remove(launchers)
     log = os.path.join(folder, f"{corner}.log")
     with open(log, "w") as stream:
         try:
@@ -65,7 +71,9 @@ def run_corner(def_file, corner, folder, spef, estimate):
     if result.returncode or not os.path.isfile(sinks) or "sinks:" not in text:
         errors = [line for line in text.splitlines() if "ERROR" in line or "Error" in line]
         raise Failure(f"{corner} corner did not finish{': ' + errors[0] if errors else ''}, see {log}")
-    return read_summaries(sinks), read_sinks(sinks)
+    if lead and (not os.path.isfile(launchers) or "launchers:" not in text):
+        raise Failure(f"{corner} corner wrote no launching registers, see {log}")
+    return read_summaries(sinks), read_sinks(sinks), read_launchers(launchers) if lead else None
 
 
 def read_summaries(path):
@@ -96,6 +104,52 @@ def read_sinks(path):
         except ValueError:
             raise Failure(f"{path}:{number}: unread line {line.strip()!r}")
     return sinks
+
+
+def read_launchers(path):
+    """Clock pins that start a path into each memory, by the memory's clock
+    pin, with their late arrival."""
+    launchers = {}
+    for number, line in enumerate(open(path), 1):
+        fields = line.rstrip("\n").split("\t")
+        try:
+            macro, pin, clocks, late = fields
+            late = float(late)
+        except ValueError:
+            raise Failure(f"{path}:{number}: unread line {line.strip()!r}")
+        # an unclocked pin reads as an infinite arrival, not as a figure
+        if not clocks or not math.isfinite(late) or abs(late) > 1e6:
+            raise Failure(f"{path}:{number}: no clock arrival at {pin}")
+        launchers.setdefault(macro, []).append((late, pin))
+    return launchers
+
+
+def judge_leads(corner, sinks, launchers, minimum):
+    """Late arrival at each memory clock pin against that of its earliest
+    launching register. The hold budget of the memory inputs assumes that no
+    memory is clocked later than its launchers."""
+    lines = []
+    faults = []
+    leads = []
+    macros = {pin: late for kind, pin, clocks, late, early in sinks if kind == "macro"}
+    unknown = sorted(set(launchers) - set(macros))
+    if unknown:
+        raise Failure(f"{corner}: launching registers of {unknown[0]}, which is no macro clock pin")
+    for pin, own in sorted(macros.items()):
+        memory = pin.rsplit("/", 1)[0]
+        if not launchers.get(pin):
+            faults.append(f"{corner}: no launching register found for {memory}")
+            leads.append((None, memory))
+            continue
+        first, first_pin = min(launchers[pin])
+        lead = first - own
+        lines.append(f"{corner:5} {memory:36} clock pin {own:6.1f} ps, earliest of {len(launchers[pin]):3} "
+                     f"launchers {first:6.1f} ps, lead {lead:5.1f} ps  ({first_pin})")
+        if lead < minimum:
+            faults.append(f"{corner}: {memory} clock pin leads its earliest launcher by {lead:.1f} ps, "
+                          f"under {minimum:g} ps ({first_pin})")
+        leads.append((lead, memory))
+    return lines, faults, leads
 
 
 def judge(corner, summaries, sinks):
@@ -171,6 +225,8 @@ def main():
     # the chip top's tree was balanced to that
     parser.add_argument("--reference", help="means.txt of the reference stepping's run of this script")
     parser.add_argument("--mean-window", type=float, default=30.0, help="ps")
+    parser.add_argument("--macro-lead", type=float, metavar="MIN_PS",
+                        help="also fail where a memory clock pin leads its earliest launching register by less")
     parser.add_argument("--estimate", action="store_true",
                         help="placement parasitics instead, for a design without routing; never passes")
     arguments = parser.parse_args()
@@ -191,11 +247,18 @@ def main():
         report = []
         faults = []
         means = {}
+        leads = []
+        lead = arguments.macro_lead is not None
         for corner in CORNERS:
-            summaries, sinks = run_corner(routed, corner, arguments.out, spef, arguments.estimate)
+            summaries, sinks, launchers = run_corner(routed, corner, arguments.out, spef, arguments.estimate, lead)
             lines, corner_faults, corner_means = judge(corner, summaries, sinks)
             report += lines
             faults += corner_faults
+            if lead:
+                lines, corner_faults, corner_leads = judge_leads(corner, sinks, launchers, arguments.macro_lead)
+                report += lines
+                faults += corner_faults
+                leads += [(value, memory, corner) for value, memory in corner_leads]
             means.update({(corner, clock): mean for clock, mean in corner_means.items()})
         with open(os.path.join(arguments.out, "means.txt"), "w") as stream:
             for (corner, clock), mean in sorted(means.items()):
@@ -229,6 +292,15 @@ def main():
     skews = [float(re.search(r"skew +([\d.-]+) ps", line).group(1)) for line in sink_lines]
     figures = ", ".join(f"{clock} insertion at most {value:.1f} ps" for clock, value in worst.items())
     figures += f", skew at most {max(skews):.1f} ps" if skews else ""
+    if lead:
+        timed = [entry for entry in leads if entry[0] is not None]
+        unlaunched = [entry for entry in leads if entry[0] is None]
+        if timed:
+            value, memory, corner = min(timed)
+            figures += f", memory lead at least {value:.1f} ps at {memory} ({corner})"
+        if unlaunched:
+            figures += f", no launching register for {unlaunched[0][1]} ({unlaunched[0][2]})"
+            figures += f" and {len(unlaunched) - 1} more" if len(unlaunched) > 1 else ""
     if arguments.estimate:
         print(f"clock tree: NOT JUDGED {arguments.def_file}: placement estimate, {figures}")
         return 2
@@ -239,6 +311,8 @@ def main():
         offsets = [abs(means[key] - reference[key]) for key in reference if key in means]
         figures += f", mean insertion at most {max(offsets):.1f} ps from the reference's"
         against += f", and {arguments.mean_window:g} ps from the reference's mean"
+    if lead:
+        against += f", and a memory lead of {arguments.macro_lead:g} ps"
     print(f"clock tree: {verdict} {arguments.def_file}: {figures}, {against}, slow and fast corners")
     return 1 if faults else 0
 

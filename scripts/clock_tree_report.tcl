@@ -84,3 +84,25 @@ foreach {kind pins} [list register $registers macro $macros] {
 }
 close $sinks
 puts "sinks: [llength $registers] register and [llength $macros] macro clock pins"
+
+# launching clock pins of each memory, only when the lead is asked for
+if {[info exists ::env(LAUNCHERS_OUT)]} {
+    set launchers [open $::env(LAUNCHERS_OUT) w]
+    set count 0
+    set ports 0
+    foreach pin $macros {
+        set inputs [get_pins -of_objects [$pin instance] -filter "direction==input && name!=clk"]
+        foreach start [get_fanin -to $inputs -flat -startpoints_only] {
+            if {[$start is_top_level_port]} {
+                incr ports
+                continue
+            }
+            set clocks [lsort -unique [lmap clock [get_property $start clocks] {get_name $clock}]]
+            puts $launchers [join [list [get_full_name $pin] [get_full_name $start] [join $clocks ,] \
+                                       [get_property $start arrival_max_rise]] "\t"]
+            incr count
+        }
+    }
+    close $launchers
+    puts "launchers: $count clock pins and $ports ports in the fanin of [llength $macros] macros"
+}
