@@ -12,6 +12,9 @@ export NBU_MACRO_CLOCK_REACH = 80
 
 # The lead is judged on placement estimates. In the first routed D0 the
 # history banks lost up to 13 ps of it to their routed clock wires and were
-# clocked 3 ps after their launching registers at the fast corner, so D0
-# asks twice A0's lead.
-export NBU_MACRO_CLOCK_LEAD = 20
+# clocked 3 ps after their launching registers at the fast corner. With a
+# lead of 20 ps and A0's window, leads of up to 48 ps at the slow corner
+# took the skew over all sinks to 84 ps. D0 therefore asks a lead of 15 ps
+# and takes back all but 5 ps more.
+export NBU_MACRO_CLOCK_LEAD = 15
+export NBU_MACRO_CLOCK_WINDOW = 5
