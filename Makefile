@@ -749,24 +749,27 @@ so-timing: final
 so-timing-c0: c0-final
 	signoff run signoff/nbu_c0.toml --only slack,electrical,clocks --out build/so-timing-c0 -j $(THREADS)
 
-# A0 and its views, B1 from the routed A0, and C0, then the sign-off command
-# and the own scripts for each; every part runs, and any miss fails the
-# target. SIGNOFF_ARGS=--record renews runs/signoff.csv.
+# A0 and its views, B1 from the routed A0, C0 and D0, then the sign-off
+# command and the own scripts for each; every part runs, and any miss fails
+# the target. SIGNOFF_ARGS=--record renews runs/signoff.csv.
 SIGNOFF_ARGS ?=
 
-# The three levels run side by side, each its sign-off and then its own
+# The four levels run side by side, each its sign-off and then its own
 # scripts, with a log each in build/.
-SIGNOFF_JOBS ?= 5
+SIGNOFF_JOBS ?= 4
+SIGNOFF_LEVELS := nbu:own-checks:signoff nbu_b1:own-checks-b1:signoff-b1 nbu_c0:own-checks-c0:signoff-c0 \
+	nbu_d0:own-checks-d0:signoff-d0
 
-signoff: final views b1 c0
-	@rm -f build/signoff.status build/signoff-b1.status build/signoff-c0.status; \
-	for level in nbu:own-checks:signoff nbu_b1:own-checks-b1:signoff-b1 nbu_c0:own-checks-c0:signoff-c0; do \
+signoff: final views b1 c0 d0
+	@rm -f $(foreach level,$(SIGNOFF_LEVELS),build/$(lastword $(subst :, ,$(level))).status); \
+	for level in $(SIGNOFF_LEVELS); do \
 		IFS=: read config own out <<< "$$level"; \
 		( status=0; signoff run signoff/$$config.toml -j $(SIGNOFF_JOBS) --out build/$$out $(SIGNOFF_ARGS) || status=1; \
 		  $(MAKE) --no-print-directory $$own || status=1; echo $$status > build/$$out.status ) \
 			> build/$$out.log 2>&1 & \
 	done; wait; \
-	status=0; for out in signoff signoff-b1 signoff-c0; do \
+	status=0; for level in $(SIGNOFF_LEVELS); do \
+		out=$${level##*:}; \
 		grep -h "^SIGNOFF \|^own checks" build/$$out.log; \
 		[ "$$(cat build/$$out.status 2>/dev/null)" = 0 ] || status=1; \
 	done; exit $$status

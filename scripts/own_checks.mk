@@ -9,7 +9,8 @@ OWN_DB ?= build/flow/6_final.odb
 OWN_CHECKS := own-gating own-sram-access own-scan-shift own-xcheck own-clock-tree own-slvt-share own-spares own-outline \
 	own-router-drc
 
-.PHONY: own-checks own-checks-b1 own-checks-c0 router-drc-bad own-adder own-row-reduce own-stream-out $(OWN_CHECKS)
+.PHONY: own-checks own-checks-b1 own-checks-c0 own-checks-d0 router-drc-bad own-adder own-row-reduce own-stream-out \
+	own-macro-clock $(OWN_CHECKS)
 
 own-checks:
 	@failed=0; for check in $(OWN_CHECKS); do \
@@ -55,6 +56,33 @@ own-checks-c0: c0-source
 	echo "own checks of C0: $$failed of $(words $(OWN_CHECKS) $(OWN_CHECKS_C0_MORE)) failed"; \
 	[ $$failed -eq 0 ]
 
+# D0: the same scripts on its copy and layout, with A0's means as the
+# reference of its insertion and each memory's lead over its launching
+# registers, its die, pins and macro places against A0's, the adder and row
+# reduction tests on its copy, and the count of each memory's clock edges on
+# the final netlist. The stream lockstep test is left out: it checks C0's
+# skid registers, which D0 does not take, and fails on A0's output stages by
+# design, since their ready reaches clock-gate enables.
+OWN_CHECKS_D0_MORE := d0-pins own-adder own-row-reduce own-macro-clock
+A0_CLOCK_MEANS_D0 := build/own-d0/reference/means.txt
+
+own-checks-d0: d0-source
+	@failed=0; for check in $(OWN_CHECKS); do \
+		$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $$check OWN_DEF=$(D0)/flow/final.def \
+			OWN_PLACED_DEF=$(D0)/flow/3_5_place_dp.def OWN_DIR=build/own-d0 OWN_SOURCE=$(D0)/src \
+			OWN_DB=$(D0)/flow/6_final.odb OWN_CLOCK_REFERENCE=$(A0_CLOCK_MEANS_D0) OWN_MACRO_LEAD=0 \
+			|| failed=$$((failed + 1)); \
+	done; \
+	for check in $(OWN_CHECKS_D0_MORE); do \
+		$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $$check OWN_DIR=build/own-d0 \
+			OWN_SOURCE=$(D0)/src OWN_DEF=$(D0)/flow/final.def || failed=$$((failed + 1)); \
+	done; \
+	echo "own checks of D0: $$failed of $(words $(OWN_CHECKS) $(OWN_CHECKS_D0_MORE)) failed"; \
+	[ $$failed -eq 0 ]
+
+$(A0_CLOCK_MEANS_D0): build/flow/final.def
+	python3 scripts/clock_tree_report.py --def build/flow/final.def --out $(@D)
+
 # A0's means, from a run of its own so that A0's checks may run beside
 $(A0_CLOCK_MEANS): build/flow/final.def
 	python3 scripts/clock_tree_report.py --def build/flow/final.def --out $(@D)
@@ -68,6 +96,11 @@ own-row-reduce:
 own-stream-out:
 	@bash tests/c0_stream_out/run.sh --source $(OWN_SOURCE) --build $(OWN_DIR)/stream_out | tail -1; \
 		exit $${PIPESTATUS[0]}
+
+# each memory's clock edges against its enabled cycles on the sign-off
+# workload, on the netlist of the routed layout
+own-macro-clock:
+	@python3 scripts/macro_clock_count.py --def $(OWN_DEF) --out $(OWN_DIR)/macro_clock
 
 own-gating:
 	@bash tests/gating/run.sh --build $(OWN_DIR)/gating --source $(OWN_SOURCE)
@@ -83,7 +116,8 @@ own-xcheck:
 
 own-clock-tree: $(OWN_CLOCK_REFERENCE)
 	@python3 scripts/clock_tree_report.py --def $(OWN_DEF) --out $(OWN_DIR)/clock \
-		$(if $(OWN_CLOCK_REFERENCE),--reference $(OWN_CLOCK_REFERENCE))
+		$(if $(OWN_CLOCK_REFERENCE),--reference $(OWN_CLOCK_REFERENCE)) \
+		$(if $(OWN_MACRO_LEAD),--macro-lead $(OWN_MACRO_LEAD))
 
 own-slvt-share:
 	@python3 scripts/slvt_share.py --def $(OWN_DEF)
