@@ -410,3 +410,50 @@ this table, apart from the A0 plan's S rows above.
        means as its reference; the integration notes give both.
      - make own-clock-tree in own-checks-c0; bad reference
        tests/cases/clock_tree/means_late.txt
+
+Review of the D0 low-power stepping
+-----------------------------------
+
+The plan's section on the D0 stepping was read against the requirements by
+a reviewer who had no part in it. Its cases are numbered P1 and P2 within
+this table, apart from the B1 review's P rows above.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - P1
+     - A first target of 60 mW took all 131.3 mW of memory power as
+       clocked. The power check adds the requirements' 80 mW of memory
+       power whatever the activity, so gating the clock pins leaves D0 near
+       105 mW. Holding the memory inputs saves nothing, since A0 loads the
+       address and write data only on an access.
+     - high
+     - The target is 110 mW, with A0's baseline stated by its parts and
+       the input lever struck. A0's table was read before any change: 80.0
+       fixed, 48.4 on the clock pins, 2.3 leakage, 0.43 inputs, 0.15
+       outputs, 17.0 logic.
+     - run d0-1 (A0's power by part, memory and unit); runs d0-2 and d0-3;
+       the power goal of D0's sign-off
+   * - P2
+     - One ICGx2 on a 25 fF memory clock pin gives about 120 ps of slew and
+       115 ps of delay at SS, so the memory would be clocked after its
+       launching registers. A0's clock steps also take every memory pin
+       off its net and hang it on a free-running net, which would clock
+       every D0 memory past its gate.
+     - high
+     - Each gate drives its pin through a BUFx8 clock buffer beside the
+       pin and is hung on the tree where the memory leads its launchers by
+       at least 15 ps at both corners on placement estimates (10.6 ps at
+       least once routed, run d0-4). D0 has its own copy of the clock
+       steps; A0's, B1's and C0's are unchanged.
+     - the sign-off clock slew and hold on D0; the own clock-tree script
+       with A0's means and each memory's lead over its launchers
+       (own-checks-d0); the count of each memory's clock edges against its
+       enabled cycles on the final netlist (own-macro-clock), with A0's
+       netlist and a rewired D0 netlist as bad inputs

@@ -167,6 +167,48 @@ their SPEF since release 1.1; those of release 1.0 were timed without the
 wires, and their clock-to-output arcs were up to 316 ps early at the slow
 corner (scan_out[10]; row_tready 250 ps).
 
+Each view gives clk and clk_ctl a minimum period, which the top may check
+against its clocks (make view-period checks every view against its level's
+periods):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Minimum period (ps)
+     - A0
+     - B1
+     - C0
+     - D0
+   * - clk, slow
+     - 982.6
+     - 995.9
+     - 821.0
+     - 978.2
+   * - clk_ctl, slow
+     - 596.0
+     - 596.1
+     - 586.0
+     - 597.3
+   * - clk, fast
+     - 568.2
+     - 568.1
+     - 502.1
+     - 572.5
+   * - clk_ctl, fast
+     - 307.9
+     - 307.9
+     - 300.1
+     - 317.1
+
+The views of release 1.2 and earlier gave clk 1,031.8 ps (A0) and 904.7 ps
+(C0) at the slow corner, above each period, and clk_ctl no figure. The
+router's timer, which writes the views, counted the inputs of a gate that
+switch together, which sign-off's timer does not, and with scan_en held at 0
+that added up to 84 ps to the worst register-to-register path. The writer
+now reads paths as sign-off does, and clk_ctl, a generated clock, is given
+the writer as a clock of its own with the same edges, so that it gets a
+figure. Only these entries and a few arcs moved, by less than 7 ps.
+
 The chip top takes the B1 views in place of the A0 ones. Its own timing
 closure against the block need not change, since ports and budgets are the
 same, but its flat timing should be run again on the B1 Liberty and SPEF.
@@ -247,11 +289,74 @@ liberty_delta.py), differ as follows:
 
 The largest changes are those of row_tready, dx_tready and the scan ports.
 C0's layout repaired the scan ports against their func budget as well, and
-dx_tready and dw_tready reach only hold multiplexers. The views' minimum
-period on clk reads 904.7 ps at the slow corner (A0's 1,031.8 ps), above
-the clock period of each. The block is signed off flat at its own period,
-so a top that checks the block's minimum period against its clock should
-not take that figure. Its cause in the writer of the views was not examined.
+dx_tready and dw_tready reach only hold multiplexers.
 
 With the function of B1, a top that runs B1 and C0 side by side sees the
 same registers and the same results.
+
+D0 low-power stepping
+---------------------
+
+D0 (specification, section Low-power stepping D0) takes the cluster slot of
+A0, B1 and C0 at A0's clocks. Its die, pin names, layers, shapes and places
+and its macro places are those of A0 (make d0-pins compares them), and so
+are its port budgets and cycle behaviour. Its function and registers are
+B1's. The chip top keeps its floorplan, its routing to the block, its clock
+tree and its timing against the block, and takes the D0 views (make
+d0-views, build/d0/flow/views) in place of A0's.
+
+What changes for the top is the block's power and, slightly, its arcs. On
+the sign-off workload at the typical corner D0 takes 102.5 mW (A0
+148.3 mW), of which 80 mW is the requirements' memory power that the
+analysis adds to every memory. The static IR analysis uses the same memory
+figures as A0's, so the top's supply budget for the block falls with the
+logic and clock-pin power alone.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mean register insertion (ps, own clock-tree script)
+     - A0
+     - D0
+   * - clk, SS
+     - 211.3
+     - 214.7
+   * - clk_ctl, SS
+     - 208.9
+     - 199.2
+   * - clk, FF
+     - 128.3
+     - 132.9
+   * - clk_ctl, FF
+     - 124.9
+     - 119.7
+
+Every memory is clocked at least 10.6 ps ahead of its earliest launching
+register at both corners (own clock-tree script, --macro-lead), as in A0.
+
+The D0 views have the same pins and arcs as A0's. Their first table
+entries, D0 against A0 (scripts/liberty_delta.py), differ as follows:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Arcs
+     - Slow corner (ps)
+     - Fast corner (ps)
+   * - clock-to-output of the functional outputs
+     - -54.4 to +66.1
+     - -25.0 to +26.4
+   * - setup of the functional inputs
+     - -48.6 to +72.4
+     - -22.9 to +29.4
+   * - hold of the functional inputs
+     - -19.3 to +7.3
+     - -8.0 to +11.3
+   * - clock-to-output of the scan outputs
+     - -187.9 to +131.4
+     - -85.6 to +57.9
+
+The scan outputs move most, since their chains are stitched anew by
+location in every full-mask layout. The functional arcs move as the
+placement of their port registers does. The top is timed again on the D0
+views, as for any new stepping.

@@ -749,6 +749,165 @@ reduction (tests/c0_row_reduce) and the dx and dw output stages
 mid-stream). The FP32 adder test (tests/adder) runs on the C0 copy as on
 A0's RTL.
 
+Low-power stepping D0
+---------------------
+
+D0 is a full-mask stepping at 1.0 GHz with the function of B1, in A0's die
+with A0's pins and macro places, so that it drops into the same cluster slot
+as A0, B1 and C0. Its RTL is A0's with eco/b1_rtl.patch and then D0's power
+changes (eco/d0_*.patch), applied by make to a copy. Its clocks, port
+budgets, constraints, floorplan, grid, spare grid and IR figures are A0's,
+and its results equal B1's bit for bit. Its power on the sign-off workload
+must be at most 110 mW, against A0's 148.3 mW.
+
+Where A0's power goes
+~~~~~~~~~~~~~~~~~~~~~
+
+Measured by the sign-off power check on A0 (run d0-1) at the typical corner:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - A0 (mW)
+     - Moves with
+   * - memory power of the requirements (6, 3.5 and 2 mW a memory), which
+       the power check adds to every memory whatever its activity, because
+       the same figures load the IR check
+     - 80.00
+     - nothing
+   * - memory clock pins, 2.69 pJ a cycle each, 18 memories clocked on
+       every edge
+     - 48.42
+     - clocked cycles
+   * - memory leakage
+     - 2.32
+     - nothing
+   * - memory input pins
+     - 0.43
+     - input changes
+   * - memory outputs
+     - 0.15
+     - reads
+   * - logic and clock tree
+     - 16.95
+     - activity of the logic and its tree
+
+The schedule enables far fewer memories than A0 clocks (see Row schedule):
+in pass one a row-buffer write and a gamma read every second cycle and one
+read and one write in two of the eight accumulator banks every cycle, in
+pass two a row-buffer read and a gamma read every second cycle, and the
+history only at tile end and in its sweep after reset. D0 therefore clocks
+each memory only in the cycles that enable it.
+
+Memory clock gating
+~~~~~~~~~~~~~~~~~~~
+
+Each memory wrapper has a clock gate (u_macro_gate) beside its memory. Its
+enable is the wrapper's select register, the register that drives the
+memory's ce_in, so the gate's enable comes from a flop next to it a whole
+cycle ahead, and the memory sees a rising edge exactly in the cycles that its
+ce_in is high. The gate's test enable is scan_en, as for every gate, so that
+every memory is clocked in shift as in A0. ce_in stays driven as in A0. No
+cycle is added and no access moves, so the row cycles (4,112) and the
+turnaround (29 cycles) are A0's.
+
+A memory that is not clocked keeps its last read data on rd_out, where A0's
+model gives an unknown value. The read-data register loads only in the cycle
+after a read, as in A0, so neither value reaches the logic.
+
+Clocking a gated memory
+~~~~~~~~~~~~~~~~~~~~~~~
+
+A gate cannot drive the memory's 25 fF clock pin within the 60 ps slew limit,
+and its delay would clock the memory after its launching registers. Each gate
+therefore drives the pin through a clock buffer of A0's size (BUFx8, SLVT)
+beside the pin at its channel mouth, and stands beside that buffer. The
+gate's clock input is hung on the latest free-running net of the tree from
+which the memory is still clocked at least 15 ps before the earliest of its
+launching registers at both corners on placement estimates, and a lead of
+more than 20 ps is taken back by delay buffers ahead of the gate. The lead
+is twice A0's, because the routed wires of the gate and its buffer took up
+to 13 ps of the estimate, and the window is half A0's, to keep the skew over
+all sinks within 80 ps. Routed, every memory leads its launchers by at least
+10.6 ps. A0's clock steps hang the memory pins on the tree directly, so D0
+has its own copy of these steps (flow/d0_clock_tree.tcl and
+flow/d0_post_cts.tcl), which hangs the gate where A0 hangs the buffer and
+searches 80 um around the pin for a tap (A0: 40 um).
+
+Logic gating
+~~~~~~~~~~~~
+
+Two further changes act where the A0 table shows logic clocked without use:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Change
+   * - lanes
+     - The stages past stage 6 (t3, the delayed t1 and dx, and their tags)
+       serve pass two alone, and stages 5 and 6 of the df and g outputs
+       serve pass one alone. Each group has a clock gate that opens only
+       while a step of its pass enters one of its stages.
+   * - accumulator
+     - The four dgamma and dbeta adders, on the free-running clock in A0,
+       are clocked only while a group enters one of their two stages.
+
+Neither moves a value that is read: a stage that is not clocked holds data
+that no valid output carries.
+
+Power of D0
+~~~~~~~~~~~
+
+Measured by the sign-off power check on the routed D0 (run d0-4) and A0
+(run d0-1), on the same workload and corner:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - A0 (mW)
+     - D0 (mW)
+   * - memory power of the requirements
+     - 80.00
+     - 80.00
+   * - memory clock pins
+     - 48.42
+     - 4.70
+   * - memory inputs, outputs and leakage
+     - 2.89
+     - 2.50
+   * - lanes
+     - 7.64
+     - 6.82
+   * - clock tree
+     - 3.13
+     - 2.81
+   * - accumulator
+     - 2.65
+     - 2.30
+   * - rest of the logic
+     - 3.53
+     - 3.39
+   * - total
+     - 148.26
+     - 102.51
+
+The memories see 0.115 rising edges a ns (gamma banks), 0.106 (row-buffer
+and accumulator banks) and 0.009 (history banks): about 1.75 memories are
+clocked in an average cycle, against 18 in A0. Threshold-voltage recovery
+is not used, because the logic's leakage at the typical corner is about
+0.1 mW.
+
+What the chip top sees
+~~~~~~~~~~~~~~~~~~~~~~
+
+Nothing that the top connects or times changes: D0 has A0's ports, pin
+places and shapes, clocks, port budgets and cycle behaviour. Its insertion on
+clk and clk_ctl stays within 30 ps of A0's at the slow and the fast corner.
+The chip's power budget for the block falls to the D0 figure.
+
 Verification
 ------------
 

@@ -231,3 +231,43 @@ are estimates.
      - 61,754 with fill and taps
      - 8,992
      - signoff-8.rst
+   * - d0-1
+     - A0 of release 1.2, sign-off power check alone
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - d0-1.rst
+   * - d0-2
+     - D0 with the memory clock gates, GDS and sign-off timing and power
+     - +27.1 routed (sign-off command, --only)
+     - 0
+     - +9.5 (FF)
+     - 0 routed
+     - 0 (router)
+     - 57,895 with fill and taps
+     - 8,562
+     - d0-2.rst
+   * - d0-3
+     - D0 with the logic gates as well, GDS and sign-off timing and power
+     - +25.4 routed (sign-off command, --only)
+     - 0
+     - +3.7 (FF)
+     - 13 tracks at global route, 0 routed
+     - 0 (router)
+     - 57,715 with fill and taps
+     - 8,531
+     - d0-3.rst
+   * - d0-4
+     - D0 with a 15 ps memory lead, GDS and sign-off timing and power
+     - +27.3 routed (sign-off command, --only)
+     - 0
+     - +9.0 (FF)
+     - 0 routed
+     - 0 (router)
+     - 57,491 with fill and taps
+     - 8,556
+     - d0-4.rst

@@ -163,3 +163,22 @@ others were made for that run and removed.
        inverter into scan chain 10
      - "FAIL chain 10 runs from scan_in[10] to scan_out[10] through 452
        flops" in CI; a real miss of the check, mended in 1be1454
+   * - scripts/view_period_check.py (make view-period-bad)
+     - tests/cases/view_period: clk's minimum period at 1,031.8 ps, no
+       minimum period on clk_ctl, a file cut off inside the clk_ctl pin;
+       also the release 1.2 views of A0 and C0
+     - exit 1 on each; within_period.lib passes
+   * - scripts/clock_tree_report.py --macro-lead
+     - tests/cases/clock_tree/late_memory_clock.py: D0's DEF and SPEF with
+       one memory's clock buffer moved onto a late leaf; and the d0-3
+       layout itself
+     - "clock tree: FAIL ... memory lead at least -54.8 ps", exit 1; on
+       d0-3 the history banks at -3.1 ps (a real miss, mended in d0-4)
+   * - scripts/macro_clock_count.py (make own-macro-clock)
+     - A0's routed netlist, whose memories are clocked on every edge
+     - "macro clock count: FAIL ... 18 of 18 macros clocked in cycles
+       without ce_in", exit 1
+   * - tests/gating/run.sh on D0
+     - tests/cases/gating/d0_macro_gate_open.patch (every accumulator
+       bank's memory gate held open)
+     - the eight gates reported in both runs
