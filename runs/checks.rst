@@ -175,9 +175,11 @@ others were made for that run and removed.
      - "clock tree: FAIL ... memory lead at least -54.8 ps", exit 1; on
        d0-3 the history banks at -3.1 ps (a real miss, mended in d0-4)
    * - scripts/macro_clock_count.py (make own-macro-clock)
-     - A0's routed netlist, whose memories are clocked on every edge
+     - A0's routed netlist, whose memories are clocked on every edge; and
+       D0's routed netlist with one memory wired past its gate
+       (tests/cases/macro_clock/past_gate.py, make macro-clock-bad)
      - "macro clock count: FAIL ... 18 of 18 macros clocked in cycles
-       without ce_in", exit 1
+       without ce_in" and "... 1 of 18 ...", exit 1 each
    * - tests/gating/run.sh on D0
      - tests/cases/gating/d0_macro_gate_open.patch (every accumulator
        bank's memory gate held open)

@@ -10,7 +10,7 @@ OWN_CHECKS := own-gating own-sram-access own-scan-shift own-xcheck own-clock-tre
 	own-router-drc
 
 .PHONY: own-checks own-checks-b1 own-checks-c0 own-checks-d0 router-drc-bad own-adder own-row-reduce own-stream-out \
-	own-macro-clock $(OWN_CHECKS)
+	own-macro-clock macro-clock-bad $(OWN_CHECKS)
 
 own-checks:
 	@failed=0; for check in $(OWN_CHECKS); do \
@@ -100,7 +100,19 @@ own-stream-out:
 # each memory's clock edges against its enabled cycles on the sign-off
 # workload, on the netlist of the routed layout
 own-macro-clock:
-	@python3 scripts/macro_clock_count.py --def $(OWN_DEF) --out $(OWN_DIR)/macro_clock
+	@python3 scripts/macro_clock_count.py $(if $(OWN_NETLIST),--netlist $(OWN_NETLIST),--def $(OWN_DEF)) \
+		--out $(OWN_DIR)/macro_clock
+
+# its bad input: one memory of the routed D0 wired past its gate
+macro-clock-bad:
+	@mkdir -p build/own-bad/macro_clock
+	@python3 tests/cases/macro_clock/past_gate.py $(D0)/flow/6_final.v build/own-bad/macro_clock/past_gate.v
+	@$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) own-macro-clock \
+		OWN_NETLIST=build/own-bad/macro_clock/past_gate.v OWN_DIR=build/own-bad > build/own-bad/macro_clock.log 2>&1; \
+	tail -1 build/own-bad/macro_clock.log; \
+	if grep -q '^macro clock count: FAIL .* 1 of 18 macros clocked in cycles without ce_in' build/own-bad/macro_clock.log; then \
+		echo "macro-clock-bad: PASS, the memory wired past its gate was seen"; \
+	else echo "macro-clock-bad: MISS, the memory wired past its gate was not seen"; false; fi
 
 own-gating:
 	@bash tests/gating/run.sh --build $(OWN_DIR)/gating --source $(OWN_SOURCE)
