@@ -900,6 +900,17 @@ clocked in an average cycle, against 18 in A0. Threshold-voltage recovery
 is not used, because the logic's leakage at the typical corner is about
 0.1 mW.
 
+Verification of D0
+~~~~~~~~~~~~~~~~~~
+
+D0 is verified by the B1 testbench on its copy, bit for bit against the
+model, by the clock-gate activity and memory access tests on its copy, and
+by the FP32 adder test. On the routed layout, the own clock-tree script
+checks that every memory leads its earliest launching register at both
+corners, and a simulation of the routed netlist on the sign-off workload
+counts each memory's clock edges, which must equal the cycles in which its
+ce_in is high.
+
 What the chip top sees
 ~~~~~~~~~~~~~~~~~~~~~~
 

@@ -271,3 +271,43 @@ are estimates.
      - 57,491 with fill and taps
      - 8,556
      - d0-4.rst
+   * - signoff-9 (A0)
+     - GDS, whole sign-off from a clean checkout, release 1.3
+     - +24.4
+     - 0
+     - +8.2 (FF)
+     - 0 (routed)
+     - 0 (105 windows; 0 over the whole die by the router)
+     - 57,772 with fill and taps
+     - 8,541
+     - signoff-9.rst
+   * - signoff-9 (B1)
+     - GDS, whole sign-off from a clean checkout, release 1.3
+     - +14.6
+     - 0
+     - +8.2 (FF)
+     - 0 (routed)
+     - 0 (105 windows; 0 over the whole die by the router)
+     - 57,772 with fill and taps
+     - 8,541
+     - signoff-9.rst
+   * - signoff-9 (C0)
+     - GDS, whole sign-off from a clean checkout at 833.33 ps, release 1.3
+     - +17.6
+     - 0
+     - +8.1 (FF)
+     - 0 (routed)
+     - 0 (105 windows; 0 over the whole die by the router)
+     - 61,754 with fill and taps
+     - 8,992
+     - signoff-9.rst
+   * - signoff-9 (D0)
+     - GDS, whole sign-off from a clean checkout, 102.5 mW, release 1.3
+     - +27.3
+     - 0
+     - +9.0 (FF)
+     - 0 (routed)
+     - 0 (105 windows; 0 over the whole die by the router)
+     - 57,491 with fill and taps
+     - 8,556
+     - signoff-9.rst

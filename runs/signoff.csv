@@ -41,3 +41,17 @@ nbu_c0,setup_slack_ns,0.017555
 nbu_c0,synth_cells,49700
 nbu_c0,timed_endpoints,56916
 nbu_c0,wire_length_um,558970
+nbu_d0,bench_row_cycles,4112
+nbu_d0,bench_turnaround_cycles,29
+nbu_d0,cell_area_um2,8555.7
+nbu_d0,core_area_um2,47794.4
+nbu_d0,die_area_um2,49754.4
+nbu_d0,excepted_endpoints,0
+nbu_d0,exceptions,3
+nbu_d0,hold_slack_ns,0.00895
+nbu_d0,period_ns,1
+nbu_d0,power_mw,102.507
+nbu_d0,setup_slack_ns,0.027349
+nbu_d0,synth_cells,48077
+nbu_d0,timed_endpoints,56440
+nbu_d0,wire_length_um,550509

@@ -10,9 +10,10 @@ flat ASAP7 block of about 50,000 cells and 18 SRAMs, closed at 1.0 GHz at
 the slow corner (SS, 0.63 V, 100 C). The A0 stepping carries spare cells,
 and the B1 stepping is a metal-only change of A0 that keeps NaN and infinite
 dx out of the running amax and records them in STATUS bit 2. The C0 speed
-grade is a full-mask stepping at 1.2 GHz with the B1 function, in A0's die
-with A0's pins and macro places, so that it drops into the same cluster
-slot.
+grade is a full-mask stepping at 1.2 GHz with the B1 function, and the D0
+low-power stepping one at 1.0 GHz with the B1 function whose SRAMs are
+clocked only in the cycles they are enabled. Both sit in A0's die with A0's
+pins and macro places, so that they drop into the same cluster slot.
 
 ![Floorplan of nbu: 18 SRAMs along the north edge with the amax history below them, the logic band in the south half, spare clusters in yellow, pins on the west, east and south edges](doc/images/layout.png)
 
@@ -22,13 +23,12 @@ out).
 
 ## Targets and results
 
-This is release 1.2: A0 and B1 as in release 1.1, and the new C0 speed
-grade. All figures below come from run signoff-8 (runs/signoff-8.rst): a
-clean checkout of commit 5e617a6 with an empty build folder, built with
-`make final views b1 c0` at commit 1be1454 and signed off with
-`make signoff SIGNOFF_ARGS=--record` at 5e617a6, which changes no input of
-the build. Later commits change documents, records and a test (the stream
-lockstep test, now also comparing the output registers in reset). The
+This is release 1.3: A0, B1 and C0 as in release 1.2, and the new D0
+low-power stepping. All figures below come from run signoff-9
+(runs/signoff-9.rst): one `make signoff SIGNOFF_ARGS=--record` in a clean
+checkout of commit 88da075 with an empty build folder, which built every
+level and signed the four off side by side. Later commits add a make target
+for a bad input, records and documents; no input of the build changed. The
 documents are those of the last commit.
 
 - **A0 is signed off**: SIGNOFF PASS for nbu, and every own script passes.
@@ -36,99 +36,120 @@ documents are those of the last commit.
   M1 item alone, which counts each net with new VIA12s on M1 pins as a
   change of M1 (49, the change's own nets), although no M1 shape changes.
   That item is a tool row in signoff/pending, and the XOR of A0 and B1,
-  empty over every device layer, M1 and V0, stands in for it. Every own
-  script of B1 passes.
+  empty over every device layer, M1 and V0, stands in for it. The row was
+  tried again in signoff-9. Every own script of B1 passes.
 - **C0 is signed off**: SIGNOFF PASS for nbu_c0 at 833.33 ps, and every own
-  script passes, among them the pin and die check against A0 and the mean
-  clock insertion within 30 ps of A0's.
-- A0's and B1's final DEFs from the clean checkout are byte for byte those
-  of release 1.1.
+  script passes.
+- **D0 is signed off**: SIGNOFF PASS for nbu_d0 at 1.0 GHz with 102.5 mW on
+  the sign-off workload (goal at most 110 mW, A0 148.3 mW), and every own
+  script passes, among them the pin and die check against A0, the mean
+  clock insertion within 30 ps of A0's, each SRAM's lead over its launching
+  registers, and the count of each SRAM's clock edges against its enabled
+  cycles on the routed netlist.
+- A0's, B1's and C0's final DEFs from the clean checkout are byte for byte
+  those of release 1.2, and the GDS XOR against release 1.2 changes no mask.
 
-| Target (specification) | Limit | A0 | B1 | C0 |
-|---|---|---|---|---|
-| sign-off command | SIGNOFF PASS | **SIGNOFF PASS** | **SIGNOFF OPEN**: frozen M1 item, tool row (signoff/pending) | **SIGNOFF PASS** |
-| setup slack, SS | >= 0 at 1.0 ns | +24.4 ps | +14.6 ps | +17.6 ps at 833.33 ps |
-| hold slack, all corners | >= 0 | +8.2 ps (FF) | +8.2 ps (FF) | +8.1 ps (FF) |
-| shift mode (100 MHz) | >= 0 | setup +4.72 ns, hold +8.2 ps | setup +4.72 ns, hold +8.2 ps | setup +4.47 ns, hold +8.1 ps |
-| row_cycles, bench | <= 4,160 | 4,112 | 4,112 | 4,112 (3.43 us) |
-| turnaround_cycles, bench | <= 40 | 29 | 29 | 29 |
-| cells | about 50,000 with spares | 47,952 after synthesis, 1,880 spares, 18 SRAMs | the same cells | 49,700 after synthesis, 1,920 spares, 18 SRAMs |
-| clock insertion clk / clk_ctl, SS | <= 350 / 420 ps | 211.6 / 206.5 ps mean (232.0 / 211.0 ps at most, own script) | the A0 tree and its wires, unchanged | 228.4 / 207.5 ps mean; register means 14.8 / -0.2 ps from A0's at SS, 12.6 / 0.7 ps at FF, within 30 ps (own script) |
-| clock skew | <= 80 ps | 61.5 ps at most (own script) | the same | 60.5 ps (73.1 ps at most over all sinks, own script) |
-| clock slew | <= 60 ps | 45.8 ps | 45.8 ps | 49.3 ps |
-| static IR drop | <= 3 % | 1.09 % | 1.09 % | 1.30 % |
-| power, workload | recorded | 148.3 mW (131.3 mW SRAMs) | 148.3 mW | 179.0 mW (157.2 mW SRAMs) |
-| DRC, sign-off deck | 0 | 0 on the 105 of 522 windows that it runs; 0 on 192 over three seeds | 0 on 105; 0 on 192 over three seeds | 0 on the 105 of 522 windows that it runs |
-| DRC, router over the whole die | 0 | 0 | 0 | 0 |
-| signal layers | M1 to M7 | M2 to M7 | M2 to M7, the change on M2 to M5 | M2 to M7 |
-| coverage, lines and branches | >= 90 % | 100 %, 100 % | 100 %, 100 % | 100 %, 100 % |
-| mutants caught, all and control | bars of the command | 100 %, 90 % | 96.7 %, 90 % | 96.7 %, 95 % |
-| equivalence, netlist against RTL | proved | equiv and rtl checks passed | equiv and rtl checks passed; make b1-equiv proves both steps | equiv and rtl checks passed; make c0-equiv on the placed netlist |
-| SLVT share | <= 32 % | 13.95 % (8,060 of 57,772 cells) | 13.95 % (the same cells) | 22.36 % (13,807 of 61,754 cells) |
-| spares | 2 to 3 % of cell area, <= 25 um | 2.68 %, farthest logic cell 24.4 um | the same cells | 2.61 %, farthest logic cell 24.4 um |
-| outline | near 1.6:1, 54 % start, fixed | die 280.908 x 177.12 um, core 1.60:1, 54.1 % placed, 55.0 % final | the same | A0's die and core; 54.7 % placed, 56.0 % final |
-| scan | 16 balanced chains | 16 chains of 660 to 661 flops, shift simulation passes | the same 16 chains, shift simulation passes | 16 chains of 667 to 668 flops, shift simulation passes |
-| no unknown output after reset | none | none (13 control outputs over 380 cycles, four-state) | none (the same simulation on B1) | none (the same simulation on C0) |
-| clock gates close when idle | every gate | 194 of 199 gates closed in every idle window, 5 open by their enable | the same on the B1 copy | the same on the C0 copy |
-| memories read only when asked | every macro | 18 of 18 macros, no read or write without its request | the same on the B1 copy | the same on the C0 copy |
-| B1 change size | <= 30 gates a change | | amax 10, NONFINITE 11 and a flop (22 spares) | written into the RTL |
-| cells added, moved, resized | 0 | | 0, 0, 0 |  |
-| nets whose wiring B1 changes | the change's own | | 49 of 61,015, 0 clock or supply nets (make b1-wiring) |  |
-| masks that B1 changes | metal only | | V1, M2, V2, M3, V3, M4, V4, M5, V5, M6 | every mask (full-mask stepping) |
-| base-layer XOR, A0 against B1 | empty | | **empty** over 25 layer and datatype pairs (every device layer, M1, V0) |  |
-| die, pins and macro places | A0's | | the same | **the same** (make c0-pins) |
-| A0 and B1 final DEF | as released | | | byte for byte as in release 1.1 (MD5, clean checkout) |
+| Target (specification) | Limit | A0 | B1 | C0 | D0 |
+|---|---|---|---|---|---|
+| sign-off command | SIGNOFF PASS | **SIGNOFF PASS** | **SIGNOFF OPEN**: frozen M1 item, tool row (signoff/pending) | **SIGNOFF PASS** | **SIGNOFF PASS** |
+| setup slack, SS | >= 0 at 1.0 ns | +24.4 ps | +14.6 ps | +17.6 ps at 833.33 ps | +27.3 ps |
+| hold slack, all corners | >= 0 | +8.2 ps (FF) | +8.2 ps (FF) | +8.1 ps (FF) | +9.0 ps (FF) |
+| shift mode (100 MHz) | >= 0 | setup +4.72 ns, hold +8.2 ps | setup +4.72 ns, hold +8.2 ps | setup +4.47 ns, hold +8.1 ps | setup +4.68 ns, hold +9.0 ps |
+| row_cycles, bench | <= 4,160 | 4,112 | 4,112 | 4,112 (3.43 us) | 4,112 |
+| turnaround_cycles, bench | <= 40 | 29 | 29 | 29 | 29 |
+| cells | about 50,000 with spares | 47,952 after synthesis, 1,880 spares, 18 SRAMs | the same cells | 49,700 after synthesis, 1,920 spares, 18 SRAMs | 48,077 after synthesis, 1,880 spares, 18 SRAMs |
+| clock insertion clk / clk_ctl, SS | <= 350 / 420 ps | 211.6 / 206.5 ps mean (232.0 / 211.0 ps at most, own script) | the A0 tree and its wires, unchanged | 228.4 / 207.5 ps mean; register means 14.8 / -0.2 ps from A0's at SS, 12.6 / 0.7 ps at FF, within 30 ps (own script) | 215.6 / 197.6 ps mean (240.8 / 201.8 ps at most); register means 3.4 / -9.7 ps from A0's at SS, 4.6 / -5.2 ps at FF; every SRAM 10.6 ps or more ahead of its launching registers (own script) |
+| clock skew | <= 80 ps | 61.5 ps at most (own script) | the same | 60.5 ps (73.1 ps at most over all sinks, own script) | 67.5 ps over all sinks (own script) |
+| clock slew | <= 60 ps | 45.8 ps | 45.8 ps | 49.3 ps | 40.7 ps |
+| static IR drop | <= 3 % | 1.09 % | 1.09 % | 1.30 % | 0.68 % |
+| power, workload | recorded | 148.3 mW (131.3 mW SRAMs) | 148.3 mW | 179.0 mW (157.2 mW SRAMs) | **102.5 mW** (87.2 mW SRAMs, of which 4.7 mW on their clock pins), goal at most 110 mW |
+| DRC, sign-off deck | 0 | 0 on the 105 of 522 windows that it runs; 0 on 192 over three seeds | 0 on 105; 0 on 192 over three seeds | 0 on 105; 0 on 191 over three seeds | 0 on the 105 of 522 windows that it runs; 0 on 194 over three seeds |
+| DRC, router over the whole die | 0 | 0 | 0 | 0 | 0 |
+| signal layers | M1 to M7 | M2 to M7 | M2 to M7, the change on M2 to M5 | M2 to M7 | M2 to M7 |
+| coverage, lines and branches | >= 90 % | 100 %, 100 % | 100 %, 100 % | 100 %, 100 % | 99.8 %, 99.7 % (the FP32 adder's underflow result, see Open) |
+| mutants caught, all and control | bars of the command | 100 %, 90 % | 96.7 %, 90 % | 96.7 %, 95 % | 100 %, 95 % |
+| equivalence, netlist against RTL | proved | equiv and rtl checks passed | equiv and rtl checks passed; make b1-equiv proves both steps | equiv and rtl checks passed; make c0-equiv on the placed netlist | equiv and rtl checks passed; make d0-equiv on the placed netlist |
+| SLVT share | <= 32 % | 13.95 % (8,060 of 57,772 cells) | 13.95 % (the same cells) | 22.36 % (13,807 of 61,754 cells) | 12.20 % (7,013 of 57,491 cells) |
+| spares | 2 to 3 % of cell area, <= 25 um | 2.68 %, farthest logic cell 24.4 um | the same cells | 2.61 %, farthest logic cell 24.4 um | 2.67 %, farthest logic cell 24.4 um |
+| outline | near 1.6:1, 54 % start, fixed | die 280.908 x 177.12 um, core 1.60:1, 54.1 % placed, 55.0 % final | the same | A0's die and core; 54.7 % placed, 56.0 % final | A0's die and core; 54.2 % placed, 55.0 % final |
+| scan | 16 balanced chains | 16 chains of 660 to 661 flops, shift simulation passes | the same 16 chains, shift simulation passes | 16 chains of 667 to 668 flops, shift simulation passes | 16 chains of 660 to 661 flops, shift simulation passes |
+| no unknown output after reset | none | none (13 control outputs over 380 cycles, four-state) | none (the same simulation on B1) | none (the same simulation on C0) | none (the same simulation on D0) |
+| clock gates close when idle | every gate | 194 of 199 gates closed in every idle window, 5 open by their enable | the same on the B1 copy | the same on the C0 copy | 217 of 222 gates closed in every idle window, 5 open by their enable |
+| memories read only when asked | every macro | 18 of 18 macros, no read or write without its request | the same on the B1 copy | the same on the C0 copy | the same on the D0 copy; each SRAM clocked in exactly its enabled cycles on the routed netlist (make own-macro-clock) |
+| B1 change size | <= 30 gates a change | | amax 10, NONFINITE 11 and a flop (22 spares) | written into the RTL | written into the RTL |
+| cells added, moved, resized | 0 | | 0, 0, 0 |  |  |
+| nets whose wiring B1 changes | the change's own | | 49 of 61,015, 0 clock or supply nets (make b1-wiring) |  |  |
+| masks that B1 changes | metal only | | V1, M2, V2, M3, V3, M4, V4, M5, V5, M6 | every mask (full-mask stepping) | every mask (full-mask stepping) |
+| base-layer XOR, A0 against B1 | empty | | **empty** over 25 layer and datatype pairs (every device layer, M1, V0) |  |  |
+| die, pins and macro places | A0's | | the same | **the same** (make c0-pins) | **the same** (make d0-pins) |
+| Liberty views' minimum period of clk / clk_ctl, SS | within the period | 982.6 / 596.0 ps | 995.9 / 596.1 ps | 821.0 / 586.0 ps at 833.33 / 1,666.67 ps | 978.2 / 597.3 ps |
+| A0, B1 and C0 final DEF | as released | byte for byte as in releases 1.1 and 1.2 (MD5, clean checkout) | the same | byte for byte as in release 1.2 |  |
 
 The DRC rows: the sign-off command's deck on ASAP7 runs on a share of the
 die's 10 um windows, 105 of 522 here. For A0 and B1, seeds 2 and 3 of the
-drc check on GDS files with the same shapes drew 87 further windows, also
-with no marker (runs/signoff-7.rst); for C0 only the first seed was run.
-The other windows were not run by that deck. The router's own check of the
-routed database over the whole die (make own-router-drc) finds no
-violation on any of the three.
+drc check drew 87 further windows (runs/signoff-7.rst), for C0 86 (191 in
+all) and for D0 89 (194), all with no marker (runs/signoff-9.rst). The other windows were not run by that deck. The
+router's own check of the routed database over the whole die (make
+own-router-drc) finds no violation on any of the four.
+
+D0's power by part, against A0's (runs d0-1 and d0-4):
+
+| Part | A0 (mW) | D0 (mW) |
+|---|---|---|
+| SRAM power of the requirements, added to every SRAM | 80.00 | 80.00 |
+| SRAM clock pins | 48.42 | 4.70 |
+| SRAM inputs, outputs and leakage | 2.89 | 2.50 |
+| lanes | 7.64 | 6.82 |
+| clock tree | 3.13 | 2.81 |
+| accumulator | 2.65 | 2.30 |
+| rest of the logic | 3.53 | 3.39 |
+| total | 148.26 | 102.51 |
 
 Closed: A0 from RTL to GDS with its hand-off views, signed off from a clean
 checkout; B1 as a scripted metal-only change of the routed A0 (22 spare
 cells, no cell added, moved or resized), whose 48 nets are routed with every
 other A0 wire held (runs/eco-2.rst); C0 from its patched RTL to GDS at
-833.33 ps with its hand-off views and spare map, signed off, with two RTL
-changes that add no cycle (the row-sum select and the output-stream skid
-registers, runs/c0-1.rst and c0-2.rst) and A0's die, pins and macro places.
+833.33 ps with its hand-off views and spare map, signed off; D0 from its
+patched RTL (SRAM clock gates, and gates on the lanes' single-pass stages
+and the accumulator's adders) to GDS with its own clock steps, its hand-off
+views and spare map, signed off at 102.5 mW (runs/d0-1.rst to d0-4.rst).
+The hand-off Liberty views of every level now give clk a minimum period
+within its period, and clk_ctl one at all (make view-period).
 
 Open:
 
 - The frozen check of the sign-off command counts each net with new VIA12s
   on M1 pins as an M1 change (49), so B1 ends SIGNOFF OPEN, not PASS, and
   is not signed off by the command. The XOR stands in (signoff/pending).
-  The row was tried again in signoff-8 with the same result.
+  The row was tried again in signoff-9 with the same result.
 - Mutants that the sign-off command's bench does not catch: 92 and 93
   (the lane clock-gate enable stuck at 1) and 102 and 103 (a row-buffer bank
   that reads without its read request) in the control draws of A0 and B1,
-  and 92 in C0's; tests/gating and tests/sram_access catch them. Survivor 24
-  of C0's draw (the dw output gate without its reset term, so dw_tdata keeps
-  its last beat through a reset) is caught by tests/c0_stream_out since the
-  last commit, not yet by a sign-off run. Mutant 27 of the B1 draw (the zero
-  flag of one operand of a partial-sum adder stuck at 0) survives. By
-  reading the RTL no subnormal reaches that operand, so the change is
-  equivalent in this context; the equivalence check of the mutated copy
-  against the unmutated one from reset ended undecided twice
+  92 in C0's and 93 in D0's; tests/gating and tests/sram_access catch them.
+  Survivor 24 of C0's draw (the dw output gate without its reset term) is
+  caught by tests/c0_stream_out, not by the command's bench. Mutant 27 of
+  the B1 draw (the zero flag of one operand of a partial-sum adder stuck at
+  0) survives; its equivalence from reset ended undecided twice
   (tests/mutant_b1_27), so it is not proved.
+- D0's line and branch coverage is 99.8 % and 99.7 %: the FP32 adder's
+  underflow result (nbu_fp32_add.sv, lines 137 and 138) is no longer reached
+  by the bench. In A0 it was reached only by the accumulator's adders
+  working on data that no output reads, which D0 no longer clocks. The
+  adder test (tests/adder), whose 217 directed cases include flushed
+  results, covers it on the D0 copy.
+- The stream lockstep test of C0 is not run on D0, whose output stages are
+  A0's: it checks C0's skid registers and fails on A0's stages by design.
+- D0's worst hold is +9.0 ps, a port path; the three earlier D0 layouts gave
+  +3.7 to +9.5 ps, each on another path, and no hold margin beyond A0's was
+  added.
 - The memory wrappers' single-port assertion: the sign-off command's bench
   fails a run on a failed assertion, but it draws its mutants from the RTL
-  without assertions, so the assertion catches none of them. Without
-  assertions, the memory access test (tests/sram_access), whose monitor is
-  bound from outside the RTL, reports a read and a write requested in one
-  cycle (design review row R2). It runs on A0, B1 and C0.
-- The sign-off DRC deck ran on 192 of the die's 522 windows for A0 and B1
-  over three seeds, and on 105 for C0; the rest rests on the router's
-  whole-die check.
-- The minimum period on clk in the Liberty views reads 1,031.8 ps for A0
-  and 904.7 ps for C0 at the slow corner, above each clock period, although
-  both are signed off flat at their period. Its cause in the writer of the
-  views was not examined (doc/integration.rst).
-- Release 1.2 ran as two make calls on one clean checkout, the build and
-  then the sign-off, rather than as one `make signoff`; the three levels
-  were signed off side by side.
+  without assertions, so the assertion catches none of them. The memory
+  access test (tests/sram_access) reports a read and a write requested in
+  one cycle without them (design review row R2), on all four levels.
+- The sign-off DRC deck ran on 192, 192, 191 and 194 of the die's 522
+  windows for A0, B1, C0 and D0; the rest rests on the router's whole-die
+  check.
 
 ## Use
 
@@ -141,8 +162,10 @@ Open:
 | `make b1-equiv`, `make b1-timing`, `make unit-b1` | equivalence of the B1 netlist with the patched RTL, in two proofs; slack of the touched paths, A0 against B1; unit test of the B1 quantizer at two and four lanes |
 | `make c0` | C0: the patched RTL copy (the B1 change and eco/c0_*.patch), its constraints at 833.33 ps, synthesis, layout in A0's die with A0's pins, GDS, views and spare map |
 | `make c0-ci-flow`, `make so-timing-c0` | C0 through placement with its checks, pins against A0's, equivalence and the early sign-off; the sign-off timing groups on the routed C0 |
-| `make own-checks`, `make own-checks-b1`, `make own-checks-c0` | the project's own sign-off scripts on A0, B1 and C0 (B1 adds the XOR, the wiring of every net against A0, the spare count and the equivalence; C0 the pin and die check, its mean clock insertion against A0's and the tests of its RTL changes) |
-| `make signoff` | A0, B1 and C0, then the sign-off command and the own scripts of the three side by side |
+| `make d0` | D0: the patched RTL copy (the B1 change and eco/d0_*.patch), synthesis, layout in A0's die with A0's pins and D0's own clock steps, GDS, views and spare map |
+| `make d0-ci-flow`, `make view-period` | D0 through placement with its checks, pins against A0's, equivalence and the early sign-off; the views' minimum periods of every level against its clocks |
+| `make own-checks`, `make own-checks-b1`, `make own-checks-c0`, `make own-checks-d0` | the project's own sign-off scripts on A0, B1, C0 and D0 (B1 adds the XOR, the wiring of every net against A0, the spare count and the equivalence; C0 the pin and die check, its mean clock insertion against A0's and the tests of its RTL changes; D0 the pin and die check, its insertion and SRAM lead against A0's, and the count of each SRAM's clock edges) |
+| `make signoff` | A0, B1, C0 and D0, then the sign-off command and the own scripts of the four side by side |
 | `make image` | the layout picture of the routed A0 DEF |
 
 The project needs the `signoff` command, which is its sign-off, and the
@@ -156,15 +179,15 @@ is committed.
 
 | Folder | Contents |
 |---|---|
-| doc/ | specification (with the C0 speed grade), interface, integration notes, design review, B1 implementation |
+| doc/ | specification (with the C0 speed grade and the D0 stepping), interface, integration notes, design review, B1 implementation |
 | rtl/ | SystemVerilog of A0, one module per file, top `nbu` |
-| eco/ | the B1 changes of the RTL and bench, and C0's timing changes of the RTL, as patches |
+| eco/ | the B1 changes of the RTL and bench, C0's timing changes and D0's power changes of the RTL, as patches |
 | model/ | bit-exact reference model with its B1 switch, and the generator of tests/cases/ |
 | tb/ | self-checking top-level testbench and simulation models |
 | tests/ | generated test cases, unit tests (A0, and the B1 quantizer), the FP32 adder test, the lockstep tests of C0's RTL changes against A0, the clock-gate activity and memory access tests, the pin and die check's cases, bad inputs of the own checks |
 | constraints/ | func and shift modes, the flow's own file, and C0's additions to it (C0's files are A0's at its period, written by make) |
-| flow/ | floorplan, macro, pin, grid, scan, spare, clock, routing and B1 change scripts, and C0's settings and pin placement |
+| flow/ | floorplan, macro, pin, grid, scan, spare, clock, routing and B1 change scripts, C0's settings and pin placement, and D0's settings and clock steps |
 | scripts/ | checks of the project's own, reports, CI |
-| signoff/ | sign-off configurations of A0, B1 and C0, locked limits, open items |
+| signoff/ | sign-off configurations of A0, B1, C0 and D0, locked limits, open items |
 | runs/ | table of runs and a record of each that decided something |
 | tools/ | everything that names the four tools, with their versions |
