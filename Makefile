@@ -716,6 +716,186 @@ $(D0_FLOW)/final.png: $(D0_FLOW)/final.def scripts/layout_image.tcl
 unit-d0: d0-source
 	RTL_DIR=$(abspath $(D0_SRC))/rtl bash tests/unit_b1/run.sh --build build/unit_d0
 
+# Area derivative E0: D0's RTL and netlist, unchanged, at 1.0 GHz in a
+# smaller outline, with A0's macro row and channels, the history pair out of
+# the band's middle, and A0's pins scaled to the new edges. Its copy of the
+# source is D0's with its own design.json, and its layout its own, so that
+# D0's results stay as they are.
+E0 := build/e0
+export NBU_E0 := $(abspath $(E0))
+E0_SRC := $(E0)/src
+E0_SYNTH := $(D0_SYNTH)
+E0_FLOW := $(E0)/flow
+E0_VIEWS := $(E0_FLOW)/views
+E0_SETTINGS := flow/config.mk flow/e0_config.mk
+E0_ROUTE_SETTINGS := flow/config.mk flow/route.mk flow/e0_config.mk flow/e0_route.mk
+
+.PHONY: e0-source e0-floorplan e0-place e0-cts e0-grt e0-route e0-final e0-views e0 \
+	e0-flow-checks e0-pins e0-equiv e0-early e0-timing e0-image e0-ci-flow e0-spares
+
+e0-source: $(E0_SRC)/design.json
+
+$(E0_SRC)/design.json: design.json $(RTL) $(BENCH_FILES) $(D0_PATCHES) FORCE
+	@mkdir -p $(E0)
+	@$(STAMP) $(E0)/source.stamp design.json $(RTL) $(BENCH_FILES) $(D0_PATCHES) \
+		--output $@ -- bash -c '\
+		rm -rf $(E0_SRC) && mkdir -p $(E0_SRC) && cp -r rtl tb design.json $(E0_SRC)/ \
+		&& for patch in $(D0_PATCHES); do patch -d $(E0_SRC) -p1 -s < $$patch || exit 1; done \
+		&& python3 scripts/c0_design.py --design $@ --root $(E0_SRC) --sdc constraints/func.sdc \
+			--config flow/e0_config.mk --periods clk=1.0,clk_ctl=2.0'
+
+# layout stages as D0's, on E0's floorplan and pins
+$(eval $(call stage_in,$(E0_FLOW),1_synth,$(E0_SYNTH)/nbu.v constraints/flow.sdc,do-yosys do-1_synth,$(E0_SETTINGS)))
+$(eval $(call stage_in,$(E0_FLOW),2_1_floorplan,$(E0_FLOW)/1_synth.odb $(E0_FLOW)/1_synth.sdc flow/scan_swap.tcl,\
+	do-2_1_floorplan,$(E0_SETTINGS)))
+$(eval $(call stage_in,$(E0_FLOW),2_2_floorplan_macro,$(E0_FLOW)/2_1_floorplan.odb $(E0_FLOW)/1_synth.sdc flow/e0_macros.tcl,\
+	do-2_2_floorplan_macro,$(E0_SETTINGS)))
+$(eval $(call stage_in,$(E0_FLOW),2_3_floorplan_tapcell,$(E0_FLOW)/2_2_floorplan_macro.odb flow/tapcell.tcl,\
+	do-2_3_floorplan_tapcell,$(E0_SETTINGS)))
+$(eval $(call stage_in,$(E0_FLOW),2_4_floorplan_pdn,$(E0_FLOW)/2_3_floorplan_tapcell.odb flow/pdn.tcl flow/spares.tcl,\
+	do-2_4_floorplan_pdn do-2_floorplan do-2_floorplan.sdc,$(E0_SETTINGS)))
+$(eval $(call stage_in,$(E0_FLOW),3_1_place_gp_skip_io,$(E0_FLOW)/2_4_floorplan_pdn.odb $(E0_FLOW)/2_floorplan.sdc \
+	flow/scan_stitch.tcl $(E0_SYNTH)/reset_known.txt,do-3_1_place_gp_skip_io,$(E0_SETTINGS)))
+$(eval $(call stage_in,$(E0_FLOW),3_2_place_iop,$(E0_FLOW)/3_1_place_gp_skip_io.odb flow/e0_pins.tcl \
+	$(FLOW)/3_2_place_iop.def,do-3_2_place_iop,$(E0_SETTINGS)))
+$(eval $(call stage_in,$(E0_FLOW),3_3_place_gp,$(E0_FLOW)/3_2_place_iop.odb $(E0_FLOW)/2_floorplan.sdc,\
+	do-3_3_place_gp,$(E0_SETTINGS)))
+$(eval $(call stage_in,$(E0_FLOW),3_4_place_resized,$(E0_FLOW)/3_3_place_gp.odb $(E0_FLOW)/2_floorplan.sdc,\
+	do-3_4_place_resized,$(E0_SETTINGS)))
+$(eval $(call stage_in,$(E0_FLOW),3_5_place_dp,$(E0_FLOW)/3_4_place_resized.odb,\
+	do-3_5_place_dp do-3_place do-3_place.sdc,$(E0_SETTINGS)))
+$(eval $(call stage_in,$(E0_FLOW),4_1_cts,$(E0_FLOW)/3_place.odb $(E0_FLOW)/3_place.sdc \
+	flow/d0_clock_tree.tcl flow/d0_post_cts.tcl flow/clock_report.tcl constraints/flow.sdc,do-4_1_cts do-4_cts,\
+	$(E0_ROUTE_SETTINGS)))
+$(eval $(call stage_in,$(E0_FLOW),5_1_grt,$(E0_FLOW)/4_cts.odb $(E0_FLOW)/4_cts.sdc flow/post_grt.tcl flow/clock_report.tcl,\
+	do-5_1_grt,$(E0_ROUTE_SETTINGS)))
+$(eval $(call stage_in,$(E0_FLOW),5_2_route,$(E0_FLOW)/5_1_grt.odb $(E0_FLOW)/5_1_grt.sdc,do-5_2_route,$(E0_ROUTE_SETTINGS)))
+$(eval $(call stage_in,$(E0_FLOW),5_3_fillcell,$(E0_FLOW)/5_2_route.odb,do-5_3_fillcell do-5_route do-5_route.sdc,\
+	$(E0_ROUTE_SETTINGS)))
+$(eval $(call stage_in,$(E0_FLOW),6_final,$(E0_FLOW)/5_3_fillcell.odb $(E0_FLOW)/5_route.sdc flow/final_report.tcl \
+	flow/post_final.tcl flow/clock_report.tcl,do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report,\
+	$(E0_ROUTE_SETTINGS),own-def))
+
+$(E0_FLOW)/2_floorplan.sdc: $(E0_FLOW)/2_4_floorplan_pdn.odb ;
+$(E0_FLOW)/3_place.odb: $(E0_FLOW)/3_5_place_dp.odb ;
+$(E0_FLOW)/4_cts.odb: $(E0_FLOW)/4_1_cts.odb ;
+$(E0_FLOW)/5_route.sdc: $(E0_FLOW)/5_3_fillcell.odb ;
+$(E0_FLOW)/6_final.def: $(E0_FLOW)/6_final.odb ;
+$(E0_FLOW)/%.sdc: $(E0_FLOW)/%.odb ;
+
+e0-floorplan: $(E0_FLOW)/2_4_floorplan_pdn.odb
+e0-place: $(E0_FLOW)/3_5_place_dp.odb
+e0-cts: $(E0_FLOW)/4_1_cts.odb
+e0-grt: $(E0_FLOW)/5_1_grt.odb
+e0-route: $(E0_FLOW)/6_final.odb
+
+$(E0_FLOW)/6_final.gds: $(E0_FLOW)/6_final.def FORCE
+	@$(STAMP) $(E0_FLOW)/stamps/6_final_gds $(E0_FLOW)/6_final.def $(foreach file,$(E0_ROUTE_SETTINGS),--settings $(file)) \
+		--output $@ -- bash -c '$(call flow_make_in,$(E0_FLOW),flow/e0_route.mk) do-gds > $(E0_FLOW)/logs/6_gds.make.log 2>&1 \
+			|| { tail -30 $(E0_FLOW)/logs/6_gds.make.log; false; }'
+
+$(E0_FLOW)/final.def: $(E0_FLOW)/6_final.def
+	cp $< $@
+
+$(E0_FLOW)/final.gds: $(E0_FLOW)/6_final.gds
+	cp $< $@
+
+e0-final: $(E0_FLOW)/final.def $(E0_FLOW)/final.gds
+
+$(eval $(call views_of,$(E0_FLOW),$(E0_VIEWS)))
+
+e0-views: $(E0_VIEWS)/all
+
+# the spare map that a metal-only change of E0 starts from
+e0-spares: $(E0)/spare_map.txt
+
+$(E0)/spare_map.txt: $(E0_FLOW)/final.def scripts/spare_map.py
+	python3 scripts/spare_map.py --def $(E0_FLOW)/final.def --out $@
+
+e0: e0-final e0-views e0-spares
+
+# placed checks of E0, as D0's, with E0's outline
+E0_PLACED := $(E0_FLOW)/3_5_place_dp.odb
+E0_PLACED_DEF := $(E0_FLOW)/3_5_place_dp.def
+E0_CHECKS := $(E0_FLOW)/checks
+# E0's outline: die at most 39,800 um2, core between 1.5:1 and 2.2:1, and
+# 68.2% planned at the first placement
+E0_OUTLINE := --utilization 66,72 --aspect 1.5,2.2 --die-max 39800 --targets 68.2%,2.05
+E0_CHECK_ENV = PLACED_DB=$(E0_PLACED) LIB_FILES="$(SYNTH_LIBS) $(MACRO_LIBS)" PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7
+
+e0-flow-checks: e0-place $(SYNTH_LIBS)
+	@mkdir -p $(E0_CHECKS)
+	@for mode in func shift flow; do \
+		$(E0_CHECK_ENV) SDC=constraints/$$mode.sdc \
+			$(ROUTER_SCRIPT) scripts/check_constraints.tcl > $(E0_CHECKS)/constraints_$$mode.log 2>&1 \
+			|| { grep -E "^FAIL|rror" $(E0_CHECKS)/constraints_$$mode.log | head -20; exit 1; }; \
+		tail -1 $(E0_CHECKS)/constraints_$$mode.log; \
+	done
+	@$(E0_CHECK_ENV) $(ROUTER_SCRIPT) scripts/check_layout.tcl > $(E0_CHECKS)/layout.log 2>&1 \
+		|| { grep -E "^FAIL|rror" $(E0_CHECKS)/layout.log | head -20; exit 1; }
+	@tail -1 $(E0_CHECKS)/layout.log
+	python3 scripts/check_floorplan.py --def $(E0_PLACED_DEF) --config flow/e0_config.mk \
+		--netlist $(E0_SYNTH)/nbu.v $(E0_OUTLINE)
+
+E0_PIN_DEF = $(if $(wildcard $(E0_FLOW)/final.def),$(E0_FLOW)/final.def,$(E0_PLACED_DEF))
+
+# E0's pins on A0's edges in A0's order, with A0's layers and shapes
+e0-pins: e0-place
+	@python3 scripts/pin_order_check.py --base $(FLOW)/3_5_place_dp.def --candidate $(E0_PIN_DEF) \
+		--report $(E0)/pin_order.txt
+
+# its bad inputs: two west pins swapped, and one east pin moved to the west
+# edge, each in a copy of E0's DEF; each must fail
+.PHONY: e0-pins-bad
+e0-pins-bad: e0-place
+	@mkdir -p build/own-bad/pin_order
+	@for kind in swap edge; do \
+		python3 tests/cases/pin_order/bad_pins.py $$kind $(E0_PIN_DEF) build/own-bad/pin_order/$$kind.def || exit 1; \
+		python3 scripts/pin_order_check.py --base $(FLOW)/3_5_place_dp.def \
+			--candidate build/own-bad/pin_order/$$kind.def > build/own-bad/pin_order/$$kind.log; status=$$?; \
+		if [ $$status -ne 1 ] || ! grep -q "^pin order: FAIL" build/own-bad/pin_order/$$kind.log; then \
+			echo "e0-pins-bad: MISS, the $$kind case gave exit $$status"; cat build/own-bad/pin_order/$$kind.log; exit 1; fi; \
+	done; echo "e0-pins-bad: PASS, the swapped and the moved pin each failed the check"
+
+# equivalence of E0's placed netlist with D0's patched RTL
+E0_EQUIV := $(E0)/equiv
+
+e0-equiv: e0-place $(SYNTH_LIBS)
+	@rm -rf $(E0_EQUIV) && mkdir -p $(E0_EQUIV)/in/lib
+	cp $(SYNTH_LIBS) $(MACRO_LIBS) $(E0_EQUIV)/in/lib/
+	cp -r $(E0_SYNTH)/stages $(E0_EQUIV)/in/stages
+	NETLIST_DB=$(E0_PLACED) NETLIST_OUT=$(E0_EQUIV)/in/net.v \
+		$(ROUTER_SCRIPT) scripts/write_netlist.tcl > $(E0_EQUIV)/write_netlist.log 2>&1
+	$(call equiv_reference_of,$(E0_EQUIV),$(E0_SRC)/rtl) > $(E0_EQUIV)/reference.log 2>&1 \
+		|| { tail -20 $(E0_EQUIV)/reference.log; false; }
+	python3 tools/equiv_job.py --netlist in/net.v --reference in/ref.v --stages in/stages \
+		--libs $(addprefix in/lib/,$(notdir $(SYNTH_LIBS) $(MACRO_LIBS))) > $(E0_EQUIV)/job.yaml
+	@( $(call equiv_command_in,$(E0_EQUIV)) ); status=$$?; tail -5 $(E0_EQUIV)/equiv.log; exit $$status
+
+e0-early: e0-place
+	signoff run signoff/nbu_e0.toml -j $(THREADS) --early $(E0_PLACED_DEF) --out $(E0_FLOW)/early
+
+E0_OPENSTA_ENV = PLACED_DEF=$(E0_PLACED_DEF) LEF_FILES="$(LEF_FILES)" LIB_FILES="$(SYNTH_LIBS) $(MACRO_LIBS)" \
+	PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7
+
+e0-timing: e0-place $(SYNTH_LIBS)
+	@mkdir -p $(E0_FLOW)/timing
+	@for mode in func shift; do \
+		$(E0_OPENSTA_ENV) SDC=constraints/$$mode.sdc REPORT_DIR=$(E0_FLOW)/timing/$$mode \
+			openroad -exit -no_init -threads $(THREADS) scripts/report_timing.tcl > $(E0_FLOW)/timing/$$mode.log 2>&1 \
+			|| { tail -30 $(E0_FLOW)/timing/$$mode.log; exit 1; }; \
+		python3 scripts/paths_by_unit.py $(E0_FLOW)/timing/$$mode | tee $(E0_FLOW)/timing/$$mode/by_unit.txt; \
+	done
+
+e0-ci-flow: d0-synth e0-place e0-flow-checks e0-pins e0-equiv e0-early
+
+e0-image: $(E0_FLOW)/final.png
+
+$(E0_FLOW)/final.png: $(E0_FLOW)/final.def scripts/layout_image.tcl
+	QT_QPA_PLATFORM=offscreen LEF_FILES="$(LEF_FILES)" IMAGE_DEF=$(E0_FLOW)/final.def IMAGE_PNG=$@ IMAGE_WIDTH=800 \
+		openroad -exit -no_init -threads $(THREADS) scripts/layout_image.tcl > $(E0_FLOW)/logs/image.log 2>&1 \
+		|| { tail -20 $(E0_FLOW)/logs/image.log; false; }
+
 # the Liberty views' minimum periods against each level's clocks, clk_ctl at
 # half the rate of clk; view-period-bad runs the check on its bad inputs
 view_period_check = python3 scripts/view_period_check.py $(1) --period clk=$(2)ps \
@@ -724,7 +904,7 @@ VIEW_PERIOD_CASES := tests/cases/view_period
 VIEW_PERIOD_LIBS = $(foreach views,$(1),$(foreach corner,$(VIEW_CORNERS),$(views)/nbu_$(corner).lib))
 
 .PHONY: view-period view-period-bad
-view-period: $(call VIEW_PERIOD_LIBS,$(VIEWS) $(B1_VIEWS) $(C0_VIEWS) $(D0_VIEWS))
+view-period: $(call VIEW_PERIOD_LIBS,$(VIEWS) $(B1_VIEWS) $(C0_VIEWS) $(D0_VIEWS) $(E0_VIEWS))
 	@failed=0; \
 	for lib in $(filter-out $(C0_VIEWS)/%,$^); do $(call view_period_check,$$lib,1000) || failed=1; done; \
 	for lib in $(filter $(C0_VIEWS)/%,$^); do $(call view_period_check,$$lib,$(C0_CLOCK)) || failed=1; done; \
@@ -754,13 +934,13 @@ so-timing-c0: c0-final
 # the target. SIGNOFF_ARGS=--record renews runs/signoff.csv.
 SIGNOFF_ARGS ?=
 
-# The four levels run side by side, each its sign-off and then its own
+# The five levels run side by side, each its sign-off and then its own
 # scripts, with a log each in build/.
 SIGNOFF_JOBS ?= 4
 SIGNOFF_LEVELS := nbu:own-checks:signoff nbu_b1:own-checks-b1:signoff-b1 nbu_c0:own-checks-c0:signoff-c0 \
-	nbu_d0:own-checks-d0:signoff-d0
+	nbu_d0:own-checks-d0:signoff-d0 nbu_e0:own-checks-e0:signoff-e0
 
-signoff: final views b1 c0 d0
+signoff: final views b1 c0 d0 e0
 	@rm -f $(foreach level,$(SIGNOFF_LEVELS),build/$(lastword $(subst :, ,$(level))).status); \
 	for level in $(SIGNOFF_LEVELS); do \
 		IFS=: read config own out <<< "$$level"; \

@@ -100,12 +100,23 @@ def parse_section(design, section, body):
 
 
 def read_settings(path):
+    """Assignments of a flow settings file, with those of the files that it
+    includes from its own folder read first, where the include stands."""
     settings = {}
     for line in open(path):
+        included = re.match(r"\s*include\s+\$\(dir \$\(DESIGN_CONFIG\)\)(\S+)\s*$", line)
+        if included:
+            settings.update(read_settings(os.path.join(os.path.dirname(path), included.group(1))))
+            continue
         match = re.match(r"\s*(?:export\s+|override\s+)*(\w+)\s*[:?]?=\s*(.*)$", line)
         if match:
             settings[match.group(1)] = match.group(2).strip()
     return settings
+
+
+def range_of(text):
+    low, high = (float(value) for value in text.split(","))
+    return (low, high)
 
 
 def netlist_flops(path):
@@ -130,7 +141,14 @@ def main():
     parser.add_argument("--netlist", required=True, help="the synthesized netlist")
     parser.add_argument("--lef-dir", default=os.path.join(
         os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms/asap7/lef"))
+    # a level with an outline of its own (E0) gives its bounds and targets
+    parser.add_argument("--utilization", type=range_of, default=UTILIZATION,
+                        help="least and most utilization in %%, as MIN,MAX")
+    parser.add_argument("--aspect", type=range_of, default=ASPECT, help="least and most core aspect, as MIN,MAX")
+    parser.add_argument("--die-max", type=float, help="most die area in um2")
+    parser.add_argument("--targets", default="54%,1.6", help="the utilization and aspect targets, as text")
     arguments = parser.parse_args()
+    utilization_target, aspect_target = arguments.targets.split(",")
 
     check = Check()
     settings = read_settings(arguments.config)
@@ -161,12 +179,17 @@ def main():
                     if not item["master"].startswith("fakeram"))
     macro_area = sum(math.prod(sizes[item["master"]]) for item in macros.values())
     utilization = 100.0 * (cell_area + macro_area) / (core_width * core_height)
-    check(UTILIZATION[0] <= utilization <= UTILIZATION[1],
+    bounds = arguments.utilization
+    check(bounds[0] <= utilization <= bounds[1],
           f"utilization {utilization:.1f}% (cells {cell_area:.0f} um2 with spares and taps, "
           f"macros {macro_area:.0f} um2, core {core_width:.2f} x {core_height:.2f} um), "
-          f"target 54%")
+          f"target {utilization_target}")
     aspect = core_width / core_height
-    check(ASPECT[0] <= aspect <= ASPECT[1], f"core aspect ratio {aspect:.3f}, target 1.6")
+    bounds = arguments.aspect
+    check(bounds[0] <= aspect <= bounds[1], f"core aspect ratio {aspect:.3f}, target {aspect_target}")
+    if arguments.die_max is not None:
+        die_area = (die[2] - die[0]) * (die[3] - die[1])
+        check(die_area <= arguments.die_max, f"die {die_area:.0f} um2, at most {arguments.die_max:g}")
     check(all(abs(a - b) < 0.01 for a, b in zip(die, [float(value) for value in settings["DIE_AREA"].split()])),
           f"die {die} as set in the flow")
 

@@ -26,7 +26,7 @@ step() {
 }
 
 # the patched copies, once, before the lanes that read them
-step sources make b1-source c0-source c0-sdc d0-source
+step sources make b1-source c0-source c0-sdc d0-source e0-source
 
 # a signoff verdict of FAIL or ERROR exits non-zero
 lane_a0() {
@@ -67,8 +67,10 @@ lane_d0() {
     --out "$out/function_d0"
 }
 
-# A0's flow through placement, with C0's and D0's synthesis beside it; C0
-# and D0 take their pins from A0's placement, so their own flows follow
+# A0's flow through placement, with C0's and D0's synthesis beside it; C0,
+# D0 and E0 take their pins from A0's placement, so their own flows follow.
+# E0's RTL and netlist are D0's, so D0's bench, coverage and mutants serve
+# it; its lane is its layout through placement with its checks.
 lane_flow() {
   step flow make ci-flow &
   step synth_c0 make c0-synth &
@@ -76,7 +78,9 @@ lane_flow() {
   wait
   step flow_c0 make c0-ci-flow &
   step flow_d0 make d0-ci-flow &
+  step flow_e0 make e0-ci-flow &
   wait
+  step pins_e0_bad make e0-pins-bad
 }
 
 lane_a0 &

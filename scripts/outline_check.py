@@ -10,7 +10,7 @@ import re
 import sys
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
-from check_floorplan import ASPECT, UTILIZATION, read_def, read_lef_sizes, read_settings  # noqa: E402
+from check_floorplan import ASPECT, UTILIZATION, range_of, read_def, read_lef_sizes, read_settings  # noqa: E402
 
 FILL = ("FILLER", "DECAP")
 
@@ -71,7 +71,14 @@ def main():
     parser.add_argument("--config", default="flow/config.mk")
     parser.add_argument("--lef-dir", default=os.path.join(
         os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms/asap7/lef"))
+    # a level with an outline of its own (E0) gives its bounds and targets
+    parser.add_argument("--utilization", type=range_of, default=UTILIZATION,
+                        help="least and most utilization at placement in %%, as MIN,MAX")
+    parser.add_argument("--aspect", type=range_of, default=ASPECT, help="least and most core aspect, as MIN,MAX")
+    parser.add_argument("--die-max", type=float, help="most die area in um2")
+    parser.add_argument("--targets", default="54%,1.6", help="the utilization and aspect targets, as text")
     arguments = parser.parse_args()
+    utilization_target, aspect_target = arguments.targets.split(",")
 
     try:
         settings = read_settings(arguments.config)
@@ -96,17 +103,25 @@ def main():
                           f"not the planned core {planned_core}")
     core = final["core"]
     aspect = (core[2] - core[0]) / (core[3] - core[1])
-    if not ASPECT[0] <= aspect <= ASPECT[1]:
-        faults.append(f"core aspect ratio {aspect:.3f} outside {ASPECT[0]:g} to {ASPECT[1]:g}")
-    if not UTILIZATION[0] <= placed["utilization"] <= UTILIZATION[1]:
-        faults.append(f"utilization at placement {placed['utilization']:.1f}% outside "
-                      f"{UTILIZATION[0]:g} to {UTILIZATION[1]:g}%")
+    low, high = arguments.aspect
+    if not low <= aspect <= high:
+        faults.append(f"core aspect ratio {aspect:.3f} outside {low:g} to {high:g}")
+    low, high = arguments.utilization
+    if not low <= placed["utilization"] <= high:
+        faults.append(f"utilization at placement {placed['utilization']:.1f}% outside {low:g} to {high:g}%")
+    die = final["die"]
+    die_area = (die[2] - die[0]) * (die[3] - die[1])
+    if arguments.die_max is not None and die_area > arguments.die_max + 1e-6:
+        faults.append(f"die {die_area:.0f} um2 over {arguments.die_max:g}")
 
     verdict = "FAIL" if faults else "PASS"
     growth = 100.0 * (final["area"] / placed["area"] - 1.0)
-    print(f"outline: {verdict} {arguments.def_file}: core {core[2] - core[0]:.3f} x {core[3] - core[1]:.3f} um, "
-          f"aspect {aspect:.3f} (1.6 planned); utilization {placed['utilization']:.1f}% at placement "
-          f"(54% planned), {final['utilization']:.1f}% final, cells and macros {growth:+.1f}% since placement"
+    print(f"outline: {verdict} {arguments.def_file}: "
+          + (f"die {die[2] - die[0]:.3f} x {die[3] - die[1]:.3f} um = {die_area:.0f} um2, "
+             if arguments.die_max is not None else "")
+          + f"core {core[2] - core[0]:.3f} x {core[3] - core[1]:.3f} um, "
+          f"aspect {aspect:.3f} ({aspect_target} planned); utilization {placed['utilization']:.1f}% at placement "
+          f"({utilization_target} planned), {final['utilization']:.1f}% final, cells and macros {growth:+.1f}% since placement"
           + "".join(f"; {fault}" for fault in faults))
     return 1 if faults else 0
 

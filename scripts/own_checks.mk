@@ -6,10 +6,13 @@ OWN_DIR := build/own
 # own, or the patched B1 copy (build/b1/src)
 OWN_SOURCE ?= .
 OWN_DB ?= build/flow/6_final.odb
+# the flow settings that give the planned outline, and a level's own bounds
+OWN_CONFIG ?= flow/config.mk
+OWN_OUTLINE ?=
 OWN_CHECKS := own-gating own-sram-access own-scan-shift own-xcheck own-clock-tree own-slvt-share own-spares own-outline \
 	own-router-drc
 
-.PHONY: own-checks own-checks-b1 own-checks-c0 own-checks-d0 router-drc-bad own-adder own-row-reduce own-stream-out \
+.PHONY: own-checks own-checks-b1 own-checks-c0 own-checks-d0 own-checks-e0 router-drc-bad own-adder own-row-reduce own-stream-out \
 	own-macro-clock macro-clock-bad $(OWN_CHECKS)
 
 own-checks:
@@ -80,6 +83,27 @@ own-checks-d0: d0-source
 	echo "own checks of D0: $$failed of $(words $(OWN_CHECKS) $(OWN_CHECKS_D0_MORE)) failed"; \
 	[ $$failed -eq 0 ]
 
+# E0: D0's scripts on E0's copy and layout, with E0's outline (die, aspect,
+# utilization at placement and after routing), its pins on A0's edges in A0's
+# order, and each memory's lead over its launching registers. E0 is balanced
+# against other E0 clusters, not A0, so its means are recorded and not held
+# to A0's. The stream lockstep test is left out as for D0.
+OWN_CHECKS_E0_MORE := e0-pins own-adder own-row-reduce own-macro-clock
+
+own-checks-e0: e0-source
+	@failed=0; for check in $(OWN_CHECKS); do \
+		$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $$check OWN_DEF=$(E0)/flow/final.def \
+			OWN_PLACED_DEF=$(E0)/flow/3_5_place_dp.def OWN_DIR=build/own-e0 OWN_SOURCE=$(E0)/src \
+			OWN_DB=$(E0)/flow/6_final.odb OWN_CLOCK_REFERENCE= OWN_MACRO_LEAD=0 \
+			OWN_CONFIG=flow/e0_config.mk OWN_OUTLINE="$(E0_OUTLINE)" || failed=$$((failed + 1)); \
+	done; \
+	for check in $(OWN_CHECKS_E0_MORE); do \
+		$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $$check OWN_DIR=build/own-e0 \
+			OWN_SOURCE=$(E0)/src OWN_DEF=$(E0)/flow/final.def || failed=$$((failed + 1)); \
+	done; \
+	echo "own checks of E0: $$failed of $(words $(OWN_CHECKS) $(OWN_CHECKS_E0_MORE)) failed"; \
+	[ $$failed -eq 0 ]
+
 $(A0_CLOCK_MEANS_D0): build/flow/final.def
 	python3 scripts/clock_tree_report.py --def build/flow/final.def --out $(@D)
 
@@ -138,7 +162,7 @@ own-spares:
 	@python3 scripts/spare_check.py --def $(OWN_DEF)
 
 own-outline:
-	@python3 scripts/outline_check.py --def $(OWN_DEF) --placed $(OWN_PLACED_DEF) --config flow/config.mk
+	@python3 scripts/outline_check.py --def $(OWN_DEF) --placed $(OWN_PLACED_DEF) --config $(OWN_CONFIG) $(OWN_OUTLINE)
 
 # the router's own count of violations over the whole die, routing nothing;
 # the sign-off command's drc check runs its deck on a share of the die's

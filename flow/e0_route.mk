@@ -1,0 +1,12 @@
+# Area derivative E0 from the clock tree on: A0's settings with D0's clock
+# steps, which keep every memory behind its clock gate, on E0's floorplan
+include $(dir $(DESIGN_CONFIG))route.mk
+include $(dir $(DESIGN_CONFIG))e0_config.mk
+
+export PRE_CTS_TCL = $(NBU_FLOW_DIR)/d0_clock_tree.tcl
+export POST_CTS_TCL = $(NBU_FLOW_DIR)/d0_post_cts.tcl
+
+# D0's reach, lead and window for each memory's gate and buffer
+export NBU_MACRO_CLOCK_REACH = 80
+export NBU_MACRO_CLOCK_LEAD = 15
+export NBU_MACRO_CLOCK_WINDOW = 5
