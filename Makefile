@@ -705,10 +705,14 @@ d0-timing: d0-place $(SYNTH_LIBS)
 
 d0-ci-flow: d0-synth d0-place d0-flow-checks d0-pins d0-equiv d0-early
 
+# the picture marks each memory's clock gate and the buffer at its clock pin
+MEMORY_CLOCK_CELLS := *u_macro_gate.u_icg memory_clock_buffer_*
+
 d0-image: $(D0_FLOW)/final.png
 
 $(D0_FLOW)/final.png: $(D0_FLOW)/final.def scripts/layout_image.tcl
 	QT_QPA_PLATFORM=offscreen LEF_FILES="$(LEF_FILES)" IMAGE_DEF=$(D0_FLOW)/final.def IMAGE_PNG=$@ IMAGE_WIDTH=800 \
+		IMAGE_MARK="$(MEMORY_CLOCK_CELLS)" IMAGE_MARK_LABEL="memory clock gates and buffers" \
 		openroad -exit -no_init -threads $(THREADS) scripts/layout_image.tcl > $(D0_FLOW)/logs/image.log 2>&1 \
 		|| { tail -20 $(D0_FLOW)/logs/image.log; false; }
 
@@ -893,6 +897,7 @@ e0-image: $(E0_FLOW)/final.png
 
 $(E0_FLOW)/final.png: $(E0_FLOW)/final.def scripts/layout_image.tcl
 	QT_QPA_PLATFORM=offscreen LEF_FILES="$(LEF_FILES)" IMAGE_DEF=$(E0_FLOW)/final.def IMAGE_PNG=$@ IMAGE_WIDTH=800 \
+		IMAGE_MARK="$(MEMORY_CLOCK_CELLS)" IMAGE_MARK_LABEL="memory clock gates and buffers" \
 		openroad -exit -no_init -threads $(THREADS) scripts/layout_image.tcl > $(E0_FLOW)/logs/image.log 2>&1 \
 		|| { tail -20 $(E0_FLOW)/logs/image.log; false; }
 

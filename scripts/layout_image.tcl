@@ -91,10 +91,27 @@ namespace eval layout_image {
         gui::set_display_controls "Misc/Instances/Names" visible false
         gui::set_display_controls "Blockages/*" visible false
 
-        # spare cells in yellow (highlight group 1), logic cells in blue (7)
+        # spare cells in yellow (highlight group 1), logic cells in blue (7);
+        # with IMAGE_MARK, the cells whose names match one of its patterns
+        # in red (group 0), each with a ring round it, and IMAGE_MARK_LABEL
+        # in the key
+        set marks [expr {[info exists ::env(IMAGE_MARK)] ? $::env(IMAGE_MARK) : ""}]
+        set marked 0
         foreach inst [$block getInsts] {
             set master [$inst getMaster]
-            if {[string match spare_* [$inst getName]]} {
+            set mark 0
+            foreach pattern $marks {
+                if {[string match $pattern [$inst getName]]} {
+                    set mark 1
+                }
+            }
+            if {$mark} {
+                gui::highlight_inst [$inst getName] 0
+                set box [$inst getBBox]
+                add_label -position [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] \
+                    [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]] -anchor center -color red -size 14 "o"
+                incr marked
+            } elseif {[string match spare_* [$inst getName]]} {
                 gui::highlight_inst [$inst getName] 1
             } elseif {[$master getType] eq "CORE"} {
                 gui::highlight_inst [$inst getName] 7
@@ -119,6 +136,13 @@ namespace eval layout_image {
         set left [expr {[$die xMin] / $dbu}]
         add_label -position [list $left $top] -anchor "bottom left" -color "#8080ff" -size 10 "logic cells"
         add_label -position [list [expr {$left + 40}] $top] -anchor "bottom left" -color yellow -size 10 "spare clusters"
+        if {[llength $marks]} {
+            if {!$marked} {
+                error "no cell matches $marks"
+            }
+            add_label -position [list [expr {$left + 90}] $top] -anchor "bottom left" -color red -size 10 \
+                "$::env(IMAGE_MARK_LABEL) ($marked)"
+        }
 
         # save_image only warns when it cannot write, so the file is checked
         gui::fit
