@@ -457,3 +457,83 @@ this table, apart from the B1 review's P rows above.
        (own-checks-d0); the count of each memory's clock edges against its
        enabled cycles on the final netlist (own-macro-clock), with A0's
        netlist and a rewired D0 netlist as bad inputs
+
+Review of the E0 area derivative
+--------------------------------
+
+The plan's section on the E0 area derivative was reviewed against the
+requirements; the review gave cases Q1 to Q3.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - Q1
+     - In the core of 279.018 x 136.08 um the band under the macro row is
+       about 49 um high. Where A0 has the history pair (under the back of
+       accumulator pairs 0 and 1, x = 131 to 158 um) it would take 42 um
+       of that and cut the band into a west bay of about 6,500 um2, which
+       the lanes, row reductions, ingress and sequencer would fill to
+       about 79% beside 1,646 memory pins, joined to the rest by a strip
+       of 6 um.
+     - high
+     - The pair stands under the back of accumulator pairs 2 and 3
+       (x = 224.3 to 247.0 um), beside the scaling unit, covering no
+       channel mouth; the bay west of it is 220 um wide. The region table
+       in the specification (section Area derivative E0) gives the lanes'
+       region 8,291 um2 of rows at 0.61 before the first placement.
+     - the region table in the specification; run e0-1 (first placement,
+       its picture and density by region, global route congestion)
+   * - Q2
+     - The band holds about 12,450 um2 of rows for 8,336 um2 of cells. At
+       A0's placement density of 0.60 the cells would need 13,900 um2, so
+       placement would push cells into the channel mouths that the memory
+       pins need.
+     - medium
+     - E0 places at 0.70 (11,900 um2, 96% of the band) and opens no
+       channel row to cells from placement (NBU_CHANNEL_OPEN = 0), both
+       derived in the specification from the region table.
+     - flow/e0_config.mk and the specification; run e0-1 (global route
+       overflow and its places, at the channel mouths and in the band)
+   * - Q3
+     - The draft took 68% of 25,900 um2 as a core of 38,088 um2, which at
+       2.05:1 with the 2.16 um margin gives a die of 39,904 um2, over the
+       goal, and the row's width as 276.6 um where site snapping gives
+       273.2 um.
+     - low
+     - The outline is 279.018 x 136.08 um of core and 283.338 x 140.40 um
+       of die (39,781 um2, 68.2% at the first placement); the channels
+       stay 12 um, since an 8 um mouth has about 487 tracks for 534 to 556
+       pins.
+     - the outline check of E0 (make own-outline in own-checks-e0: die,
+       aspect, utilization at placement and after routing) and the
+       floorplan check in make e0-flow-checks; the die_area_um2 goal of
+       E0's sign-off
+
+Review of release 1.3
+---------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - N1
+     - Only A0's layout picture was committed, so a reader saw neither
+       D0's memory clock gates and buffers nor any other level's
+       floorplan.
+     - low
+     - make d0-image and make e0-image draw each level's routed layout
+       with every memory's clock gate and the buffer at its pin marked;
+       doc/images/d0.png and doc/images/e0.png stand beside A0's
+       layout.png, and the README shows E0's beside A0's.
+     - the committed pictures, made by make image, d0-image and e0-image

@@ -919,6 +919,144 @@ places and shapes, clocks, port budgets and cycle behaviour. Its insertion on
 clk and clk_ctl stays within 30 ps of A0's at the slow and the fast corner.
 The chip's power budget for the block falls to the D0 figure.
 
+Area derivative E0
+------------------
+
+E0 is an area derivative for a smaller cluster slot: D0's function and
+power changes (the B1 function, the memory clock gates and D0's logic
+gates) at 1.0 GHz in an outline 20% smaller than A0's. Its RTL is D0's,
+unchanged, so its netlist is D0's synthesis, and its bench, coverage and
+mutants are D0's. Everything else at A0's clocks is the requirements':
+insertion at most 350 and 420 ps, skew within 80 ps over every sink with
+the memory clock pins, slew within 60 ps, SLVT at most 32%, spares 2 to 3%
+of cell area within 25 um of every cell, 16 balanced chains, IR within 3%,
+signals on M2 to M7. Each memory is clocked no later than its launching
+registers and only in the cycles that enable it, as in D0.
+
+Outline
+~~~~~~~
+
+D0's cells, spares, taps and macros take 25,900 um2 at the first placement,
+17,556 um2 of it the 18 macros. E0's core is 279.018 x 136.08 um (5,167
+sites by 504 rows, 2.05:1), 37,968 um2, which puts the first placement at
+68.2%. Its height keeps every macro pin on A0's M4 tracks. With A0's margin
+of 2.16 um the die is 283.338 x 140.40 um = 39,781 um2 (2.02:1), under the
+39,800 um2 goal. The macros are 46% of the core, so the outline follows
+from how they pack: a 1.6:1 outline at 68% (about 247 x 154 um) holds
+neither A0's row of twelve 84 um columns (273.2 um wide with its 12 um
+channels, after site snapping) nor two such rows, so E0 keeps A0's row in
+the wider outline. The channels stay 12 um: each mouth carries 534 to 556
+memory pins against about 730 vertical tracks on M3, M5 and M7 after the
+straps, and an 8 um mouth would have about 487.
+
+Floorplan
+~~~~~~~~~
+
+The north row is A0's: row buffer and gamma store in two rows of two facing
+pairs in the north-west, the accumulators as four facing pairs in the
+north-east, each pair's pins at a channel that opens south, clk, addr_in,
+we_in and ce_in at the mouth. It stands from y = 52.92 to 136.92 um, so the
+logic band under its halo runs from y = 2.16 to 50.92 um (48.76 um, A0:
+about 87).
+
+Under the accumulator row, where A0 has the history pair (the back of
+accumulator pairs 0 and 1, x = 131 to 158 um), the pair would take 42 of the
+band's 49 um and cut the band into a west bay of about 6,500 um2 for the
+lanes, row reductions, ingress and sequencer (about 79%), joined to the rest
+by a strip 6 um high. E0 therefore moves the pair east, under the back of
+accumulator pairs 2 and 3 (x = 224.3 to 247.0 um, from y = 9.72 um), beside
+the scaling unit that owns it: no channel mouth is covered, and the bay west
+of it is 220 um wide. The band keeps A0's data flow from west to east,
+but for the quantizer and scaling unit, which move east with the pair: row
+ingress at the west pins, lanes, reductions and sequencer, accumulator
+logic, quantizer and scaling unit beside the pair, and the two output
+streams at the east pins; the control registers sit by the AXI4-Lite pins
+in the south.
+
+The region table, worked out from D0's synthesis by unit (cell areas grown
+by the 15.3% that D0's cells grew from synthesis to placement with the scan
+flops and repair) before the first placement. Spares and taps (426 um2)
+are shared by rows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Region (x, um)
+     - Rows (um2)
+     - Units
+     - Cells (um2)
+     - Density
+   * - 2.16 to 172.2
+     - 8,291
+     - row ingress 154, lanes 2,879, row reductions 1,017, sequencer 290,
+       row-buffer and gamma interface 431
+     - 5,055
+     - 0.61
+   * - 172.2 to 222.3
+     - 2,444
+     - accumulator logic 1,757, control 115, top 53, shared with the next
+     - 
+     - 
+   * - 222.3 to 249.0, under the pair
+     - 149
+     - the strip under the history pair
+     - 
+     - 
+   * - 249.0 to 281.2
+     - 1,567
+     - quantizer 109, scaling unit 525, dx output 274, dw output 308
+     - 
+     - 
+   * - 172.2 to 281.2 together
+     - 4,160
+     - the four rows above
+     - 3,281
+     - 0.79
+   * - band
+     - 12,450
+     - all
+     - 8,336
+     - 0.67
+
+The lanes and reductions get about 8,300 um2 of rows at about 60%. The
+east part is denser than the band's average, so the accumulator logic,
+which talks to memories from x = 99 um eastwards, is expected to spread west
+under accumulator pair 0, where the lanes' region has room.
+
+Placement density and channel rows. The band holds 12,450 um2 of rows for
+8,336 um2 of cells (0.67 on average), and the clock tree and hold repair
+add about 1,000 um2. A0's placement density of 0.60 would spread the cells
+over 13,900 um2, more than the band has, and push cells into the channel
+mouths that the memory pins need. E0 places at 0.70, which fills 11,900 um2,
+96% of the band. No channel row takes cells from placement: the soft
+blockage covers each channel from mouth to head (NBU_CHANNEL_OPEN = 0), since
+the mouths carry the memory pins and the 4,032 um2 of channel rows are not
+needed at 0.70. Repair buffers may still stand there, as in A0.
+
+Pins. E0 keeps A0's ports, edges, order, layers, shapes and budgets. A pin
+of the south edge keeps its share of the die's width (x scaled by 1.00865);
+a pin of the west or east edge keeps its share of the height under the
+band's top (A0's band top under its history pair against E0's under the
+north row, y scaled by 1.15326). Each pin stands on its layer's track, in
+A0's order along its edge (make e0-pins).
+
+Spares. On A0's 35 um grid one cluster fell in the history pair's channel
+and two control cells beside the pair's south-west corner lay 25.1 um from
+the nearest cluster; E0 uses a 30 um grid.
+
+Clock, grid and power
+~~~~~~~~~~~~~~~~~~~~~
+
+D0's clock steps carry over with D0's settings (a lead of 15 ps, a window
+of 5 ps, a reach of 80 um): each memory's gate hangs on the tree ahead of a
+BUFx8 at its clock pin, tapped early enough that the memory leads its
+launching registers. The 30 ps match of A0's mean insertion does not apply:
+E0 no longer drops into A0's slot and is balanced against other E0
+clusters, so its means are recorded for the chip top (doc/integration.rst).
+The grid keeps A0's straps and pitches over the smaller core, with the
+requirements' memory power for IR. D0's 102.5 mW is the expectation for
+power, with shorter wires.
+
 Verification
 ------------
 
