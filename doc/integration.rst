@@ -179,26 +179,31 @@ periods):
      - B1
      - C0
      - D0
+     - E0
    * - clk, slow
      - 982.6
      - 995.9
      - 821.0
      - 978.2
+     - 984.6
    * - clk_ctl, slow
      - 596.0
      - 596.1
      - 586.0
      - 597.3
+     - 612.8
    * - clk, fast
      - 568.2
      - 568.1
      - 502.1
      - 572.5
+     - 575.9
    * - clk_ctl, fast
      - 307.9
      - 307.9
      - 300.1
      - 317.1
+     - 319.9
 
 The views of release 1.2 and earlier gave clk 1,031.8 ps (A0) and 904.7 ps
 (C0) at the slow corner, above each period, and clk_ctl no figure. The
@@ -360,3 +365,53 @@ The scan outputs move most, since their chains are stitched anew by
 location in every full-mask layout. The functional arcs move as the
 placement of their port registers does. The top is timed again on the D0
 views, as for any new stepping.
+
+E0 area derivative
+------------------
+
+E0 (specification, section Area derivative E0) is D0's function in a
+smaller cluster slot. It does not drop into A0's slot: the top gives it an
+outline of its own.
+
+Outline. The die is 283.338 x 140.40 um = 39,781 um2 (A0: 280.908 x
+177.12 um = 49,754 um2), with the core 2.16 um inside each edge. Like A0's,
+the block's grid ends in horizontal M8 and vertical M9 straps at A0's
+pitches, and its M9 straps are its supply pins (make e0-views writes its LEF,
+build/e0/flow/views/nbu.lef).
+
+Pins. E0 has A0's ports, on A0's edges in A0's order, on the same layers
+with the same shapes (make e0-pins checks this against A0's placement).
+Their positions are scaled to the new edges: a south pin keeps its share of
+the die's width (x scaled by 1.00865, 14.27 to 254.99 um); a west or east
+pin keeps its share of the height below the logic band's top (y scaled by
+1.15326; west 2.22 to 50.84 um, east 2.22 to 47.96 um). The top routes to
+the positions in the LEF, not to A0's.
+
+Clocks. E0 is balanced against other E0 clusters, not against A0, so its
+insertion is not held to A0's. The top balances E0 clusters on these means
+(own clock-tree script, routed E0):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mean register insertion (ps)
+     - A0
+     - E0
+   * - clk, SS
+     - 211.3
+     - 217.9
+   * - clk_ctl, SS
+     - 208.9
+     - 201.6
+   * - clk, FF
+     - 128.3
+     - 132.5
+   * - clk_ctl, FF
+     - 124.9
+     - 121.1
+
+Every memory is clocked at least 11.8 ps ahead of its earliest launching
+register at both corners. Port budgets, cycle behaviour, registers and
+function are D0's, and so is the power the top budgets for the block (the
+README gives E0's measured figure). The E0 views (make e0-views,
+build/e0/flow/views) give the minimum periods in the table above.
