@@ -311,3 +311,16 @@ are estimates.
      - 57,491 with fill and taps
      - 8,556
      - signoff-9.rst
+   * - e0-1
+     - E0's first floorplan: placement, global route, GDS and sign-off in
+       the working build
+     - -41.4 placed (ideal clocks, one endpoint); +11.3 at global route
+       (router); +22.7 routed (sign-off command)
+     - -41.4 placed; 0 routed
+     - +7.4 (FF)
+     - 6 edges by one track each at global route, all with free tracks; 0
+       routed
+     - 0 (105 windows; 0 over the whole die by the router)
+     - 58,108 with fill and taps
+     - 8,616
+     - e0-1.rst

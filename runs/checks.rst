@@ -184,3 +184,14 @@ others were made for that run and removed.
      - tests/cases/gating/d0_macro_gate_open.patch (every accumulator
        bank's memory gate held open)
      - the eight gates reported in both runs
+   * - scripts/pin_order_check.py (make e0-pins-bad)
+     - copies of E0's placed DEF made by tests/cases/pin_order/bad_pins.py:
+       row_tdata[0] and row_tdata[1] swapped on the west edge, and
+       dx_tvalid moved from the east edge to the west edge
+     - "pin order: FAIL ... west edge out of A0's order" and "... 1 pins
+       left the east edge", exit 1 each; in CI
+   * - scripts/check_floorplan.py and scripts/outline_check.py with E0's
+       bounds
+     - E0's own first placement on A0's 35 um spare grid
+     - "FAIL every cell within 25 um of one of 32 spare clusters; 2 are
+       not", exit 1 (a real miss, mended by the 30 um grid before e0-1)
