@@ -945,7 +945,9 @@ of 2.16 um the die is 283.338 x 140.40 um = 39,781 um2 (2.02:1), under the
 from how they pack: a 1.6:1 outline at 68% (about 247 x 154 um) holds
 neither A0's row of twelve 84 um columns (273.2 um wide with its 12 um
 channels, after site snapping) nor two such rows, so E0 keeps A0's row in
-the wider outline. The channels stay 12 um: each mouth carries 534 to 556
+the wider outline. Measured on the first layout (run e0-1): 68.2% at the
+first placement (floorplan check; 68.1% by the outline check, which takes
+the core from the rows) and 69.4% after routing, core 2.05:1, die 2.02:1. The channels stay 12 um: each mouth carries 534 to 556
 memory pins against about 730 vertical tracks on M3, M5 and M7 after the
 straps, and an 8 um mouth would have about 487.
 
