@@ -939,15 +939,20 @@ so-timing-c0: c0-final
 # the target. SIGNOFF_ARGS=--record renews runs/signoff.csv.
 SIGNOFF_ARGS ?=
 
-# The five levels run side by side, each its sign-off and then its own
-# scripts, with a log each in build/.
+# The levels run side by side, at most SIGNOFF_PARALLEL at a time, each its
+# sign-off and then its own scripts, with a log each in build/. A sign-off
+# run of one level holds up to about 7.5 GB; five at once ran out of the
+# machine's 47 GB, and the kernel killed one of them, so the fifth level
+# starts when one of the first four ends.
 SIGNOFF_JOBS ?= 4
+SIGNOFF_PARALLEL ?= 4
 SIGNOFF_LEVELS := nbu:own-checks:signoff nbu_b1:own-checks-b1:signoff-b1 nbu_c0:own-checks-c0:signoff-c0 \
 	nbu_d0:own-checks-d0:signoff-d0 nbu_e0:own-checks-e0:signoff-e0
 
 signoff: final views b1 c0 d0 e0
 	@rm -f $(foreach level,$(SIGNOFF_LEVELS),build/$(lastword $(subst :, ,$(level))).status); \
 	for level in $(SIGNOFF_LEVELS); do \
+		while [ $$(jobs -rp | wc -l) -ge $(SIGNOFF_PARALLEL) ]; do wait -n; done; \
 		IFS=: read config own out <<< "$$level"; \
 		( status=0; signoff run signoff/$$config.toml -j $(SIGNOFF_JOBS) --out build/$$out $(SIGNOFF_ARGS) || status=1; \
 		  $(MAKE) --no-print-directory $$own || status=1; echo $$status > build/$$out.status ) \

@@ -13,13 +13,20 @@ dx out of the running amax and records them in STATUS bit 2. The C0 speed
 grade is a full-mask stepping at 1.2 GHz with the B1 function, and the D0
 low-power stepping one at 1.0 GHz with the B1 function whose SRAMs are
 clocked only in the cycles they are enabled. Both sit in A0's die with A0's
-pins and macro places, so that they drop into the same cluster slot.
+pins and macro places, so that they drop into the same cluster slot. The E0
+area derivative has D0's RTL and netlist in a die 20% smaller (39,781 um2),
+with A0's macro row, the amax history moved east beside the scaling unit,
+and A0's pins on A0's edges in A0's order, scaled to the new edges.
 
-![Floorplan of nbu: 18 SRAMs along the north edge with the amax history below them, the logic band in the south half, spare clusters in yellow, pins on the west, east and south edges](doc/images/layout.png)
+| A0, 280.9 x 177.1 um | E0, 283.3 x 140.4 um |
+|---|---|
+| ![Floorplan of nbu: 18 SRAMs along the north edge with the amax history below them, the logic band in the south half, spare clusters in yellow, pins on the west, east and south edges](doc/images/layout.png) | ![Floorplan of nbu_e0: the same SRAM row along the north edge, the amax history under the east accumulators, a lower logic band, spare clusters in yellow, the SRAM clock gates and buffers ringed in red](doc/images/e0.png) |
 
-A0, 280.9 x 177.1 um: SRAMs (green), logic cells (blue), spare clusters
-(yellow) and pins (drawn by `make image` from the final DEF, routing left
-out).
+SRAMs (green), logic cells (blue), spare clusters (yellow) and pins, drawn
+from each final DEF with the routing left out (`make image`, `make
+e0-image`); in E0's, each SRAM's clock gate and the buffer at its clock pin
+are ringed in red. D0's picture, with the same marks in A0's die, is
+doc/images/d0.png (`make d0-image`).
 
 ## Targets and results
 
@@ -164,9 +171,11 @@ Open:
 | `make c0-ci-flow`, `make so-timing-c0` | C0 through placement with its checks, pins against A0's, equivalence and the early sign-off; the sign-off timing groups on the routed C0 |
 | `make d0` | D0: the patched RTL copy (the B1 change and eco/d0_*.patch), synthesis, layout in A0's die with A0's pins and D0's own clock steps, GDS, views and spare map |
 | `make d0-ci-flow`, `make view-period` | D0 through placement with its checks, pins against A0's, equivalence and the early sign-off; the views' minimum periods of every level against its clocks |
-| `make own-checks`, `make own-checks-b1`, `make own-checks-c0`, `make own-checks-d0` | the project's own sign-off scripts on A0, B1, C0 and D0 (B1 adds the XOR, the wiring of every net against A0, the spare count and the equivalence; C0 the pin and die check, its mean clock insertion against A0's and the tests of its RTL changes; D0 the pin and die check, its insertion and SRAM lead against A0's, and the count of each SRAM's clock edges) |
-| `make signoff` | A0, B1, C0 and D0, then the sign-off command and the own scripts of the four side by side |
-| `make image` | the layout picture of the routed A0 DEF |
+| `make e0` | E0: D0's RTL copy and netlist in E0's outline (flow/e0_config.mk), with its macro places and A0's pins scaled to its edges, D0's clock steps, GDS, views and spare map |
+| `make e0-ci-flow`, `make e0-pins-bad`, `make e0-timing` | E0 through placement with its floorplan and outline checks, its pins against A0's edges and order, equivalence and the early sign-off; the pin order check on its two bad inputs; placed timing by unit |
+| `make own-checks`, `make own-checks-b1`, `make own-checks-c0`, `make own-checks-d0`, `make own-checks-e0` | the project's own sign-off scripts on A0, B1, C0, D0 and E0 (B1 adds the XOR, the wiring of every net against A0, the spare count and the equivalence; C0 the pin and die check, its mean clock insertion against A0's and the tests of its RTL changes; D0 the pin and die check, its insertion and SRAM lead against A0's, and the count of each SRAM's clock edges; E0 its outline, its pins against A0's edges and order, its SRAM lead and the count of each SRAM's clock edges) |
+| `make signoff` | A0, B1, C0, D0 and E0, then the sign-off command and the own scripts of the five side by side |
+| `make image`, `make d0-image`, `make e0-image` | the layout pictures of the routed A0, D0 and E0 DEFs (D0's and E0's with each SRAM's clock gate and buffer ringed) |
 
 The project needs the `signoff` command, which is its sign-off, and the
 synthesis, layout, simulation and equivalence tools listed in
@@ -179,15 +188,15 @@ is committed.
 
 | Folder | Contents |
 |---|---|
-| doc/ | specification (with the C0 speed grade and the D0 stepping), interface, integration notes, design review, B1 implementation |
+| doc/ | specification (with the C0 speed grade, the D0 stepping and the E0 area derivative), interface, integration notes, design review, B1 implementation, layout pictures |
 | rtl/ | SystemVerilog of A0, one module per file, top `nbu` |
 | eco/ | the B1 changes of the RTL and bench, C0's timing changes and D0's power changes of the RTL, as patches |
 | model/ | bit-exact reference model with its B1 switch, and the generator of tests/cases/ |
 | tb/ | self-checking top-level testbench and simulation models |
-| tests/ | generated test cases, unit tests (A0, and the B1 quantizer), the FP32 adder test, the lockstep tests of C0's RTL changes against A0, the clock-gate activity and memory access tests, the pin and die check's cases, bad inputs of the own checks |
+| tests/ | generated test cases, unit tests (A0, and the B1 quantizer), the FP32 adder test, the lockstep tests of C0's RTL changes against A0, the clock-gate activity and memory access tests, the pin and die check's cases, bad inputs of the own checks (among them E0's pin order) |
 | constraints/ | func and shift modes, the flow's own file, and C0's additions to it (C0's files are A0's at its period, written by make) |
-| flow/ | floorplan, macro, pin, grid, scan, spare, clock, routing and B1 change scripts, C0's settings and pin placement, and D0's settings and clock steps |
+| flow/ | floorplan, macro, pin, grid, scan, spare, clock, routing and B1 change scripts, C0's settings and pin placement, D0's settings and clock steps, and E0's settings, macro places and pin placement |
 | scripts/ | checks of the project's own, reports, CI |
-| signoff/ | sign-off configurations of A0, B1, C0 and D0, locked limits, open items |
+| signoff/ | sign-off configurations of A0, B1, C0, D0 and E0, locked limits, open items |
 | runs/ | table of runs and a record of each that decided something |
 | tools/ | everything that names the four tools, with their versions |
