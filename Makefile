@@ -816,7 +816,9 @@ e0-spares: $(E0)/spare_map.txt
 $(E0)/spare_map.txt: $(E0_FLOW)/final.def scripts/spare_map.py
 	python3 scripts/spare_map.py --def $(E0_FLOW)/final.def --out $@
 
-e0: e0-final e0-views e0-spares
+# the hand-off of E0: GDS and DEF, views, spare map and layout picture, with
+# its copy of the source, whose design.json the sign-off command reads
+e0: e0-source e0-final e0-views e0-spares e0-image
 
 # placed checks of E0, as D0's, with E0's outline
 E0_PLACED := $(E0_FLOW)/3_5_place_dp.odb
@@ -946,8 +948,8 @@ SIGNOFF_ARGS ?=
 # starts when one of the first four ends.
 SIGNOFF_JOBS ?= 4
 SIGNOFF_PARALLEL ?= 4
-SIGNOFF_LEVELS := nbu:own-checks:signoff nbu_b1:own-checks-b1:signoff-b1 nbu_c0:own-checks-c0:signoff-c0 \
-	nbu_d0:own-checks-d0:signoff-d0 nbu_e0:own-checks-e0:signoff-e0
+SIGNOFF_LEVELS := nbu_e0:own-checks-e0:signoff-e0 nbu:own-checks:signoff nbu_c0:own-checks-c0:signoff-c0 \
+	nbu_d0:own-checks-d0:signoff-d0 nbu_b1:own-checks-b1:signoff-b1
 
 signoff: final views b1 c0 d0 e0
 	@rm -f $(foreach level,$(SIGNOFF_LEVELS),build/$(lastword $(subst :, ,$(level))).status); \
