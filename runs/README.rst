@@ -324,3 +324,53 @@ are estimates.
      - 58,108 with fill and taps
      - 8,616
      - e0-1.rst
+   * - signoff-10 (A0)
+     - GDS, whole sign-off from a clean checkout, release 1.4
+     - +24.4
+     - 0
+     - +8.2 (FF)
+     - 0 (routed)
+     - 0 (105 windows; 0 over the whole die by the router)
+     - 57,772 with fill and taps
+     - 8,541
+     - signoff-10.rst
+   * - signoff-10 (B1)
+     - GDS, whole sign-off from a clean checkout, release 1.4
+     - +14.6
+     - 0
+     - +8.2 (FF)
+     - 0 (routed)
+     - 0 (105 windows; 0 over the whole die by the router)
+     - 57,772 with fill and taps
+     - 8,541
+     - signoff-10.rst
+   * - signoff-10 (C0)
+     - GDS, whole sign-off from a clean checkout at 833.33 ps, release 1.4
+     - +17.6
+     - 0
+     - +8.1 (FF)
+     - 0 (routed)
+     - 0 (105 windows; 0 over the whole die by the router)
+     - 61,754 with fill and taps
+     - 8,992
+     - signoff-10.rst
+   * - signoff-10 (D0)
+     - GDS, whole sign-off from a clean checkout, 102.5 mW, release 1.4
+     - +27.3
+     - 0
+     - +9.0 (FF)
+     - 0 (routed)
+     - 0 (105 windows; 0 over the whole die by the router)
+     - 57,491 with fill and taps
+     - 8,556
+     - signoff-10.rst
+   * - signoff-10 (E0)
+     - GDS, whole sign-off from a clean checkout, 39,781 um2, 102.9 mW, release 1.4
+     - +22.7
+     - 0
+     - +7.4 (FF)
+     - 0 (routed)
+     - 0 (87 of 435 windows, 163 over three seeds; 0 over the whole die by the router)
+     - 58,108 with fill and taps
+     - 8,616
+     - signoff-10.rst

@@ -55,3 +55,17 @@ nbu_d0,setup_slack_ns,0.027349
 nbu_d0,synth_cells,48077
 nbu_d0,timed_endpoints,56440
 nbu_d0,wire_length_um,550509
+nbu_e0,bench_row_cycles,4112
+nbu_e0,bench_turnaround_cycles,29
+nbu_e0,cell_area_um2,8616.11
+nbu_e0,core_area_um2,37968.8
+nbu_e0,die_area_um2,39780.7
+nbu_e0,excepted_endpoints,0
+nbu_e0,exceptions,3
+nbu_e0,hold_slack_ns,0.00741
+nbu_e0,period_ns,1
+nbu_e0,power_mw,102.868
+nbu_e0,setup_slack_ns,0.02272
+nbu_e0,synth_cells,48077
+nbu_e0,timed_endpoints,56488
+nbu_e0,wire_length_um,536684

@@ -30,13 +30,13 @@ doc/images/d0.png (`make d0-image`).
 
 ## Targets and results
 
-This is release 1.3: A0, B1 and C0 as in release 1.2, and the new D0
-low-power stepping. All figures below come from run signoff-9
-(runs/signoff-9.rst): one `make signoff SIGNOFF_ARGS=--record` in a clean
-checkout of commit 88da075 with an empty build folder, which built every
-level and signed the four off side by side. Later commits add a make target
-for a bad input, records and documents; no input of the build changed. The
-documents are those of the last commit.
+This is release 1.4: A0, B1, C0 and D0 as in release 1.3, and the new E0
+area derivative. All figures below come from run signoff-10
+(runs/signoff-10.rst): one `make signoff SIGNOFF_ARGS=--record` in a clean
+checkout of commit 353103b with an empty build folder, which built every
+level and signed the five off, four at a time. Later commits add records
+and documents; no input of the build changed. The documents are those of
+the last commit.
 
 - **A0 is signed off**: SIGNOFF PASS for nbu, and every own script passes.
 - **B1 is not signed off**: SIGNOFF OPEN for nbu_b1, on the frozen check's
@@ -44,73 +44,84 @@ documents are those of the last commit.
   change of M1 (49, the change's own nets), although no M1 shape changes.
   That item is a tool row in signoff/pending, and the XOR of A0 and B1,
   empty over every device layer, M1 and V0, stands in for it. The row was
-  tried again in signoff-9. Every own script of B1 passes.
+  tried again in signoff-10. Every own script of B1 passes.
 - **C0 is signed off**: SIGNOFF PASS for nbu_c0 at 833.33 ps, and every own
   script passes.
 - **D0 is signed off**: SIGNOFF PASS for nbu_d0 at 1.0 GHz with 102.5 mW on
   the sign-off workload (goal at most 110 mW, A0 148.3 mW), and every own
-  script passes, among them the pin and die check against A0, the mean
-  clock insertion within 30 ps of A0's, each SRAM's lead over its launching
-  registers, and the count of each SRAM's clock edges against its enabled
-  cycles on the routed netlist.
-- A0's, B1's and C0's final DEFs from the clean checkout are byte for byte
-  those of release 1.2, and the GDS XOR against release 1.2 changes no mask.
+  script passes.
+- **E0 is signed off**: SIGNOFF PASS for nbu_e0 at 1.0 GHz in a die of
+  39,781 um2 (goal at most 39,800 um2, A0 49,754 um2) with 102.9 mW, and
+  every own script passes, among them the outline check, the pin order
+  against A0's edges, each SRAM's lead over its launching registers and the
+  count of each SRAM's clock edges. It closed on its first floorplan (run
+  e0-1), with no ECO stage.
+- A0's, B1's, C0's and D0's final DEFs from the clean checkout are byte for
+  byte those of release 1.3, and the GDS XOR against release 1.3 changes no
+  mask on any of the four.
 
-| Target (specification) | Limit | A0 | B1 | C0 | D0 |
-|---|---|---|---|---|---|
-| sign-off command | SIGNOFF PASS | **SIGNOFF PASS** | **SIGNOFF OPEN**: frozen M1 item, tool row (signoff/pending) | **SIGNOFF PASS** | **SIGNOFF PASS** |
-| setup slack, SS | >= 0 at 1.0 ns | +24.4 ps | +14.6 ps | +17.6 ps at 833.33 ps | +27.3 ps |
-| hold slack, all corners | >= 0 | +8.2 ps (FF) | +8.2 ps (FF) | +8.1 ps (FF) | +9.0 ps (FF) |
-| shift mode (100 MHz) | >= 0 | setup +4.72 ns, hold +8.2 ps | setup +4.72 ns, hold +8.2 ps | setup +4.47 ns, hold +8.1 ps | setup +4.68 ns, hold +9.0 ps |
-| row_cycles, bench | <= 4,160 | 4,112 | 4,112 | 4,112 (3.43 us) | 4,112 |
-| turnaround_cycles, bench | <= 40 | 29 | 29 | 29 | 29 |
-| cells | about 50,000 with spares | 47,952 after synthesis, 1,880 spares, 18 SRAMs | the same cells | 49,700 after synthesis, 1,920 spares, 18 SRAMs | 48,077 after synthesis, 1,880 spares, 18 SRAMs |
-| clock insertion clk / clk_ctl, SS | <= 350 / 420 ps | 211.6 / 206.5 ps mean (232.0 / 211.0 ps at most, own script) | the A0 tree and its wires, unchanged | 228.4 / 207.5 ps mean; register means 14.8 / -0.2 ps from A0's at SS, 12.6 / 0.7 ps at FF, within 30 ps (own script) | 215.6 / 197.6 ps mean (240.8 / 201.8 ps at most); register means 3.4 / -9.7 ps from A0's at SS, 4.6 / -5.2 ps at FF; every SRAM 10.6 ps or more ahead of its launching registers (own script) |
-| clock skew | <= 80 ps | 61.5 ps at most (own script) | the same | 60.5 ps (73.1 ps at most over all sinks, own script) | 67.5 ps over all sinks (own script) |
-| clock slew | <= 60 ps | 45.8 ps | 45.8 ps | 49.3 ps | 40.7 ps |
-| static IR drop | <= 3 % | 1.09 % | 1.09 % | 1.30 % | 0.68 % |
-| power, workload | recorded | 148.3 mW (131.3 mW SRAMs) | 148.3 mW | 179.0 mW (157.2 mW SRAMs) | **102.5 mW** (87.2 mW SRAMs, of which 4.7 mW on their clock pins), goal at most 110 mW |
-| DRC, sign-off deck | 0 | 0 on the 105 of 522 windows that it runs; 0 on 192 over three seeds | 0 on 105; 0 on 192 over three seeds | 0 on 105; 0 on 191 over three seeds | 0 on the 105 of 522 windows that it runs; 0 on 194 over three seeds |
-| DRC, router over the whole die | 0 | 0 | 0 | 0 | 0 |
-| signal layers | M1 to M7 | M2 to M7 | M2 to M7, the change on M2 to M5 | M2 to M7 | M2 to M7 |
-| coverage, lines and branches | >= 90 % | 100 %, 100 % | 100 %, 100 % | 100 %, 100 % | 99.8 %, 99.7 % (the FP32 adder's underflow result, see Open) |
-| mutants caught, all and control | bars of the command | 100 %, 90 % | 96.7 %, 90 % | 96.7 %, 95 % | 100 %, 95 % |
-| equivalence, netlist against RTL | proved | equiv and rtl checks passed | equiv and rtl checks passed; make b1-equiv proves both steps | equiv and rtl checks passed; make c0-equiv on the placed netlist | equiv and rtl checks passed; make d0-equiv on the placed netlist |
-| SLVT share | <= 32 % | 13.95 % (8,060 of 57,772 cells) | 13.95 % (the same cells) | 22.36 % (13,807 of 61,754 cells) | 12.20 % (7,013 of 57,491 cells) |
-| spares | 2 to 3 % of cell area, <= 25 um | 2.68 %, farthest logic cell 24.4 um | the same cells | 2.61 %, farthest logic cell 24.4 um | 2.67 %, farthest logic cell 24.4 um |
-| outline | near 1.6:1, 54 % start, fixed | die 280.908 x 177.12 um, core 1.60:1, 54.1 % placed, 55.0 % final | the same | A0's die and core; 54.7 % placed, 56.0 % final | A0's die and core; 54.2 % placed, 55.0 % final |
-| scan | 16 balanced chains | 16 chains of 660 to 661 flops, shift simulation passes | the same 16 chains, shift simulation passes | 16 chains of 667 to 668 flops, shift simulation passes | 16 chains of 660 to 661 flops, shift simulation passes |
-| no unknown output after reset | none | none (13 control outputs over 380 cycles, four-state) | none (the same simulation on B1) | none (the same simulation on C0) | none (the same simulation on D0) |
-| clock gates close when idle | every gate | 194 of 199 gates closed in every idle window, 5 open by their enable | the same on the B1 copy | the same on the C0 copy | 217 of 222 gates closed in every idle window, 5 open by their enable |
-| memories read only when asked | every macro | 18 of 18 macros, no read or write without its request | the same on the B1 copy | the same on the C0 copy | the same on the D0 copy; each SRAM clocked in exactly its enabled cycles on the routed netlist (make own-macro-clock) |
-| B1 change size | <= 30 gates a change | | amax 10, NONFINITE 11 and a flop (22 spares) | written into the RTL | written into the RTL |
-| cells added, moved, resized | 0 | | 0, 0, 0 |  |  |
-| nets whose wiring B1 changes | the change's own | | 49 of 61,015, 0 clock or supply nets (make b1-wiring) |  |  |
-| masks that B1 changes | metal only | | V1, M2, V2, M3, V3, M4, V4, M5, V5, M6 | every mask (full-mask stepping) | every mask (full-mask stepping) |
-| base-layer XOR, A0 against B1 | empty | | **empty** over 25 layer and datatype pairs (every device layer, M1, V0) |  |  |
-| die, pins and macro places | A0's | | the same | **the same** (make c0-pins) | **the same** (make d0-pins) |
-| Liberty views' minimum period of clk / clk_ctl, SS | within the period | 982.6 / 596.0 ps | 995.9 / 596.1 ps | 821.0 / 586.0 ps at 833.33 / 1,666.67 ps | 978.2 / 597.3 ps |
-| A0, B1 and C0 final DEF | as released | byte for byte as in releases 1.1 and 1.2 (MD5, clean checkout) | the same | byte for byte as in release 1.2 |  |
+| Target (specification) | Limit | A0 | B1 | C0 | D0 | E0 |
+|---|---|---|---|---|---| --- |
+| sign-off command | SIGNOFF PASS | **SIGNOFF PASS** | **SIGNOFF OPEN**: frozen M1 item, tool row (signoff/pending) | **SIGNOFF PASS** | **SIGNOFF PASS** | **SIGNOFF PASS** |
+| setup slack, SS | >= 0 at 1.0 ns | +24.4 ps | +14.6 ps | +17.6 ps at 833.33 ps | +27.3 ps | +22.7 ps |
+| hold slack, all corners | >= 0 | +8.2 ps (FF) | +8.2 ps (FF) | +8.1 ps (FF) | +9.0 ps (FF) | +7.4 ps (FF) |
+| shift mode (100 MHz) | >= 0 | setup +4.72 ns, hold +8.2 ps | setup +4.72 ns, hold +8.2 ps | setup +4.47 ns, hold +8.1 ps | setup +4.68 ns, hold +9.0 ps | setup +4.71 ns, hold +7.4 ps |
+| row_cycles, bench | <= 4,160 | 4,112 | 4,112 | 4,112 (3.43 us) | 4,112 | 4,112 |
+| turnaround_cycles, bench | <= 40 | 29 | 29 | 29 | 29 | 29 |
+| cells | about 50,000 with spares | 47,952 after synthesis, 1,880 spares, 18 SRAMs | the same cells | 49,700 after synthesis, 1,920 spares, 18 SRAMs | 48,077 after synthesis, 1,880 spares, 18 SRAMs | D0's netlist, 1,848 spares, 18 SRAMs |
+| clock insertion clk / clk_ctl, SS | <= 350 / 420 ps | 211.6 / 206.5 ps mean (232.0 / 211.0 ps at most, own script) | the A0 tree and its wires, unchanged | 228.4 / 207.5 ps mean; register means 14.8 / -0.2 ps from A0's at SS, 12.6 / 0.7 ps at FF, within 30 ps (own script) | 215.6 / 197.6 ps mean (240.8 / 201.8 ps at most); register means 3.4 / -9.7 ps from A0's at SS, 4.6 / -5.2 ps at FF; every SRAM 10.6 ps or more ahead of its launching registers (own script) | 217.9 / 201.6 ps mean (236.5 / 206.4 ps at most); balanced against other E0 clusters, not A0; every SRAM 11.8 ps or more ahead of its launching registers (own script) |
+| clock skew | <= 80 ps | 61.5 ps at most (own script) | the same | 60.5 ps (73.1 ps at most over all sinks, own script) | 67.5 ps over all sinks (own script) | 67.5 ps over all sinks (own script) |
+| clock slew | <= 60 ps | 45.8 ps | 45.8 ps | 49.3 ps | 40.7 ps | 50.9 ps |
+| static IR drop | <= 3 % | 1.09 % | 1.09 % | 1.30 % | 0.68 % | 0.68 % |
+| power, workload | recorded | 148.3 mW (131.3 mW SRAMs) | 148.3 mW | 179.0 mW (157.2 mW SRAMs) | **102.5 mW** (87.2 mW SRAMs, of which 4.7 mW on their clock pins), goal at most 110 mW | **102.9 mW** (87.2 mW SRAMs, of which 4.7 mW on their clock pins), goal at most 110 mW |
+| DRC, sign-off deck | 0 | 0 on the 105 of 522 windows that it runs; 0 on 192 over three seeds | 0 on 105; 0 on 192 over three seeds | 0 on 105; 0 on 191 over three seeds | 0 on the 105 of 522 windows that it runs; 0 on 194 over three seeds | 0 on the 87 of 435 windows that it runs; 0 on 163 over three seeds |
+| DRC, router over the whole die | 0 | 0 | 0 | 0 | 0 | 0 |
+| signal layers | M1 to M7 | M2 to M7 | M2 to M7, the change on M2 to M5 | M2 to M7 | M2 to M7 | M2 to M7 |
+| coverage, lines and branches | >= 90 % | 100 %, 100 % | 100 %, 100 % | 100 %, 100 % | 99.8 %, 99.7 % (the FP32 adder's underflow result, see Open) | 99.8 %, 99.7 % (D0's RTL, see Open) |
+| mutants caught, all and control | bars of the command | 100 %, 90 % | 96.7 %, 90 % | 96.7 %, 95 % | 100 %, 95 % | 100 %, 95 % |
+| equivalence, netlist against RTL | proved | equiv and rtl checks passed | equiv and rtl checks passed; make b1-equiv proves both steps | equiv and rtl checks passed; make c0-equiv on the placed netlist | equiv and rtl checks passed; make d0-equiv on the placed netlist | equiv and rtl checks passed; make e0-equiv on the placed netlist |
+| SLVT share | <= 32 % | 13.95 % (8,060 of 57,772 cells) | 13.95 % (the same cells) | 22.36 % (13,807 of 61,754 cells) | 12.20 % (7,013 of 57,491 cells) | 18.13 % (10,535 of 58,108 cells) |
+| spares | 2 to 3 % of cell area, <= 25 um | 2.68 %, farthest logic cell 24.4 um | the same cells | 2.61 %, farthest logic cell 24.4 um | 2.67 %, farthest logic cell 24.4 um | 2.62 %, farthest logic cell 21.2 um |
+| outline | near 1.6:1, 54 % start, fixed (E0: at most 39,800 um2, 1.5:1 to 2.2:1, 68.2 % start) | die 280.908 x 177.12 um, core 1.60:1, 54.1 % placed, 55.0 % final | the same | A0's die and core; 54.7 % placed, 56.0 % final | A0's die and core; 54.2 % placed, 55.0 % final | **die 283.338 x 140.40 um = 39,781 um2** (goal at most 39,800), core 2.05:1, 68.1 % placed, 69.4 % final |
+| scan | 16 balanced chains | 16 chains of 660 to 661 flops, shift simulation passes | the same 16 chains, shift simulation passes | 16 chains of 667 to 668 flops, shift simulation passes | 16 chains of 660 to 661 flops, shift simulation passes | 16 chains of 661 to 662 flops, shift simulation passes |
+| no unknown output after reset | none | none (13 control outputs over 380 cycles, four-state) | none (the same simulation on B1) | none (the same simulation on C0) | none (the same simulation on D0) | none (the same simulation on E0) |
+| clock gates close when idle | every gate | 194 of 199 gates closed in every idle window, 5 open by their enable | the same on the B1 copy | the same on the C0 copy | 217 of 222 gates closed in every idle window, 5 open by their enable | 217 of 222 gates closed in every idle window, 5 open by their enable |
+| memories read only when asked | every macro | 18 of 18 macros, no read or write without its request | the same on the B1 copy | the same on the C0 copy | the same on the D0 copy; each SRAM clocked in exactly its enabled cycles on the routed netlist (make own-macro-clock) | the same on the E0 copy; each SRAM clocked in exactly its enabled cycles on the routed netlist |
+| B1 change size | <= 30 gates a change | | amax 10, NONFINITE 11 and a flop (22 spares) | written into the RTL | written into the RTL | written into the RTL |
+| cells added, moved, resized | 0 | | 0, 0, 0 |  |  |  |
+| nets whose wiring B1 changes | the change's own | | 49 of 61,015, 0 clock or supply nets (make b1-wiring) |  |  |  |
+| masks that B1 changes | metal only | | V1, M2, V2, M3, V3, M4, V4, M5, V5, M6 | every mask (full-mask stepping) | every mask (full-mask stepping) | every mask (full-mask stepping) |
+| base-layer XOR, A0 against B1 | empty | | **empty** over 25 layer and datatype pairs (every device layer, M1, V0) |  |  |  |
+| die, pins and macro places | A0's | | the same | **the same** (make c0-pins) | **the same** (make d0-pins) | own die; A0's pins on A0's edges in A0's order with A0's layers and shapes, positions scaled (make e0-pins); A0's macro row, history pair moved east |
+| Liberty views' minimum period of clk / clk_ctl, SS | within the period | 982.6 / 596.0 ps | 995.9 / 596.1 ps | 821.0 / 586.0 ps at 833.33 / 1,666.67 ps | 978.2 / 597.3 ps | 984.6 / 612.8 ps |
+| A0, B1, C0 and D0 final DEF | as released | byte for byte as in releases 1.1 to 1.3 (MD5, clean checkout) | the same | byte for byte as in releases 1.2 and 1.3 | byte for byte as in release 1.3 | new |
 
 The DRC rows: the sign-off command's deck on ASAP7 runs on a share of the
 die's 10 um windows, 105 of 522 here. For A0 and B1, seeds 2 and 3 of the
 drc check drew 87 further windows (runs/signoff-7.rst), for C0 86 (191 in
-all) and for D0 89 (194), all with no marker (runs/signoff-9.rst). The other windows were not run by that deck. The
-router's own check of the routed database over the whole die (make
-own-router-drc) finds no violation on any of the four.
+all) and for D0 89 (194), all with no marker (runs/signoff-9.rst). E0's
+smaller die has 435 windows; the deck runs on 87, and seeds 2 and 3 drew
+76 more (163 in all, runs/signoff-10.rst), with no marker. The other
+windows were not run by that deck. The router's own check of the routed
+database over the whole die (make own-router-drc) finds no violation on any
+of the five.
 
-D0's power by part, against A0's (runs d0-1 and d0-4):
+Power by part, D0 and E0 against A0 (runs d0-1, d0-4 and e0-1):
 
-| Part | A0 (mW) | D0 (mW) |
-|---|---|---|
-| SRAM power of the requirements, added to every SRAM | 80.00 | 80.00 |
-| SRAM clock pins | 48.42 | 4.70 |
-| SRAM inputs, outputs and leakage | 2.89 | 2.50 |
-| lanes | 7.64 | 6.82 |
-| clock tree | 3.13 | 2.81 |
-| accumulator | 2.65 | 2.30 |
-| rest of the logic | 3.53 | 3.39 |
-| total | 148.26 | 102.51 |
+| Part | A0 (mW) | D0 (mW) | E0 (mW) |
+|---|---|---|---|
+| SRAM power of the requirements, added to every SRAM | 80.00 | 80.00 | 80.00 |
+| SRAM clock pins | 48.42 | 4.70 | 4.70 |
+| SRAM inputs, outputs and leakage | 2.89 | 2.50 | 2.49 |
+| lanes | 7.64 | 6.82 | 7.07 |
+| clock tree | 3.13 | 2.81 | 2.76 |
+| accumulator | 2.65 | 2.30 | 2.35 |
+| rest of the logic | 3.53 | 3.39 | 3.50 |
+| total | 148.26 | 102.51 | 102.87 |
+
+E0 takes 0.36 mW more than D0: its denser band took more repair buffers and
+faster cells (18.1 % SLVT against 12.2 %), which outweighed its shorter
+wires.
 
 Closed: A0 from RTL to GDS with its hand-off views, signed off from a clean
 checkout; B1 as a scripted metal-only change of the routed A0 (22 spare
@@ -119,7 +130,11 @@ other A0 wire held (runs/eco-2.rst); C0 from its patched RTL to GDS at
 833.33 ps with its hand-off views and spare map, signed off; D0 from its
 patched RTL (SRAM clock gates, and gates on the lanes' single-pass stages
 and the accumulator's adders) to GDS with its own clock steps, its hand-off
-views and spare map, signed off at 102.5 mW (runs/d0-1.rst to d0-4.rst).
+views and spare map, signed off at 102.5 mW (runs/d0-1.rst to d0-4.rst);
+E0 from D0's netlist to GDS in a die 20 % smaller than A0's, on its first
+floorplan (history pair under the back of accumulator pairs 2 and 3,
+placement density 0.70, channels closed to cells), with its hand-off views,
+spare map and picture, signed off at 102.9 mW (runs/e0-1.rst).
 The hand-off Liberty views of every level now give clk a minimum period
 within its period, and clk_ctl one at all (make view-period).
 
@@ -128,35 +143,42 @@ Open:
 - The frozen check of the sign-off command counts each net with new VIA12s
   on M1 pins as an M1 change (49), so B1 ends SIGNOFF OPEN, not PASS, and
   is not signed off by the command. The XOR stands in (signoff/pending).
-  The row was tried again in signoff-9 with the same result.
+  The row was tried again in signoff-10 with the same result.
 - Mutants that the sign-off command's bench does not catch: 92 and 93
   (the lane clock-gate enable stuck at 1) and 102 and 103 (a row-buffer bank
   that reads without its read request) in the control draws of A0 and B1,
-  92 in C0's and 93 in D0's; tests/gating and tests/sram_access catch them.
+  92 in C0's and 93 in D0's and E0's; tests/gating and tests/sram_access
+  catch them.
   Survivor 24 of C0's draw (the dw output gate without its reset term) is
   caught by tests/c0_stream_out, not by the command's bench. Mutant 27 of
   the B1 draw (the zero flag of one operand of a partial-sum adder stuck at
   0) survives; its equivalence from reset ended undecided twice
   (tests/mutant_b1_27), so it is not proved.
-- D0's line and branch coverage is 99.8 % and 99.7 %: the FP32 adder's
+- D0's and E0's line and branch coverage is 99.8 % and 99.7 % (one RTL): the FP32 adder's
   underflow result (nbu_fp32_add.sv, lines 137 and 138) is no longer reached
   by the bench. In A0 it was reached only by the accumulator's adders
   working on data that no output reads, which D0 no longer clocks. The
   adder test (tests/adder), whose 217 directed cases include flushed
   results, covers it on the D0 copy.
-- The stream lockstep test of C0 is not run on D0, whose output stages are
-  A0's: it checks C0's skid registers and fails on A0's stages by design.
+- The stream lockstep test of C0 is not run on D0 or E0, whose output
+  stages are A0's: it checks C0's skid registers and fails on A0's stages by design.
 - D0's worst hold is +9.0 ps, a port path; the three earlier D0 layouts gave
   +3.7 to +9.5 ps, each on another path, and no hold margin beyond A0's was
-  added.
+  added. E0's worst hold is +7.4 ps at the fast corner (a scan input of
+  the gamma store's read register), also without added margin.
 - The memory wrappers' single-port assertion: the sign-off command's bench
   fails a run on a failed assertion, but it draws its mutants from the RTL
   without assertions, so the assertion catches none of them. The memory
   access test (tests/sram_access) reports a read and a write requested in
-  one cycle without them (design review row R2), on all four levels.
+  one cycle without them (design review row R2), on all five levels.
 - The sign-off DRC deck ran on 192, 192, 191 and 194 of the die's 522
-  windows for A0, B1, C0 and D0; the rest rests on the router's whole-die
-  check.
+  windows for A0, B1, C0 and D0, and on 163 of E0's 435; the rest rests on
+  the router's whole-die check.
+- E0's power (102.9 mW) is 0.4 mW above D0's, where the plan expected a
+  little less from shorter wires; it is within the 110 mW goal.
+- E0 was balanced against no other E0 cluster here: its mean insertion is
+  recorded for the chip top (doc/integration.rst), which balances E0
+  clusters on it.
 
 ## Use
 
