@@ -26,13 +26,19 @@ SYNTH_LIB_NAMES := $(notdir $(basename $(wildcard \
 SYNTH_LIB_NAMES += $(notdir $(wildcard $(PDK_LIB_DIR)/asap7sc7p5t_SEQ_*VT_SS_nldm_*.lib))
 SYNTH_LIBS := $(addprefix $(SYNTH)/lib/,$(SYNTH_LIB_NAMES))
 
+# Each is written under a name of its own and then renamed, so that two makes
+# that unpack the same library side by side never leave a part of one.
 $(SYNTH)/lib/%.lib: $(PDK_LIB_DIR)/%.lib.gz
 	@mkdir -p $(@D)
-	gunzip -c $< > $@
+	gunzip -c $< > $@.$$$$ && mv -f $@.$$$$ $@
 
 $(SYNTH)/lib/%.lib: $(PDK_LIB_DIR)/%.lib
 	@mkdir -p $(@D)
-	cp $< $@
+	cp $< $@.$$$$ && mv -f $@.$$$$ $@
+
+# the unpacked libraries alone, which CI makes once ahead of its lanes
+.PHONY: libs
+libs: $(SYNTH_LIBS)
 
 # synthesis
 RTL := $(sort $(wildcard rtl/*.sv))

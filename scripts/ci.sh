@@ -25,8 +25,9 @@ step() {
   fi
 }
 
-# the patched copies, once, before the lanes that read them
-step sources make b1-source c0-source c0-sdc d0-source e0-source
+# the patched copies and the unpacked libraries, once, before the lanes that
+# read them: the flow lane's three syntheses start side by side
+step sources make libs b1-source c0-source c0-sdc d0-source e0-source
 
 # a signoff verdict of FAIL or ERROR exits non-zero
 lane_a0() {
