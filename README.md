@@ -35,7 +35,9 @@ area derivative. All figures below come from run signoff-10
 (runs/signoff-10.rst): one `make signoff SIGNOFF_ARGS=--record` in a clean
 checkout of commit 353103b with an empty build folder, which built every
 level and signed the five off, four at a time. Later commits add records
-and documents; no input of the build changed. The documents are those of
+and documents, and make CI unpack the cell libraries once ahead of its
+lanes (two of its lanes unpacked them side by side, and one failed); no
+input of the build changed, and the libraries' content is the same. The documents are those of
 the last commit.
 
 - **A0 is signed off**: SIGNOFF PASS for nbu, and every own script passes.
@@ -143,7 +145,9 @@ Open:
 - The frozen check of the sign-off command counts each net with new VIA12s
   on M1 pins as an M1 change (49), so B1 ends SIGNOFF OPEN, not PASS, and
   is not signed off by the command. The XOR stands in (signoff/pending).
-  The row was tried again in signoff-10 with the same result.
+  The row was tried again in signoff-10, and once more with
+  `signoff run signoff/nbu_b1.toml --only frozen` on that run's build, with
+  the same 49 nets.
 - Mutants that the sign-off command's bench does not catch: 92 and 93
   (the lane clock-gate enable stuck at 1) and 102 and 103 (a row-buffer bank
   that reads without its read request) in the control draws of A0 and B1,
