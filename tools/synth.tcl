@@ -1,9 +1,15 @@
-lassign $argv out_dir lib_dir macro_lib_dir lanes kind rtl_dir sdc
+lassign $argv out_dir lib_dir macro_lib_dir lanes kind rtl_dir sdc macros
 if {$rtl_dir eq ""} {
     set rtl_dir rtl
 }
 if {$sdc eq ""} {
     set sdc constraints/flow.sdc
+}
+# the memories, A0's three unless a comma-separated list is given (F0)
+if {$macros eq ""} {
+    set macros {fakeram_256x64 fakeram_256x128 fakeram7_256x32}
+} else {
+    set macros [split $macros ,]
 }
 set_thread_count 4
 
@@ -13,7 +19,7 @@ foreach vt {RVT LVT SLVT} {
         read_liberty [lindex [lsort [glob $lib_dir/asap7sc7p5t_${group}_${vt}_SS_*.lib]] 0]
     }
 }
-foreach macro {fakeram_256x64 fakeram_256x128 fakeram7_256x32} {
+foreach macro $macros {
     read_liberty $macro_lib_dir/$macro.lib
 }
 

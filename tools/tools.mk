@@ -8,12 +8,13 @@ EQCHECK ?= eqcheck
 # synthesis
 SYNTH_COMMAND = $(GATESYN) tools/synth.tcl $(SYNTH) $(SYNTH)/lib $(MACRO_LIB_DIR) $(LANES) flat \
 	> $(SYNTH)/synth.log 2>&1 || { tail -40 $(SYNTH)/synth.log; false; }
-# the same synthesis of another copy of the RTL: folder, RTL folder, and
-# the flow's constraints if not A0's
-synth_copy = $(GATESYN) tools/synth.tcl $(1) $(SYNTH)/lib $(MACRO_LIB_DIR) $(LANES) flat $(2) $(3) \
+# the same synthesis of another copy of the RTL: folder, RTL folder, the
+# flow's constraints if not A0's, and the memories if not A0's (a
+# comma-separated list)
+synth_copy = $(GATESYN) tools/synth.tcl $(1) $(SYNTH)/lib $(MACRO_LIB_DIR) $(LANES) flat $(2) $(3) $(4) \
 	> $(1)/synth.log 2>&1 || { tail -40 $(1)/synth.log; false; }
 synth_units_copy = mkdir -p $(1)/units && $(GATESYN) tools/synth.tcl $(1)/units $(SYNTH)/lib $(MACRO_LIB_DIR) $(LANES) \
-	units $(2) $(3) > $(1)/units/synth.log 2>&1 || { tail -40 $(1)/units/synth.log; false; }
+	units $(2) $(3) $(4) > $(1)/units/synth.log 2>&1 || { tail -40 $(1)/units/synth.log; false; }
 SYNTH_UNITS_COMMAND = mkdir -p $(SYNTH)/units && $(GATESYN) tools/synth.tcl $(SYNTH)/units $(SYNTH)/lib \
 	$(MACRO_LIB_DIR) $(LANES) units > $(SYNTH)/units/synth.log 2>&1 || { tail -40 $(SYNTH)/units/synth.log; false; }
 
@@ -42,8 +43,9 @@ ROUTER_SCRIPT = $(LAYPNR) -exit -no_init -no_splash -threads $(THREADS)
 ROUTER_DRC_COMMAND = MIN_ROUTING_LAYER=M2 MAX_ROUTING_LAYER=M7 $(ROUTER_SCRIPT) tools/router_drc.tcl
 
 
-# equivalence: the reference from the RTL, then the check in the real folder
-equiv_reference_of = $(GATESYN) ref --top nbu -G LANES=$(LANES) $(foreach lib,$(SYNTH_LIBS) $(MACRO_LIBS),--lib $(lib)) \
+# equivalence: the reference from the RTL (folder, RTL folder, and the
+# libraries if not A0's), then the check in the real folder
+equiv_reference_of = $(GATESYN) ref --top nbu -G LANES=$(LANES) $(foreach lib,$(or $(3),$(SYNTH_LIBS) $(MACRO_LIBS)),--lib $(lib)) \
 	--remove-port scan_out --threads $(THREADS) -o $(1)/in/ref.v $(2)/*.sv
 equiv_command_in = cd "$$(realpath $(1))" && $(EQCHECK) --config job.yaml > equiv.log 2>&1
 # a synthesized netlist as the reference: its file, the netlist
