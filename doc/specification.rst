@@ -1059,6 +1059,305 @@ The grid keeps A0's straps and pitches over the smaller core, with the
 requirements' memory power for IR. D0's 102.5 mW is the expectation for
 power, with shorter wires.
 
+Memory derivative F0
+--------------------
+
+F0 is a memory derivative for E0's cluster slot: D0's function and power
+changes at 1.0 GHz in E0's die with E0's pins, whose gradient accumulators
+use four fakeram7_256x256 in place of eight fakeram_256x128. It holds the
+same 262,144 bits in half the instances, so the block has 14 memories, each
+clocked through its own gate as in D0. Its RTL is D0's with the changes
+below (eco/f0_*.patch, applied to a copy by make), so its synthesis, layout,
+run records, views, spare map and picture are its own, and A0 to E0 stay as
+released.
+
+.. list-table::
+   :header-rows: 1
+
+   * - 
+     - E0 (``nbu_e0``)
+     - F0 (``nbu_f0``)
+   * - clk, clk_ctl, shift
+     - 1.0, 2.0, 10 ns
+     - the same
+   * - accumulator memories
+     - 8 x fakeram_256x128 (16.72 x 84 um, 267 signal pins)
+     - 4 x fakeram7_256x256 (33.25 x 84 um, 523 signal pins)
+   * - die and pins
+     - 283.338 x 140.40 um = 39,781 um2
+     - E0's, exactly
+   * - power, sign-off workload
+     - 102.9 mW
+     - at most 110 mW, about 101 mW expected
+   * - memory power for IR
+     - 6, 3.5, 2 mW
+     - 12 mW a 256x256, 3.5, 2 mW
+   * - mean insertion on clk and clk_ctl
+     - recorded
+     - within 30 ps of E0's at SS and FF
+
+Every other target is E0's: insertion at most 350 and 420 ps, skew within
+80 ps over every sink, slew within 60 ps, SLVT at most 32%, spares 2 to 3%
+of cell area with every logic cell within 25 um of a cluster and every spare
+flop clocked and stitched, 16 balanced chains, IR within 3%, signals on M2
+to M7, no DRC, no overflow, each memory clocked no later than its launching
+registers and only in the cycles that enable it. F0 drops into E0's slot,
+whose clock the top balanced on E0's recorded means, so F0's means must stay
+within 30 ps of them.
+
+The 256x256
+~~~~~~~~~~~
+
+Its Liberty view has the 256x128's timing and pin loads: 218 ps clock to
+output, 50 ps setup, 25 fF on clk, 2.69 pJ a clocked cycle and 128.9 uW of
+leakage, with 256-bit read and write ports, an 8-bit address and no write
+mask. Like every memory view of the kit it is a typical view only (tt,
+0.7 V, 25 C), so these figures are typical-view estimates at SS, and its
+arcs take the memories' 10% derate. Its 523 signal pins lie on one 84 um
+edge on M4. The requirements give it no figure for IR; F0 takes 12 mW a
+256x256, twice the 256x128's, which keeps the accumulators at 48 mW and the
+memories at 80 mW in all. This figure is F0's own. The power density over a
+256x256 is then that over a 256x128, so the grid keeps E0's straps.
+
+Accumulator word and bank map
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A 256-bit word holds dgamma and dbeta of four columns: word w covers columns
+4w to 4w + 3, with bits [64k + 31 : 64k] dgamma and [64k + 63 : 64k + 32]
+dbeta of column 4w + k. Word w lies in bank w mod 4 at address w / 4. At
+LANES = 2 a lane step carries two columns, half a word: step g is half
+g mod 2 of word g / 2.
+
+The word is read once, when its first half arrives, unless the row replaces
+it; the two halves are updated in turn by E0's four adders (dgamma and dbeta
+of two columns); the word is written once, whole, since the macro has no
+write mask. The bank's write register is loaded half by half: its low half
+when the first half's sums leave the adders, its high half with the write.
+
+The memory wrapper (nbu_sram_256x256) registers the request, clocks the
+macro through its own gate in exactly the cycles its select register is
+set, loads each half of its write register through a gate of its own, and
+asserts in every simulation that a bank is never asked to read and write in
+one cycle. It has no read data register: in the cycle after a read its read
+data leave ANDed with its read flag, so a deselected macro's unknown output
+never reaches the logic, and the accumulator's one read register takes the
+OR of the four banks. This moves the register stage that E0 has between its
+wrappers and its adders to the wrappers' side of the bank multiplexer, and
+buys back the stage of the read-modify-write: the path from a macro through
+the multiplexer to the read register replaces E0's path from the wrappers'
+read registers through it. The read register is split in two 128-bit
+halves: the low half goes to the operand register, which feeds the adders
+directly, and the high half waits in a register of its own until the second
+half of the word reaches the adders, so the half select is in front of the
+operand register and not on the adders' path.
+
+Schedule at LANES = 2, in cycles from the arrival of word w's first half in
+an unbroken stream:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cycle
+     - Word w
+   * - 0
+     - first half arrives; the read of bank w mod 4 is requested
+   * - 1
+     - second half arrives; the wrapper's select and address registers hold
+       the read, and the macro reads at the end of the cycle
+   * - 2
+     - the read data leave the wrapper; the read register takes the low half
+       into the operand register and the high half into the waiting register
+   * - 3, 4
+     - the first and the second half meet their products at the adders
+   * - 5
+     - the first half's sums load the low half of the bank's write register
+   * - 6
+     - the second half's sums come out: the write of word w is requested,
+       and the macro writes at the end of cycle 7
+   * - 8
+     - word w + 4's first half: the next read of bank w mod 4
+
+The rule: the write of word w is requested 5 cycles after its second half
+arrives, and the next read of its bank at least 7 cycles after it. Proof for
+every gap and every dw stall:
+
+- Reads for the update. The next read of bank w mod 4 is that of word
+  w + 4, requested when step 2w + 8 arrives. Steps arrive in order and at
+  most one a cycle, so step 2w + 8 arrives at least 7 cycles after step
+  2w + 1, whatever the gaps before, between or after the halves. The write
+  comes 5 cycles after step 2w + 1, so it is requested at least 2 cycles
+  before that read: one cycle before the bound that the read sets, so a
+  register added on this path in closure would still not meet it. A gap
+  between the halves moves the write and the next read alike.
+- Reads for the drain. A drain read is requested only in a cycle in which
+  its bank is not written, whatever dw does: a dw stall delays the drain's
+  reads, never a write.
+- Update and drain. The drain starts with the write of the last word of a
+  tile's last row, and a tile's next row that reads its words (its second
+  row) starts pass one only after the replace row's pass one, whose beat b
+  waits until word b is drained (the sequencer's interlock): every drain
+  read comes before the tile's first update read. Replace rows write
+  without reading. The accumulator asserts that no update read is requested
+  while the drain runs.
+- Writes. A bank's next write, of word w + 4, comes 8 steps later; the low
+  half's load is no macro access.
+
+The read register takes the words of the update and of the drain, which
+never come within two cycles of each other, since the drain ends before the
+update reads start. Within the update, the waiting high half of word w moves
+to the operand register when step 2w + 1 reaches cycle 2 of its own
+schedule, and the next read lands at least a cycle later.
+
+Drain. The drain reads each 256-bit word once and sends its four columns as
+four dw beats: the read register passes the word to the dw queue as two
+128-bit halves in successive cycles, each taking one of the queue's five
+slots of two beats. A drain read needs two free slots, is not requested in
+the cycle after another drain read (whose high half is then in the
+register), and takes whichever cycle of its four beats does not meet a
+write to its bank. The sequencer counts the drain in E0's 128-bit words, two
+to a 256-bit word, so its interlock is E0's: the replace of word w waits
+for its drain. With dw_tready high the dw stream moves one column a cycle,
+as in E0, and the drain issues one read every four cycles, so it stays ahead
+of the replace as in E0 and a tile boundary at LANES = 2 costs no cycle
+(the workload test runs two tiles and reads E0's row_cycles, 4,112).
+
+Lane counts. The map serves LANES = 1, where the two columns of a half are
+paired first and the halves arrive at least two cycles apart, so the rule
+holds with larger gaps. It does not serve LANES = 4: a step then carries a
+whole word, a bank is read every four cycles and the write would come after
+the next read of its bank. At LANES = 4 elaboration stops with a message.
+
+Constraints
+~~~~~~~~~~~
+
+A0's constraint files name the memories by cell for their 10% derate, and
+a query that finds the 256x64 and 256x32 passes the own constraint check
+even without the 256x256. F0 therefore has its own constraint files, made
+by make from A0's (build/f0/constraints), with fakeram7_256x256 in place of
+fakeram_256x128 in the list of memories derated to 0.90 and 1.10; every
+other line is A0's. F0's synthesis, layout, checks, views and sign-off
+configuration use them.
+
+Floorplan
+~~~~~~~~~
+
+F0 keeps E0's die, pins and north-west columns of row buffer and gamma
+store. The accumulator part of the row holds four 33.25 um macros where E0
+has four facing pairs of 16.72 um ones. A 256x256 sends 523 pins into its
+channel, so F0 sets them as two facing pairs over 24 um channels, which keep
+E0's density of pins at a mouth (1,046 pins in 24 um against 534 in 12 um).
+Flush with the east core edge, banks 2 and 3 stand at x = 190.62 and
+247.91 um with their channel from 223.87 to 247.91 um, banks 0 and 1 at
+x = 100.01 and 157.30 um with their channel from 133.26 to 157.30 um: the
+mouths are at about 145 and 236 um, 91 um apart, and the back of the two
+pairs at 190.6 um. The row spans 181.2 um, as E0's 181.8 um. Four macros
+facing one way would put a mouth beside every back, and mirrored ones would
+put the mouths about 169 um apart on the read multiplexer; both are set
+aside. The history pair stands under the back of the two pairs, x = 179.23
+to 201.95 um from y = 9.72 um (flow/f0_macros.tcl), since E0's place would
+lie on a mouth. The row stands from y = 52.92 to 136.92 um, so the logic band
+under its halo runs from y = 2.16 to 50.92 um, as in E0.
+
+The region table, worked out before the first placement from F0's
+synthesis by unit, with cell areas grown by the 15.3% that D0's cells grew
+from synthesis to placement, and from the rows of F0's floorplan database
+(build/f0/flow/2_4_floorplan_pdn.odb, which holds 7,598 um2 of standard
+cells with the scan flops, 217 um2 of them spares and 151 um2 taps):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Region (x, um)
+     - Rows (um2)
+     - Units
+     - Cells (um2)
+     - Density
+   * - 2.16 to 100.0, under the row buffer and gamma store
+     - 4,761
+     - row ingress 154, sequencer 290, row-buffer and gamma interface 428,
+       control 113, top 52, lanes and reductions shared with the next
+     - 
+     - 
+   * - 100.0 to 177.0, under banks 0 and 1
+     - 3,747
+     - lanes 2,877 and row reductions 1,027 with the region above, half the
+       accumulator logic (687): its pair-0 wrappers and the adders
+     - 
+     - 
+   * - 2.16 to 177.0 together
+     - 8,508
+     - the two rows above
+     - 5,628
+     - 0.66
+   * - 177.0 to 204.0, under the history pair
+     - 239
+     - the strip under the pair
+     - 
+     - 
+   * - 204.0 to 281.2, under banks 2 and 3
+     - 3,756
+     - the other half of the accumulator logic (687), quantizer 110, scaling
+       unit 522, dx output 273, dw output 308
+     - 
+     - 
+   * - 177.0 to 281.2 together
+     - 3,995
+     - the two rows above
+     - 1,900
+     - 0.48
+   * - band
+     - 12,503
+     - all, with spares and taps (368)
+     - 7,896
+     - 0.63
+
+The accumulator logic now reads 256-bit words from two mouths instead of
+128-bit words from four, and its read register belongs between them, where
+the history pair stands; it is expected to sit west of the pair, beside the
+adders, with the dw output east of it. The east part is lighter than in E0
+(0.48 against 0.79), so the scaling unit and the dx and dw outputs keep room
+beside the pair.
+
+With the 14 macros (17,492 um2, E0's 18 take 17,556 um2) the first
+placement is planned at 66.9% of the core (E0: 68.2%); the outline checks
+hold F0 between 62 and 72%.
+
+Placement density and channel rows. The band holds 12,503 um2 of rows for
+about 7,900 um2 of cells (0.63 on average, 0.66 in the west), and the clock
+tree and hold repair add about 1,000 um2. F0 places at 0.70, as E0, which
+lets the west part fill to 0.70 without pushing cells into the mouths; no
+channel row takes cells from placement (NBU_CHANNEL_OPEN = 0).
+
+Pins. F0 places E0's pins by E0's script from A0's pin placement on the
+same die, so every pin has E0's edge, order, layer, shape and place; make
+f0-pins compares them with E0's.
+
+Spares. E0's grid of 30 um: its clusters that would fall on the history
+pair, on a macro or in a channel are moved by the spare script to the
+nearest free rows, as in E0, and the spare check bounds every logic cell
+within 25 um of a cluster.
+
+Clock, grid and power
+~~~~~~~~~~~~~~~~~~~~~
+
+D0's clock steps carry over with E0's settings for 14 memory gates (a lead
+of 15 ps, a window of 5 ps, a reach of 80 um). The grid keeps E0's straps
+and pitches, with 12 mW a 256x256 for IR. For power, the four banks see one
+access a cycle on average in pass one against two in E0, which halves the
+accumulators' clock-pin power (about 1.3 mW), and four fewer macros leak
+0.5 mW less, which puts F0 near 101 mW; a figure above E0's 102.9 mW has its
+cause found and recorded.
+
+Verification of F0
+~~~~~~~~~~~~~~~~~~
+
+The model is unchanged, since the function is D0's. The locked bench and
+sign-off workload run unchanged on F0's copy; the locked bench file list
+names A0's three memory models, so F0's copy has a file list of its own that
+names the 256x256 model (eco/f0_bench.patch). A directed accumulator test
+(tests/f0_accumulator) holds a word's second half back and stalls dw at
+every offset of the bank rotation with the wrapper assertion on.
+
 Verification
 ------------
 

@@ -1,9 +1,9 @@
 #!/usr/bin/env python3
-"""usage: c0_design.py --design FILE --root DIR --sdc FUNC.sdc --config FLOW.mk [--periods clk=NS,clk_ctl=NS]
+"""usage: c0_design.py --design FILE --root DIR --sdc FUNC.sdc --config FLOW.mk [--periods clk=NS,clk_ctl=NS] [--macros A,B,C]
 
 Rewrites the copied design.json in place for a patched copy (C0, D0): file
 paths into DIR, the clock periods (C0's unless given), and the copy's
-constraints and flow settings.
+constraints and flow settings, and its memories if --macros names them (F0).
 """
 
 import argparse
@@ -21,6 +21,7 @@ def main():
     parser.add_argument("--sdc", required=True)
     parser.add_argument("--config", required=True)
     parser.add_argument("--periods", default=",".join(f"{port}={period}" for port, period in PERIODS.items()))
+    parser.add_argument("--macros", default="")
     options = parser.parse_args()
 
     with open(options.design) as stream:
@@ -47,6 +48,9 @@ def main():
     for port, period in periods.items():
         clocks[port]["period_ns"] = period
         clocks[port]["target_ns"] = period
+
+    if options.macros:
+        design["macros"] = options.macros.split(",")
 
     design["flow"]["config"] = options.config
     design["flow"]["sdc"] = [options.sdc]

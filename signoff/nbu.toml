@@ -1,4 +1,4 @@
-include = ["signoff/nbu.limits.toml", "signoff/nbu_common.toml"]
+include = ["signoff/nbu.limits.toml", "signoff/nbu_common.toml", "signoff/nbu_memories.toml"]
 design = "design.json"
 
 [[mode]]

@@ -1,6 +1,6 @@
 # Respin B1: the patched copy of the RTL and bench, and the metal-only change
 # of the routed A0 database
-include = ["signoff/nbu.limits.toml", "signoff/nbu_common.toml"]
+include = ["signoff/nbu.limits.toml", "signoff/nbu_common.toml", "signoff/nbu_memories.toml"]
 name = "nbu_b1"
 design = "build/b1/src/design.json"
 

@@ -1,6 +1,6 @@
 # Speed grade C0: the patched copy of the RTL and bench (the B1 change and
 # C0's timing changes), built at 1.2 GHz in A0's die with A0's pins
-include = ["signoff/nbu_c0.limits.toml", "signoff/nbu_common.toml"]
+include = ["signoff/nbu_c0.limits.toml", "signoff/nbu_common.toml", "signoff/nbu_memories.toml"]
 name = "nbu_c0"
 design = "$c0/src/design.json"
 

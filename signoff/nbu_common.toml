@@ -1,12 +1,3 @@
-[[macro]]
-name = "fakeram_256x64"
-
-[[macro]]
-name = "fakeram_256x128"
-
-[[macro]]
-name = "fakeram7_256x32"
-
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]

@@ -1,7 +1,7 @@
 # Low-power stepping D0: the patched copy of the RTL and bench (the B1 change
 # and D0's power changes), built at 1.0 GHz in A0's die with A0's pins, each
 # memory clocked through its own gate
-include = ["signoff/nbu_d0.limits.toml", "signoff/nbu_common.toml"]
+include = ["signoff/nbu_d0.limits.toml", "signoff/nbu_common.toml", "signoff/nbu_memories.toml"]
 name = "nbu_d0"
 design = "$d0/src/design.json"
 

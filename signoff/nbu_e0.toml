@@ -1,7 +1,7 @@
 # Area derivative E0: D0's patched copy of the RTL and bench and D0's
 # netlist, built at 1.0 GHz in E0's smaller outline with A0's pins scaled to
 # its edges, each memory clocked through its own gate
-include = ["signoff/nbu_e0.limits.toml", "signoff/nbu_common.toml"]
+include = ["signoff/nbu_e0.limits.toml", "signoff/nbu_common.toml", "signoff/nbu_memories.toml"]
 name = "nbu_e0"
 design = "$e0/src/design.json"
 
