@@ -1095,7 +1095,7 @@ f0-equiv: f0-place $(SYNTH_LIBS)
 f0-early: f0-place f0-source
 	signoff run signoff/nbu_f0.toml -j $(THREADS) --early $(F0_PLACED_DEF) --out $(F0_FLOW)/early
 
-F0_OPENSTA_ENV = PLACED_DEF=$(F0_PLACED_DEF) LEF_FILES="$(F0_LEF_FILES)" LIB_FILES="$(SYNTH_LIBS) $(F0_MACRO_LIBS)" \
+F0_OPENSTA_ENV = NAMED_PATHS=flow/f0_paths.txt PLACED_DEF=$(F0_PLACED_DEF) LEF_FILES="$(F0_LEF_FILES)" LIB_FILES="$(SYNTH_LIBS) $(F0_MACRO_LIBS)" \
 	PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7
 
 f0-timing: f0-place f0-sdc $(SYNTH_LIBS)

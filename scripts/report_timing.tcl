@@ -40,3 +40,35 @@ foreach side {max min} {
 }
 close $table
 puts "timing: [exec cat $::env(REPORT_DIR)/summary.txt]"
+
+# optional: the worst setup path of each named pair of start and end pins
+# (NAMED_PATHS, a file of lines "name from-pattern to-pattern"), for the
+# paths that a run record reads first
+if {[info exists ::env(NAMED_PATHS)] && $::env(NAMED_PATHS) ne ""} {
+    set named [open $::env(REPORT_DIR)/named_paths.txt w]
+    set source [open $::env(NAMED_PATHS)]
+    while {[gets $source line] >= 0} {
+        if {[regexp {^\s*(#|$)} $line]} {
+            continue
+        }
+        lassign $line name from to
+        set from_pins [get_pins -quiet $from]
+        set to_pins [get_pins -quiet $to]
+        if {[llength $from_pins] == 0 || [llength $to_pins] == 0} {
+            puts $named "$name: FAIL no pin matches [expr {[llength $from_pins] ? $to : $from}]"
+            continue
+        }
+        set paths [find_timing_paths -path_delay max -from $from_pins -to $to_pins -group_path_count 1]
+        if {[llength $paths] == 0} {
+            puts $named "$name: FAIL no timed path from $from to $to"
+            continue
+        }
+        set path [lindex $paths 0]
+        puts $named [format "%s: slack %.1f ps, from %s to %s" $name [get_property $path slack] \
+                         [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
+        report_checks -path_delay max -from $from_pins -to $to_pins -fields {fanout capacitance slew} -digits 1 \
+            >> $::env(REPORT_DIR)/named_paths_detail.txt
+    }
+    close $source
+    close $named
+}
