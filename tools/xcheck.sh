@@ -1,4 +1,5 @@
 #!/bin/bash
+# usage: bash tools/xcheck.sh [DESIGN.def|NETLIST.v [OUT [--memories a0|f0] [--models DIR]]]
 set -u
 cd "$(dirname "$0")/.."
 
@@ -11,16 +12,29 @@ fail() {
   exit 1
 }
 
+# a level with memories of its own (F0) names them and its copy's models
+options=()
+models=tb/models
+if [ $# -gt 2 ]; then shift 2; else set --; fi
+while [ $# -gt 0 ]; do
+  case $1 in
+    --memories) [ $# -gt 1 ] || fail "--memories without a value"; options+=(--memories "$2"); shift 2 ;;
+    --models) [ $# -gt 1 ] || fail "--models without a folder"; models=$2; options+=(--models "$2"); shift 2 ;;
+    *) fail "unknown option $1" ;;
+  esac
+done
+[ -d "$models" ] || fail "no model folder $models"
+
 case "$design" in
   *.def) source=(--def "$design"); netlist=$out/nbu.v ;;
   *.v) source=(--netlist "$design"); netlist=$design ;;
   *) fail "neither a DEF nor a netlist" ;;
 esac
 [ -f "$design" ] || fail "no such file"
-python3 scripts/scan_shift.py "${source[@]}" --out "$out" --prepare-only > "$out/prepare.log" 2>&1 \
+python3 scripts/scan_shift.py "${source[@]}" --out "$out" "${options[@]}" --prepare-only > "$out/prepare.log" 2>&1 \
   || fail "$(tail -n 1 "$out/prepare.log")"
 
-{ printf '%s\n' "$out"/cells/*.v; printf '%s\n' tb/models/*.sv "$netlist" tests/xcheck/xcheck_tb.sv; } > "$out/files.f"
+{ printf '%s\n' "$out"/cells/*.v; printf '%s\n' "$models"/*.sv "$netlist" tests/xcheck/xcheck_tb.sv; } > "$out/files.f"
 
 # The cells' specify blocks are left out, so the netlist runs with zero
 # delay, as the kit's models are written for.
