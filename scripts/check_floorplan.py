@@ -1,6 +1,11 @@
 #!/usr/bin/env python3
 """Hold the placed design and the flow's settings to the floorplan and scan
-targets of the specification."""
+targets of the specification.
+
+usage: check_floorplan.py --def PLACED.def --config FLOW.mk --netlist NETLIST.v [--lef-dir DIR]
+                          [--utilization MIN,MAX] [--aspect MIN,MAX] [--die-max UM2] [--targets TEXT]
+                          [--memories a0|f0]
+"""
 
 import argparse
 import glob
@@ -19,6 +24,10 @@ PIN_EDGES = [("row_", "west"), ("dx_", "east"), ("dw_", "east"), ("ctl_", "south
              ("clk", "south"), ("rst_n", "south"), ("scan_", "south")]
 NORTH_ROW = ("fakeram_256x64", "fakeram_256x128")
 HISTORY = "fakeram7_256x32"
+# F0: the accumulators on four 256x256, north-east in two facing pairs
+F0_MACROS = {"fakeram_256x64": 8, "fakeram7_256x256": 4, HISTORY: 2}
+F0_ACCUMULATOR = "fakeram7_256x256"
+SITE_WIDTH = 0.054
 
 
 def unescape(name):
@@ -114,6 +123,196 @@ def read_settings(path):
     return settings
 
 
+def read_lef_pin_edges(paths):
+    """The edge of each macro, in its own orientation, on which every signal
+    pin lies: west, east, or None where they are on more than one."""
+    edges = {}
+    for path in paths:
+        macro = None
+        pin = None
+        signal = True
+        spans = []
+        width = None
+        for line in open(path):
+            words = line.split()
+            if len(words) >= 2 and words[0] == "MACRO":
+                macro, spans, width = words[1], [], None
+            elif macro and len(words) >= 4 and words[0] == "SIZE":
+                width = float(words[1])
+            elif macro and len(words) >= 2 and words[0] == "PIN":
+                pin, signal = words[1], True
+            elif pin and len(words) >= 2 and words[0] == "USE" and words[1].rstrip(";") in ("POWER", "GROUND"):
+                signal = False
+            elif pin and signal and len(words) >= 5 and words[0] == "RECT":
+                spans.append((float(words[1]), float(words[3])))
+            elif pin and words[:2] == ["END", pin]:
+                pin = None
+            elif macro and words[:2] == ["END", macro]:
+                edge = None
+                if spans and width is not None:
+                    if all(high <= 0.1 for low, high in spans):
+                        edge = "west"
+                    elif all(low >= width - 0.1 for low, high in spans):
+                        edge = "east"
+                edges[macro] = edge
+                macro = None
+    return edges
+
+
+def facing_pairs(check, design, macros, boxes, dbu):
+    """Facing pairs: an R180 macro with its pins east, across a channel from
+    an MX macro with its pins west, and a soft blockage in the channel."""
+    pairs = []
+    for left, left_item in macros.items():
+        if left_item["orient"] != "S":
+            continue
+        lbox = boxes[left]
+        partners = [right for right, item in macros.items() if item["orient"] == "FS"
+                    and item["master"] == left_item["master"] and abs(boxes[right][1] - lbox[1]) < 0.6
+                    and 0 < boxes[right][0] - lbox[2] < 40]
+        check(len(partners) == 1, f"{left} faces one mirrored macro across a channel")
+        if len(partners) != 1:
+            continue
+        rbox = boxes[partners[0]]
+        covered = [item for item in design["blockages"] if item["soft"]
+                   and item["rect"][0] / dbu >= lbox[2] - 0.01 and item["rect"][2] / dbu <= rbox[0] + 0.01
+                   and item["rect"][1] / dbu <= lbox[1] + 0.01 and item["rect"][3] / dbu >= lbox[3] - 0.01]
+        check(bool(covered), f"soft blockage in the channel of {left} and {partners[0]}")
+        pairs.append((left, partners[0]))
+    return pairs
+
+
+def bank_index(name):
+    match = re.search(r"\.g_bank\[(\d+)\]\.", name)
+    return int(match.group(1)) if match else None
+
+
+def a0_macros(check, settings, design, macros, masters, box, core):
+    """A0's macro rules, which B1 to E0 keep: the north row of sixteen, with
+    the history pair under the accumulators."""
+    dbu = design["dbu"]
+    check(len(masters["fakeram_256x64"]) == 8 and len(masters["fakeram_256x128"]) == 8
+          and len(masters[HISTORY]) == 2, f"macros: {dict((key, len(value)) for key, value in masters.items())}")
+    halo = float(settings["NBU_MACRO_HALO"]) * dbu
+    thin = [name for name, item in macros.items() if not item["halo"] or min(item["halo"]) < halo - 1]
+    check(not thin, f"every macro has a halo of {settings['NBU_MACRO_HALO']} um ({len(thin)} lack it)")
+    turned = [name for name, item in macros.items() if item["orient"] not in ("S", "FS")]
+    check(not turned, f"every macro is flipped so that clk is at the south end of its pin edge "
+          f"({', '.join(turned) or 'all R180 or MX'})")
+    north = [box(macros[name]) for master in NORTH_ROW for name in masters[master]]
+    check(len(north) == 16 and all(item[3] <= core[3] and item[1] >= core[3] - 84.0 - 2.5 for item in north),
+          "16 macros stand in the north row, 84 um deep under the core's top")
+    west = max(item[2] for item in map(box, (macros[name] for name in masters["fakeram_256x64"])))
+    east = min(item[0] for item in map(box, (macros[name] for name in masters["fakeram_256x128"])))
+    check(west < east, "row buffer and gamma store lie west of the accumulators")
+    accumulators = [box(macros[name]) for name in masters["fakeram_256x128"]]
+    for name in masters[HISTORY]:
+        item = box(macros[name])
+        # placement rows and M4 tracks meet every 2.16 um, which bounds the gap
+        below = [other for other in accumulators if 0 <= other[1] - item[3] < 2.17
+                 and other[0] < item[2] and item[0] < other[2]]
+        check(bool(below), f"{name} abuts the south edge of the accumulator row")
+
+    boxes = {name: box(item) for name, item in macros.items()}
+    channels = len(facing_pairs(check, design, macros, boxes, dbu))
+    check(channels == 9, f"{channels} facing pairs (four of the row buffer and gamma store "
+          f"in two rows, four of the accumulators, one of the history)")
+
+
+def f0_macros(check, settings, design, macros, masters, box, core, pin_edges):
+    """F0's macro rules: E0's north-west columns of row buffer and gamma
+    store, the four 256x256 as two facing pairs flush with the east core
+    edge, each with its pin edges towards its channel, and the history pair
+    under the back between the two pairs, clear of both channel mouths."""
+    dbu = design["dbu"]
+    counts = {key: len(value) for key, value in masters.items()}
+    check(counts == F0_MACROS, f"macros: {counts}" + ("" if counts == F0_MACROS else f", F0's {F0_MACROS} wanted"))
+    halo = float(settings["NBU_MACRO_HALO"]) * dbu
+    thin = [name for name, item in macros.items() if not item["halo"] or min(item["halo"]) < halo - 1]
+    check(not thin, f"every macro has a halo of {settings['NBU_MACRO_HALO']} um ({len(thin)} lack it)")
+    turned = [name for name, item in macros.items() if item["orient"] not in ("S", "FS")]
+    check(not turned, f"every macro is flipped so that clk is at the south end of its pin edge "
+          f"({', '.join(turned) or 'all R180 or MX'})")
+    boxes = {name: box(item) for name, item in macros.items()}
+    columns = masters["fakeram_256x64"]
+    accumulators = sorted(masters[F0_ACCUMULATOR], key=lambda name: boxes[name][0])
+    north = [boxes[name] for name in columns + accumulators]
+    check(len(north) == 12 and all(item[3] <= core[3] and item[1] >= core[3] - 84.0 - 2.5 for item in north),
+          "12 macros stand in the north row, 84 um deep under the core's top")
+
+    # north-west columns as E0's: each gamma bank over the row buffer bank
+    # of its index, the first column from the west core edge
+    gamma = {bank_index(name): name for name in columns if name.startswith("u_gamma_buf.")}
+    rows = {bank_index(name): name for name in columns if name.startswith("u_row_buf.")}
+    stacked = sorted(gamma) == sorted(rows) == [0, 1, 2, 3] and all(
+        abs(boxes[gamma[bank]][0] - boxes[rows[bank]][0]) < 0.001
+        and macros[gamma[bank]]["orient"] == macros[rows[bank]]["orient"]
+        and 0 <= boxes[gamma[bank]][1] - boxes[rows[bank]][3] < 2.17 for bank in range(4))
+    west_edge = min((boxes[name][0] for name in columns), default=float("nan"))
+    check(stacked and abs(west_edge - core[0]) < 0.001,
+          f"row buffer and gamma store in two columns from the west core edge (x = {west_edge:.3f} um), "
+          f"each gamma bank over its row buffer bank")
+    west = max((boxes[name][2] for name in columns), default=float("nan"))
+    east = min((boxes[name][0] for name in accumulators), default=float("nan"))
+    check(west < east, "row buffer and gamma store lie west of the accumulators")
+
+    # accumulators flush with the east core edge
+    east_edge = max((boxes[name][2] for name in accumulators), default=float("nan"))
+    check(0 <= core[2] - east_edge < SITE_WIDTH,
+          f"the accumulators end at x = {east_edge:.3f} um, within a site of the east core edge at {core[2]:.3f} um")
+
+    pairs = facing_pairs(check, design, macros, boxes, dbu)
+    check(len(pairs) == 7, f"{len(pairs)} facing pairs (four of the row buffer and gamma store in two rows, "
+          f"two of the accumulators, one of the history)")
+
+    # the accumulators' pairs: channel width and pin edges into the channel
+    sides = {"S": {"west": "east", "east": "west"}, "FS": {"west": "west", "east": "east"}}
+
+    def pin_side(name):
+        return sides[macros[name]["orient"]].get(pin_edges.get(macros[name]["master"]))
+
+    width = float(settings["NBU_ACC_CHANNEL"])
+    accumulator_pairs = sorted(((left, right) for left, right in pairs if macros[left]["master"] == F0_ACCUMULATOR),
+                               key=lambda pair: boxes[pair[0]][0])
+    channels = []
+    for left, right in accumulator_pairs:
+        channel = (boxes[left][2], boxes[right][0])
+        channels.append(channel)
+        gap = channel[1] - channel[0]
+        check(width - 0.001 <= gap < width + SITE_WIDTH and pin_side(left) == "east" and pin_side(right) == "west",
+              f"{left} (pins {pin_side(left)}) and {right} (pins {pin_side(right)}) face a channel of {gap:.3f} um "
+              f"at x = {channel[0]:.2f} to {channel[1]:.2f} um, NBU_ACC_CHANNEL {width:g} um")
+    paired = sorted(name for pair in accumulator_pairs for name in pair) == sorted(accumulators)
+    back = None
+    if len(accumulator_pairs) == 2 and paired:
+        back = (boxes[accumulator_pairs[0][1]][2], boxes[accumulator_pairs[1][0]][0])
+    check(back is not None and 0 <= back[1] - back[0] < float(settings["NBU_MACRO_HALO"]),
+          "the four accumulators form two facing pairs back to back"
+          + (f", {back[1] - back[0]:.3f} um apart at x = {back[0]:.2f} um" if back else ""))
+
+    # history pair against the south edge of the accumulator row, centred
+    # under the back and clear of both channel mouths with its halo
+    accumulator_boxes = [boxes[name] for name in accumulators]
+    for name in masters[HISTORY]:
+        item = boxes[name]
+        # placement rows and M4 tracks meet every 2.16 um, which bounds the gap
+        below = [other for other in accumulator_boxes if 0 <= other[1] - item[3] < 2.17
+                 and other[0] < item[2] and item[0] < other[2]]
+        check(bool(below), f"{name} abuts the south edge of the accumulator row")
+    history = [boxes[name] for name in masters[HISTORY]]
+    if history and back:
+        low, high = min(item[0] for item in history), max(item[2] for item in history)
+        centre, middle = (low + high) / 2, (back[0] + back[1]) / 2
+        margin = float(settings["NBU_MACRO_HALO"])
+        clear = all(high + margin <= start or low - margin >= end for start, end in channels)
+        check(abs(centre - middle) <= 0.5 and clear,
+              f"the history pair (x = {low:.2f} to {high:.2f} um) is centred under the accumulators' back at "
+              f"{middle:.2f} um ({centre - middle:+.2f} um) and, with its halo, clear of the channel mouths at "
+              + " and ".join(f"{start:.2f} to {end:.2f} um" for start, end in channels))
+    else:
+        check(False, "the history pair is centred under the accumulators' back (no history pair or no back)")
+
+
 def range_of(text):
     low, high = (float(value) for value in text.split(","))
     return (low, high)
@@ -147,6 +346,9 @@ def main():
     parser.add_argument("--aspect", type=range_of, default=ASPECT, help="least and most core aspect, as MIN,MAX")
     parser.add_argument("--die-max", type=float, help="most die area in um2")
     parser.add_argument("--targets", default="54%,1.6", help="the utilization and aspect targets, as text")
+    parser.add_argument("--memories", choices=("a0", "f0"), default="a0",
+                        help="the macro rules: a0, A0's row, which B1 to E0 keep (the default), or f0, F0's "
+                        "north-west columns, 256x256 pairs and history pair")
     arguments = parser.parse_args()
     utilization_target, aspect_target = arguments.targets.split(",")
 
@@ -197,50 +399,10 @@ def main():
     masters = defaultdict(list)
     for name, item in macros.items():
         masters[item["master"]].append(name)
-    check(len(masters["fakeram_256x64"]) == 8 and len(masters["fakeram_256x128"]) == 8
-          and len(masters[HISTORY]) == 2, f"macros: {dict((key, len(value)) for key, value in masters.items())}")
-    halo = float(settings["NBU_MACRO_HALO"]) * dbu
-    thin = [name for name, item in macros.items() if not item["halo"] or min(item["halo"]) < halo - 1]
-    check(not thin, f"every macro has a halo of {settings['NBU_MACRO_HALO']} um ({len(thin)} lack it)")
-    turned = [name for name, item in macros.items() if item["orient"] not in ("S", "FS")]
-    check(not turned, f"every macro is flipped so that clk is at the south end of its pin edge "
-          f"({', '.join(turned) or 'all R180 or MX'})")
-    north = [box(macros[name]) for master in NORTH_ROW for name in masters[master]]
-    check(len(north) == 16 and all(item[3] <= core[3] and item[1] >= core[3] - 84.0 - 2.5 for item in north),
-          "16 macros stand in the north row, 84 um deep under the core's top")
-    west = max(item[2] for item in map(box, (macros[name] for name in masters["fakeram_256x64"])))
-    east = min(item[0] for item in map(box, (macros[name] for name in masters["fakeram_256x128"])))
-    check(west < east, "row buffer and gamma store lie west of the accumulators")
-    accumulators = [box(macros[name]) for name in masters["fakeram_256x128"]]
-    for name in masters[HISTORY]:
-        item = box(macros[name])
-        # placement rows and M4 tracks meet every 2.16 um, which bounds the gap
-        below = [other for other in accumulators if 0 <= other[1] - item[3] < 2.17
-                 and other[0] < item[2] and item[0] < other[2]]
-        check(bool(below), f"{name} abuts the south edge of the accumulator row")
-
-    # facing pairs: an R180 macro with its pins east, across a channel from
-    # an MX macro with its pins west, and a soft blockage in the channel
-    boxes = {name: box(item) for name, item in macros.items()}
-    channels = 0
-    for left, left_item in macros.items():
-        if left_item["orient"] != "S":
-            continue
-        lbox = boxes[left]
-        partners = [right for right, item in macros.items() if item["orient"] == "FS"
-                    and item["master"] == left_item["master"] and abs(boxes[right][1] - lbox[1]) < 0.6
-                    and 0 < boxes[right][0] - lbox[2] < 40]
-        check(len(partners) == 1, f"{left} faces one mirrored macro across a channel")
-        if len(partners) != 1:
-            continue
-        rbox = boxes[partners[0]]
-        covered = [item for item in design["blockages"] if item["soft"]
-                   and item["rect"][0] / dbu >= lbox[2] - 0.01 and item["rect"][2] / dbu <= rbox[0] + 0.01
-                   and item["rect"][1] / dbu <= lbox[1] + 0.01 and item["rect"][3] / dbu >= lbox[3] - 0.01]
-        check(bool(covered), f"soft blockage in the channel of {left} and {partners[0]}")
-        channels += 1
-    check(channels == 9, f"{channels} facing pairs (four of the row buffer and gamma store "
-          f"in two rows, four of the accumulators, one of the history)")
+    if arguments.memories == "f0":
+        f0_macros(check, settings, design, macros, masters, box, core, read_lef_pin_edges(lefs))
+    else:
+        a0_macros(check, settings, design, macros, masters, box, core)
 
     # pins by edge
     for prefix, edge in PIN_EDGES:

@@ -14,15 +14,20 @@ proc fail {message} {
     incr ::failures
 }
 
-# macros
+# macros: A0's 18, which B1 to E0 keep, or F0's 14 where the level's
+# Liberty files name F0's 256x256
+set expected 18
+if {[info exists ::env(LIB_FILES)] && [lsearch -glob $::env(LIB_FILES) */fakeram7_256x256.lib] >= 0} {
+    set expected 14
+}
 set macros {}
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] isBlock]} {
         lappend macros $inst
     }
 }
-if {[llength $macros] != 18} {
-    fail "[llength $macros] macros, 18 expected"
+if {[llength $macros] != $expected} {
+    fail "[llength $macros] macros, $expected expected"
 }
 foreach inst $macros {
     set name [$inst getName]

@@ -1,7 +1,12 @@
 #!/usr/bin/env python3
 """Insertion delay and skew of clk and clk_ctl over every register and
 macro clock pin of a routed DEF, at the slow and the fast corner, with
-extracted parasitics."""
+extracted parasitics.
+
+usage: clock_tree_report.py [--def DEF] [--spef SPEF] [--out DIR] [--reference MEANS]
+                            [--mean-window PS] [--macro-lead MIN_PS] [--memories a0|f0] [--sdc FUNC.sdc]
+                            [--estimate]
+"""
 
 import argparse
 import glob
@@ -22,6 +27,10 @@ MACROS = ("fakeram_256x64", "fakeram_256x128", "fakeram7_256x32")
 INSERTION_LIMIT_PS = {"clk": 350.0, "clk_ctl": 420.0}
 SKEW_LIMIT_PS = 80.0
 MACRO_PINS = 18
+# memory cells and clock pins: A0's, which B1 to E0 keep, or F0's with the
+# four 256x256 in place of the eight 256x128
+MEMORY_SETS = {"a0": (MACROS, MACRO_PINS),
+               "f0": (("fakeram_256x64", "fakeram7_256x256", "fakeram7_256x32"), 14)}
 CORNERS = {"slow": "SS", "fast": "FF"}
 
 
@@ -29,7 +38,7 @@ class Failure(Exception):
     pass
 
 
-def corner_libraries(process):
+def corner_libraries(process, macros=MACROS):
     """One Liberty file for each cell group and threshold flavour at the
     corner, the newest where the kit has two. The memories have one view."""
     files = []
@@ -39,18 +48,23 @@ def corner_libraries(process):
             if not found:
                 raise Failure(f"no {group} {flavour} Liberty at {process}")
             files.append(found[-1])
-    return files + [os.path.join(LIB_DIR, f"{macro}.lib") for macro in MACROS]
+    return files + [os.path.join(LIB_DIR, f"{macro}.lib") for macro in macros]
 
 
-def run_corner(def_file, corner, folder, spef, estimate, lead=False):
+def run_corner(def_file, corner, folder, spef, estimate, lead=False, macros=MACROS, sdc=None):
     sinks = os.path.join(folder, f"sinks_{corner}.tsv")
     if os.path.exists(sinks):
         os.remove(sinks)
+    lef_names = [name for name in LEF_NAMES if not name.startswith("fakeram")] + [f"{macro}.lef" for macro in macros]
     env = dict(os.environ, ROUTED_DEF=def_file, SPEF=spef, SINKS_OUT=sinks, PLATFORM_DIR=PLATFORM,
-               LEF_FILES=" ".join(os.path.join(PLATFORM, "lef", name) for name in LEF_NAMES),
-               LIB_FILES=" ".join(corner_libraries(CORNERS[corner])))
+               LEF_FILES=" ".join(os.path.join(PLATFORM, "lef", name) for name in lef_names),
+               LIB_FILES=" ".join(corner_libraries(CORNERS[corner], macros)))
     if estimate:
         env["ESTIMATE"] = "1"
+    if sdc:
+        env["CLOCK_SDC"] = sdc
+    else:
+        env.pop("CLOCK_SDC", None)
     launchers = os.path.join(folder, f"launchers_{corner}.tsv")
     if lead:
         env["LAUNCHERS_OUT"] = launchers
@@ -152,14 +166,14 @@ def judge_leads(corner, sinks, launchers, minimum):
     return lines, faults, leads
 
 
-def judge(corner, summaries, sinks):
+def judge(corner, summaries, sinks, macro_pins=MACRO_PINS):
     lines = []
     faults = []
     means = {}
     origin = {clock: source for clock, (source, earliest, latest) in summaries.items()}
     macros = sum(kind == "macro" for kind, *rest in sinks)
-    if macros != MACRO_PINS:
-        faults.append(f"{corner}: {macros} macro clock pins, {MACRO_PINS} expected")
+    if macros != macro_pins:
+        faults.append(f"{corner}: {macros} macro clock pins, {macro_pins} expected")
     unclocked = [pin for kind, pin, clocks, late, early in sinks if clocks not in INSERTION_LIMIT_PS]
     if unclocked:
         faults.append(f"{corner}: {len(unclocked)} sinks are not reached by exactly one of clk and clk_ctl, "
@@ -227,9 +241,13 @@ def main():
     parser.add_argument("--mean-window", type=float, default=30.0, help="ps")
     parser.add_argument("--macro-lead", type=float, metavar="MIN_PS",
                         help="also fail where a memory clock pin leads its earliest launching register by less")
+    parser.add_argument("--memories", choices=sorted(MEMORY_SETS), default="a0",
+                        help="memory cells and count of clock pins: a0 for A0 to E0 (the default), f0 for F0")
+    parser.add_argument("--sdc", help="the functional constraints, if not constraints/func.sdc (F0's own)")
     parser.add_argument("--estimate", action="store_true",
                         help="placement parasitics instead, for a design without routing; never passes")
     arguments = parser.parse_args()
+    macros, macro_pins = MEMORY_SETS[arguments.memories]
     os.makedirs(arguments.out, exist_ok=True)
 
     spef = arguments.spef or os.path.join(arguments.out, "nbu.spef")
@@ -238,6 +256,8 @@ def main():
             raise Failure("no such file")
         if arguments.spef and not os.path.isfile(arguments.spef):
             raise Failure(f"no SPEF {arguments.spef}")
+        if arguments.sdc and not os.path.isfile(arguments.sdc):
+            raise Failure(f"no constraints {arguments.sdc}")
         if not arguments.spef and os.path.exists(spef):
             os.remove(spef)
         # both corners read one copy, in case the flow rewrites the DEF meanwhile
@@ -250,8 +270,9 @@ def main():
         leads = []
         lead = arguments.macro_lead is not None
         for corner in CORNERS:
-            summaries, sinks, launchers = run_corner(routed, corner, arguments.out, spef, arguments.estimate, lead)
-            lines, corner_faults, corner_means = judge(corner, summaries, sinks)
+            summaries, sinks, launchers = run_corner(routed, corner, arguments.out, spef, arguments.estimate, lead,
+                                                     macros, arguments.sdc)
+            lines, corner_faults, corner_means = judge(corner, summaries, sinks, macro_pins)
             report += lines
             faults += corner_faults
             if lead:

@@ -6,7 +6,8 @@ foreach lib $::env(LIB_FILES) {
     read_liberty $lib
 }
 read_def $::env(ROUTED_DEF)
-read_sdc constraints/func.sdc
+# a level with constraints of its own (F0) names them in CLOCK_SDC
+read_sdc [expr {[info exists ::env(CLOCK_SDC)] ? $::env(CLOCK_SDC) : "constraints/func.sdc"}]
 unset_timing_derate
 set_propagated_clock [all_clocks]
 

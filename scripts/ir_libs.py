@@ -7,7 +7,10 @@ import argparse
 import os
 import re
 
-MACRO_POWER_UW = {"fakeram_256x128": 6000.0, "fakeram_256x64": 3500.0, "fakeram7_256x32": 2000.0}
+# The requirements give no figure for F0's 256x256; the specification gives
+# it twice the 256x128's.
+MACRO_POWER_UW = {"fakeram_256x128": 6000.0, "fakeram_256x64": 3500.0, "fakeram7_256x32": 2000.0,
+                  "fakeram7_256x256": 12000.0}
 
 
 def strip_groups(text, name):
@@ -36,6 +39,8 @@ def main():
     os.makedirs(arguments.out, exist_ok=True)
     for path in arguments.libs:
         macro = os.path.splitext(os.path.basename(path))[0]
+        if macro not in MACRO_POWER_UW:
+            raise SystemExit(f"{path}: no power figure for {macro}")
         text = open(path).read()
         if 'leakage_power_unit : "1uW"' not in text:
             raise SystemExit(f"{path}: leakage unit is not 1uW")

@@ -1,7 +1,11 @@
 #!/usr/bin/env python3
 """Run the bench's workload on a layout's netlist and check that every SRAM
 macro sees a rising clock edge in exactly the cycles in which its ce_in is
-high."""
+high.
+
+usage: macro_clock_count.py [--def DEF | --netlist NETLIST] [--out DIR] [--timeout S] [--memories a0|f0]
+                            [--models DIR]
+"""
 
 import argparse
 import os
@@ -9,11 +13,13 @@ import re
 import sys
 import time
 
-from scan_shift import Failure, cell_models, run, write_netlist
+from scan_shift import MEMORY_SETS, Failure, cell_models, project_models, run, write_netlist
 
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 MACROS = ("fakeram_256x64", "fakeram_256x128", "fakeram7_256x32")
 MACRO_COUNT = 18
+# F0 has four 256x256 in place of the eight 256x128
+MACRO_COUNTS = {"a0": MACRO_COUNT, "f0": 14}
 BENCH = "tb/nbu_tb.sv"
 PROBE = "scripts/macro_clock_probe.sv"
 RUN = ("+test=workload", "+period_ns=1")
@@ -128,7 +134,7 @@ def instance_pins(statement):
     return Macro(cell, name.lstrip("\\"), pins)
 
 
-def read_macros(text):
+def read_macros(text, cells=MACROS):
     """The macros of module nbu and the place of its endmodule."""
     tokens = list(lexemes(text))
     macros = []
@@ -137,7 +143,7 @@ def read_macros(text):
     mentions = 0
     for statement in statements(tokens):
         words = [text for kind, text, begin, end in statement if kind == "word"]
-        mentions += sum(word in MACROS for word in words)
+        mentions += sum(word in cells for word in words)
         first = statement[0][1]
         if module is None:
             if first == "module" and len(statement) > 1 and statement[1][1] == "nbu":
@@ -153,18 +159,18 @@ def read_macros(text):
             return macros, statement[0][2]
         if first == "input" and "clk" in [text for kind, text, begin, end in statement]:
             clock_port = True
-        if statement[0][0] == "word" and first in MACROS:
+        if statement[0][0] == "word" and first in cells:
             macros.append(instance(statement))
     raise Failure("no module nbu, or it does not end")
 
 
-def probe_copy(netlist_file, copy_file):
+def probe_copy(netlist_file, copy_file, cells=MACROS, count=MACRO_COUNT):
     text = open(netlist_file).read()
     if re.search(r"\bmacro_clock_probe", text):
         raise Failure("the netlist already holds a macro_clock_probe")
-    macros, end = read_macros(text)
-    if len(macros) != MACRO_COUNT:
-        raise Failure(f"{len(macros)} macros found, {MACRO_COUNT} expected")
+    macros, end = read_macros(text, cells)
+    if len(macros) != count:
+        raise Failure(f"{len(macros)} macros found, {count} expected")
     names = [macro.name for macro in macros]
     if len(set(names)) != len(names):
         raise Failure("two macros of one name")
@@ -254,24 +260,34 @@ def main():
     source.add_argument("--netlist", help="flat netlist of nbu")
     parser.add_argument("--out", default="build/own/macro_clock")
     parser.add_argument("--timeout", type=int, default=3600, help="seconds for the workload run")
+    parser.add_argument("--memories", choices=sorted(MEMORY_SETS), default="a0",
+                        help="memory cells and count: a0 for A0 to E0 (the default), f0 for F0")
+    parser.add_argument("--models", help="folder of the memory and clock gate models, if not tb/models "
+                        "(a level's own copy of the bench, such as build/f0/src/tb/models)")
     arguments = parser.parse_args()
 
     # the bench reads its cases from tests/cases below the current folder
     out = os.path.abspath(arguments.out)
     netlist_file = arguments.netlist and os.path.abspath(arguments.netlist)
     def_file = os.path.abspath(arguments.def_file)
+    models_folder = arguments.models and os.path.abspath(arguments.models)
+    cells = MEMORY_SETS[arguments.memories]
     os.chdir(ROOT)
     os.makedirs(out, exist_ok=True)
     name = arguments.netlist or arguments.def_file
     try:
         if not netlist_file:
             netlist_file = os.path.join(out, "nbu.v")
-            write_netlist(def_file, netlist_file, os.path.join(out, "netlist.log"))
+            write_netlist(def_file, netlist_file, os.path.join(out, "netlist.log"), arguments.memories)
         if not os.path.isfile(netlist_file):
             raise Failure(f"no netlist {netlist_file}")
         copy_file = os.path.join(out, "nbu_probed.v")
-        macros = probe_copy(netlist_file, copy_file)
-        models = cell_models(os.path.join(out, "cells"))
+        macros = probe_copy(netlist_file, copy_file, cells, MACRO_COUNTS[arguments.memories])
+        if arguments.memories == "a0" and not models_folder:
+            models = cell_models(os.path.join(out, "cells"))
+        else:
+            models = cell_models(os.path.join(out, "cells"),
+                                 project_models(arguments.memories, models_folder or "tb/models"))
         log, built, ran = simulate(copy_file, models, out, arguments.timeout)
         counts, bench_cycles = read_counts(log, len(macros))
     except Failure as failure:

@@ -9,11 +9,16 @@ OWN_DB ?= build/flow/6_final.odb
 # the flow settings that give the planned outline, and a level's own bounds
 OWN_CONFIG ?= flow/config.mk
 OWN_OUTLINE ?=
+# a level with memories of its own (F0): their set, whose models the scripts
+# take from the copy's bench, and the constraints that time its clock tree
+OWN_MEMORIES ?=
+OWN_CLOCK_SDC ?=
+OWN_MEMORY_OPTIONS = $(if $(OWN_MEMORIES),--memories $(OWN_MEMORIES) --models $(OWN_SOURCE)/tb/models)
 OWN_CHECKS := own-gating own-sram-access own-scan-shift own-xcheck own-clock-tree own-slvt-share own-spares own-outline \
 	own-router-drc
 
 .PHONY: own-checks own-checks-b1 own-checks-c0 own-checks-d0 own-checks-e0 router-drc-bad own-adder own-row-reduce own-stream-out \
-	own-macro-clock macro-clock-bad $(OWN_CHECKS)
+	own-macro-clock macro-clock-bad $(OWN_CHECKS) own-checks-f0 own-f0-accumulator macro-clock-bad-f0 floorplan-f0-bad
 
 own-checks:
 	@failed=0; for check in $(OWN_CHECKS); do \
@@ -104,6 +109,75 @@ own-checks-e0: e0-source
 	echo "own checks of E0: $$failed of $(words $(OWN_CHECKS) $(OWN_CHECKS_E0_MORE)) failed"; \
 	[ $$failed -eq 0 ]
 
+# F0: E0's scripts on F0's copy and layout, with F0's memories and the
+# models of its copy, E0's means as the reference of its insertion at both
+# corners (the top's tree was balanced on them), each memory's lead over its
+# launching registers, F0's outline, its die and pins against E0's, the
+# adder, row reduction and accumulator tests on its copy, and the count of
+# each of its 14 memories' clock edges on the final netlist. The stream
+# lockstep test is left out as for D0.
+OWN_CHECKS_F0_MORE := f0-pins own-adder own-row-reduce own-f0-accumulator own-macro-clock
+E0_CLOCK_MEANS := build/own-f0/reference/means.txt
+
+own-checks-f0: f0-source f0-sdc
+	@failed=0; for check in $(OWN_CHECKS); do \
+		$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $$check OWN_DEF=$(F0)/flow/final.def \
+			OWN_PLACED_DEF=$(F0)/flow/3_5_place_dp.def OWN_DIR=build/own-f0 OWN_SOURCE=$(F0)/src \
+			OWN_DB=$(F0)/flow/6_final.odb OWN_CLOCK_REFERENCE=$(E0_CLOCK_MEANS) OWN_MACRO_LEAD=0 \
+			OWN_CONFIG=flow/f0_config.mk OWN_OUTLINE="$(F0_OUTLINE)" OWN_MEMORIES=f0 \
+			OWN_CLOCK_SDC=$(F0_SDC)/func.sdc || failed=$$((failed + 1)); \
+	done; \
+	for check in $(OWN_CHECKS_F0_MORE); do \
+		$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $$check OWN_DIR=build/own-f0 \
+			OWN_SOURCE=$(F0)/src OWN_DEF=$(F0)/flow/final.def OWN_MEMORIES=f0 || failed=$$((failed + 1)); \
+	done; \
+	echo "own checks of F0: $$failed of $(words $(OWN_CHECKS) $(OWN_CHECKS_F0_MORE)) failed"; \
+	[ $$failed -eq 0 ]
+
+# E0's means, from a run of its own on E0's routed layout
+$(E0_CLOCK_MEANS): $(E0)/flow/final.def
+	python3 scripts/clock_tree_report.py --def $(E0)/flow/final.def --out $(@D)
+
+own-f0-accumulator:
+	@bash tests/f0_accumulator/run.sh --source $(OWN_SOURCE) --build $(OWN_DIR)/f0_accumulator
+
+# bad inputs of F0's pin check against E0: a south pin one track east and
+# the die one row taller, each in a copy of F0's DEF, must fail; F0's DEF
+# itself, and a copy with a memory one site east, must pass, since the
+# memories are not compared
+F0_PIN_BAD := build/own-bad/pin_die_f0
+
+f0-pins-bad:
+	@mkdir -p $(F0_PIN_BAD)
+	@for file in $(E0_PIN_BASE) $(F0_PIN_DEF); do \
+		[ -f $$file ] || { echo "f0-pins-bad: FAIL cannot run, no DEF $$file"; exit 1; }; done
+	@failed=0; for case in "self 0 PASS" "macro_move 0 PASS" \
+		"pin_track 1 FAIL 1 difference from the base .die 0, pins 1, macros not compared.$$" \
+		"die_row 1 FAIL 1 difference from the base .die 1, pins 0, macros not compared.$$"; do \
+		read -r name want pattern <<< "$$case"; \
+		if [ $$name = self ]; then candidate=$(F0_PIN_DEF); else \
+			candidate=$(F0_PIN_BAD)/$$name.def; \
+			awk -f tests/cases/pin_die/$$name.awk $(F0_PIN_DEF) > $$candidate; \
+			if cmp -s $(F0_PIN_DEF) $$candidate; then \
+				echo "MISS $$name: the recipe changed nothing"; failed=$$((failed + 1)); continue; fi; \
+		fi; \
+		python3 scripts/pin_die_check.py --base $(E0_PIN_BASE) --candidate $$candidate --no-macros \
+			--report $(F0_PIN_BAD)/$$name.rpt > $(F0_PIN_BAD)/$$name.log 2>&1; status=$$?; \
+		verdict=$$(tail -1 $(F0_PIN_BAD)/$$name.log); \
+		if [ $$status -eq $$want ] && echo "$$verdict" | grep -Eq "^PIN DIE CHECK: $$pattern"; then \
+			echo "ok   $$name: exit $$status, $$verdict"; \
+		else echo "MISS $$name: exit $$status, expected $$want: $$verdict"; failed=$$((failed + 1)); fi; \
+	done; \
+	if [ $$failed -eq 0 ]; then echo "f0-pins-bad: PASS, the moved pin and the changed die each failed against E0"; \
+	else echo "f0-pins-bad: MISS, $$failed cases did not behave"; false; fi
+
+# bad inputs of the floorplan check's F0 rules: the history pair at E0's
+# place, on a channel mouth, and one 256x256 upright, each in a copy of F0's
+# placed DEF
+floorplan-f0-bad:
+	@bash tests/cases/floorplan_f0/run.sh --def $(F0)/flow/3_5_place_dp.def --netlist $(F0)/synth/nbu.v \
+		--outline "$(F0_OUTLINE)" --out build/own-bad/floorplan_f0
+
 $(A0_CLOCK_MEANS_D0): build/flow/final.def
 	python3 scripts/clock_tree_report.py --def build/flow/final.def --out $(@D)
 
@@ -125,7 +199,7 @@ own-stream-out:
 # workload, on the netlist of the routed layout
 own-macro-clock:
 	@python3 scripts/macro_clock_count.py $(if $(OWN_NETLIST),--netlist $(OWN_NETLIST),--def $(OWN_DEF)) \
-		--out $(OWN_DIR)/macro_clock
+		--out $(OWN_DIR)/macro_clock $(OWN_MEMORY_OPTIONS)
 
 # its bad input: one memory of the routed D0 wired past its gate
 macro-clock-bad:
@@ -138,6 +212,21 @@ macro-clock-bad:
 		echo "macro-clock-bad: PASS, the memory wired past its gate was seen"; \
 	else echo "macro-clock-bad: MISS, the memory wired past its gate was not seen"; false; fi
 
+# its F0 variant: one memory of F0's final netlist wired past its gate
+F0_MACRO_CLOCK_NETLIST ?= $(F0)/flow/6_final.v
+
+macro-clock-bad-f0:
+	@mkdir -p build/own-bad/macro_clock_f0
+	@python3 tests/cases/macro_clock/past_gate.py --memories f0 $(F0_MACRO_CLOCK_NETLIST) \
+		build/own-bad/macro_clock_f0/past_gate.v
+	@$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) own-macro-clock \
+		OWN_NETLIST=build/own-bad/macro_clock_f0/past_gate.v OWN_DIR=build/own-bad/f0 OWN_MEMORIES=f0 \
+		OWN_SOURCE=$(F0)/src > build/own-bad/macro_clock_f0.log 2>&1; \
+	grep '^macro clock count:' build/own-bad/macro_clock_f0.log || tail -1 build/own-bad/macro_clock_f0.log; \
+	if grep -q '^macro clock count: FAIL .* 1 of 14 macros clocked in cycles without ce_in' build/own-bad/macro_clock_f0.log; then \
+		echo "macro-clock-bad-f0: PASS, the memory wired past its gate was seen"; \
+	else echo "macro-clock-bad-f0: MISS, the memory wired past its gate was not seen"; false; fi
+
 own-gating:
 	@bash tests/gating/run.sh --build $(OWN_DIR)/gating --source $(OWN_SOURCE)
 
@@ -145,15 +234,16 @@ own-sram-access:
 	@bash tests/sram_access/run.sh --build $(OWN_DIR)/sram_access --source $(OWN_SOURCE)
 
 own-scan-shift:
-	@python3 scripts/scan_shift.py --def $(OWN_DEF) --out $(OWN_DIR)/scan
+	@python3 scripts/scan_shift.py --def $(OWN_DEF) --out $(OWN_DIR)/scan $(OWN_MEMORY_OPTIONS)
 
 own-xcheck:
-	@bash tools/xcheck.sh $(OWN_DEF) $(OWN_DIR)/xcheck
+	@bash tools/xcheck.sh $(OWN_DEF) $(OWN_DIR)/xcheck $(OWN_MEMORY_OPTIONS)
 
 own-clock-tree: $(OWN_CLOCK_REFERENCE)
 	@python3 scripts/clock_tree_report.py --def $(OWN_DEF) --out $(OWN_DIR)/clock \
 		$(if $(OWN_CLOCK_REFERENCE),--reference $(OWN_CLOCK_REFERENCE)) \
-		$(if $(OWN_MACRO_LEAD),--macro-lead $(OWN_MACRO_LEAD))
+		$(if $(OWN_MACRO_LEAD),--macro-lead $(OWN_MACRO_LEAD)) \
+		$(if $(OWN_MEMORIES),--memories $(OWN_MEMORIES)) $(if $(OWN_CLOCK_SDC),--sdc $(OWN_CLOCK_SDC))
 
 own-slvt-share:
 	@python3 scripts/slvt_share.py --def $(OWN_DEF)

@@ -1,5 +1,8 @@
 #!/usr/bin/env python3
-"""usage: pin_die_check.py --base A0.def --candidate C0.def [--report FILE]"""
+"""usage: pin_die_check.py --base A0.def --candidate C0.def [--no-macros] [--report FILE]
+
+--no-macros compares the die and pins alone, for a level whose memories are
+not the base's (F0 against E0)."""
 
 import argparse
 import os
@@ -290,7 +293,7 @@ def compare_pin(name, base, candidate):
     return differences
 
 
-def compare(base, candidate):
+def compare(base, candidate, macros=True):
     groups = {"die": [], "pins": [], "macros": []}
 
     # units and die
@@ -309,7 +312,7 @@ def compare(base, candidate):
         groups["pins"].extend(compare_pin(name, base["pins"][name], candidate["pins"][name]))
 
     # macros
-    for name in sorted(set(base["macros"]) | set(candidate["macros"])):
+    for name in sorted(set(base["macros"]) | set(candidate["macros"]) if macros else ()):
         if name not in candidate["macros"]:
             groups["macros"].append(f"macro {name}: missing from the candidate")
         elif name not in base["macros"]:
@@ -330,6 +333,7 @@ def main():
     parser = argparse.ArgumentParser(description="die, pins and macro places of a DEF against a base DEF")
     parser.add_argument("--base", required=True)
     parser.add_argument("--candidate", required=True)
+    parser.add_argument("--no-macros", action="store_true", help="leave the memories' places out")
     parser.add_argument("--report")
     arguments = parser.parse_args()
 
@@ -342,9 +346,16 @@ def main():
             return 2
     base, candidate = designs
 
-    groups = compare(base, candidate)
+    groups = compare(base, candidate, not arguments.no_macros)
     differences = groups["die"] + groups["pins"] + groups["macros"]
-    if differences:
+    if arguments.no_macros:
+        if differences:
+            plural = "s" if len(differences) > 1 else ""
+            verdict = (f"PIN DIE CHECK: FAIL {len(differences)} difference{plural} from the base (die "
+                       f"{len(groups['die'])}, pins {len(groups['pins'])}, macros not compared)")
+        else:
+            verdict = f"PIN DIE CHECK: PASS die and {len(base['pins'])} pins as in the base, macros not compared"
+    elif differences:
         plural = "s" if len(differences) > 1 else ""
         verdict = (f"PIN DIE CHECK: FAIL {len(differences)} difference{plural} from the base (die {len(groups['die'])}, "
                    f"pins {len(groups['pins'])}, macros {len(groups['macros'])})")
@@ -355,8 +366,12 @@ def main():
         os.makedirs(os.path.dirname(os.path.abspath(arguments.report)), exist_ok=True)
         with open(arguments.report, "w") as handle:
             handle.write(f"base {arguments.base}\ncandidate {arguments.candidate}\n")
-            handle.write(f"base has {len(base['pins'])} pins and {len(base['macros'])} macros, "
-                         f"candidate {len(candidate['pins'])} pins and {len(candidate['macros'])} macros\n")
+            if arguments.no_macros:
+                handle.write(f"base has {len(base['pins'])} pins, candidate {len(candidate['pins'])} pins; "
+                             f"macros not compared\n")
+            else:
+                handle.write(f"base has {len(base['pins'])} pins and {len(base['macros'])} macros, "
+                             f"candidate {len(candidate['pins'])} pins and {len(candidate['macros'])} macros\n")
             handle.writelines(f"{difference}\n" for difference in differences)
             handle.write(verdict + "\n")
     for difference in differences[:20]:

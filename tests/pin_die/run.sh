@@ -1,11 +1,13 @@
 #!/bin/bash
-# usage: bash tests/pin_die/run.sh [--def A0.def]
+# usage: bash tests/pin_die/run.sh [--def A0.def] [--out DIR]
 cd "$(dirname "$0")/../.."
 def=build/flow/3_5_place_dp.def
+out=
 while [ $# -gt 0 ]; do
   case $1 in
     --def) def=$2; shift 2 ;;
-    *) echo "usage: bash tests/pin_die/run.sh [--def A0.def]"; exit 2 ;;
+    --out) out=$2; shift 2 ;;
+    *) echo "usage: bash tests/pin_die/run.sh [--def A0.def] [--out DIR]"; exit 2 ;;
   esac
 done
 if [ ! -f "$def" ]; then
@@ -13,7 +15,7 @@ if [ ! -f "$def" ]; then
   exit 1
 fi
 recipes=tests/cases/pin_die
-out=build/pin_die_test/$(basename "$def" .def)
+out=${out:-build/pin_die_test/$(basename "$def" .def)}
 mkdir -p "$out"
 passed=0
 failed=0

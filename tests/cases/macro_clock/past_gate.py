@@ -8,7 +8,8 @@ import sys
 
 sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), "../../../scripts"))
 
-from macro_clock_count import Failure, read_macros
+from macro_clock_count import MACROS, Failure, read_macros
+from scan_shift import MEMORY_SETS
 
 
 def main():
@@ -16,11 +17,12 @@ def main():
     parser.add_argument("netlist")
     parser.add_argument("out")
     parser.add_argument("--macro", help="instance name, the netlist's first macro if not given")
+    parser.add_argument("--memories", choices=sorted(MEMORY_SETS), help="the memory cells, A0's if not given")
     arguments = parser.parse_args()
 
     text = open(arguments.netlist).read()
     try:
-        macros, end = read_macros(text)
+        macros, end = read_macros(text, MEMORY_SETS[arguments.memories] if arguments.memories else MACROS)
     except Failure as failure:
         print(f"past gate: {arguments.netlist}: {failure}")
         return 1

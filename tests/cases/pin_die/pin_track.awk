@@ -13,7 +13,7 @@ $1 == "TRACKS" && $2 == "X" {
 pins && $1 == "-" { signal = ($0 !~ /\+ SPECIAL/) }
 pins && $2 == "LAYER" { layer = $3; low = $6 }
 
-pins && signal && !done && $2 == "PLACED" && $5 + low == south && $7 == "N" {
+pins && signal && !done && ($2 == "PLACED" || $2 == "FIXED") && $5 + low == south && $7 == "N" {
   sub(/\( -?[0-9]+ /, "( " ($4 + pitch[layer]) " ")
   done = 1
 }
