@@ -22,6 +22,10 @@ export CORE_AREA = 2.16 2.16 281.178 138.24
 # the history pair under their back; every channel row kept for the pins
 export MACRO_PLACEMENT_TCL = $(NBU_FLOW_DIR)/f0_macros.tcl
 export NBU_ACC_CHANNEL = 24.0
+# the back of the two pairs: their M4 obstructions are wide metal, which
+# needs 72 nm from other metal; E0's 48 nm, snapped to the sites, left 68 nm
+# between banks 1 and 2 in run f0-1 (one spacing violation on M4)
+export NBU_ACC_BACK_GAP = 0.072
 export NBU_CHANNEL_OPEN = 0.0
 
 # pins: E0's, placed by E0's script from A0's, on the same die

@@ -15,6 +15,7 @@ namespace eval f0_macro_row {
     variable history_channel $::env(NBU_HISTORY_CHANNEL)
     variable back_gap $::env(NBU_MACRO_GAP)
     variable acc_channel $::env(NBU_ACC_CHANNEL)
+    variable acc_back_gap $::env(NBU_ACC_BACK_GAP)
     variable channel_open $::env(NBU_CHANNEL_OPEN)
 
     variable core [$block getCoreArea]
@@ -131,6 +132,7 @@ namespace eval f0_macro_row {
         variable history_channel
         variable back_gap
         variable acc_channel
+        variable acc_back_gap
         variable channel_open
         variable dbu
 
@@ -166,7 +168,7 @@ namespace eval f0_macro_row {
                          [lindex $accumulators [expr {2 * $pair + 1}]] \
                          $x [expr {$core_y1 - $height}] $acc_channel east]
             block_channel {*}$box $channel_open
-            set x [expr {[lindex $box 0] - $width - $back_gap}]
+            set x [expr {[lindex $box 0] - $width - $acc_back_gap}]
             if {$pair == 1} {
                 # the back between the two pairs
                 set junction $x
