@@ -1,36 +1,45 @@
+// Binds of every level whose accumulator has eight nbu_sram_256x128 banks;
+// F0, with four nbu_sram_256x256, has sram_access_bind_f0.sv
+
 bind nbu sram_access_report u_sram_access_report (
   .clk        (clk),
   .core_rst_n (core_rst_n)
 );
 
 bind nbu_sram_256x64 sram_access_bank u_sram_access_bank (
-  .clk          (clk),
-  .read         (read),
-  .write        (write),
-  .chip_enable  (u_macro.ce_in),
-  .write_enable (u_macro.we_in),
-  .read_late    (read_late_q),
-  .read_clock   (read_data_clk)
+  .clk             (clk),
+  .read            (read),
+  .write           (write),
+  .chip_enable     (u_macro.ce_in),
+  .write_enable    (u_macro.we_in),
+  .read_late       (read_late_q),
+  .read_clock      (read_data_clk),
+  .write_low       (1'b0),
+  .read_data_clear (1'b1)
 );
 
 bind nbu_sram_256x128 sram_access_bank u_sram_access_bank (
-  .clk          (clk),
-  .read         (read),
-  .write        (write),
-  .chip_enable  (u_macro.ce_in),
-  .write_enable (u_macro.we_in),
-  .read_late    (read_late_q),
-  .read_clock   (read_data_clk)
+  .clk             (clk),
+  .read            (read),
+  .write           (write),
+  .chip_enable     (u_macro.ce_in),
+  .write_enable    (u_macro.we_in),
+  .read_late       (read_late_q),
+  .read_clock      (read_data_clk),
+  .write_low       (1'b0),
+  .read_data_clear (1'b1)
 );
 
 bind nbu_sram_256x32 sram_access_bank u_sram_access_bank (
-  .clk          (clk),
-  .read         (read),
-  .write        (write),
-  .chip_enable  (u_macro.ce_in),
-  .write_enable (u_macro.we_in),
-  .read_late    (read_late_q),
-  .read_clock   (read_data_clk)
+  .clk             (clk),
+  .read            (read),
+  .write           (write),
+  .chip_enable     (u_macro.ce_in),
+  .write_enable    (u_macro.we_in),
+  .read_late       (read_late_q),
+  .read_clock      (read_data_clk),
+  .write_low       (1'b0),
+  .read_data_clear (1'b1)
 );
 
 // requests of each unit in words: a beat of the row buffer, four gammas of

@@ -6,14 +6,15 @@ package sram_access_pkg;
   bit judging = 1'b0;
   int unsigned cycle = 0;
 
-  // every memory wrapper of nbu, matched with generate indices as [*]
+  // every memory wrapper of nbu, matched with generate indices as [*]; the
+  // number of instances of each is a parameter of sram_access_report, since
+  // F0 has four accumulator banks where the others have eight
   string bank_shape [] = '{
     "u_row_buf.g_bank[*].u_bank",
     "u_gamma_buf.g_bank[*].u_bank",
     "u_grad_acc.g_bank[*].u_bank",
     "u_scale.g_history[*].u_bank"
   };
-  int unsigned bank_shape_count [] = '{4, 4, 8, 2};
 
   // one entry a wrapper, written by its sram_access_bank at the falling edge
   // and read by the unit's sram_access_unit at the next rising edge

@@ -1,4 +1,10 @@
-module sram_access_report (
+module sram_access_report #(
+  // instances of each name of sram_access_pkg::bank_shape
+  parameter int unsigned ROW_BANKS = 4,
+  parameter int unsigned GAMMA_BANKS = 4,
+  parameter int unsigned ACCUMULATOR_BANKS = 8,
+  parameter int unsigned HISTORY_BANKS = 2
+) (
   input logic clk,
   input logic core_rst_n
 );
@@ -8,6 +14,8 @@ module sram_access_report (
 
   localparam int MIN_CYCLES = 1000;
   localparam int MAX_LISTED = 6;
+
+  int unsigned bank_shape_count [4] = '{ROW_BANKS, GAMMA_BANKS, ACCUMULATOR_BANKS, HISTORY_BANKS};
 
   int unsigned judged_cycles = 0;
 
