@@ -27,7 +27,7 @@ step() {
 
 # the patched copies and the unpacked libraries, once, before the lanes that
 # read them: the flow lane's three syntheses start side by side
-step sources make libs b1-source c0-source c0-sdc d0-source e0-source
+step sources make libs b1-source c0-source c0-sdc d0-source e0-source f0-source f0-sdc
 
 # a signoff verdict of FAIL or ERROR exits non-zero
 lane_a0() {
@@ -68,26 +68,52 @@ lane_d0() {
     --out "$out/function_d0"
 }
 
-# A0's flow through placement, with C0's and D0's synthesis beside it; C0,
-# D0 and E0 take their pins from A0's placement, so their own flows follow.
+# F0's RTL: its accumulator test and its bad bank map, the monitored tests
+# on its copy with a bad input each, the gating test on the function
+# check's surviving control mutant (93, lane 0's gate held open), and the
+# sign-off command's function groups on its copy
+lane_f0() {
+  step f0_accumulator bash tests/f0_accumulator/run.sh --build build/ci/f0_accumulator
+  step f0_accumulator_bad bash tests/f0_accumulator/run.sh --build build/ci/f0_accumulator_bad \
+    --mutant tests/cases/f0_accumulator/write_two_late.patch
+  step gating_f0 bash tests/gating/run.sh --build build/ci/gating_f0 --source build/f0/src
+  step gating_f0_bad bash tests/gating/run.sh --build build/ci/gating_f0_bad --source build/f0/src \
+    --mutant tests/cases/gating/f0_macro_gate_open.patch
+  step gating_f0_mutant93 bash tests/gating/run.sh --build build/ci/gating_f0_mutant93 --source build/f0/src \
+    --mutant tests/cases/gating/f0_lane0_gate_open.patch
+  step sram_access_f0 bash tests/sram_access/run.sh --build build/ci/sram_access_f0 --source build/f0/src
+  step sram_access_f0_bad bash tests/sram_access/run.sh --build build/ci/sram_access_f0_bad --source build/f0/src \
+    --mutant tests/cases/sram_access/f0_acc_read_on_write.patch
+  step function_f0 signoff run signoff/nbu_f0.toml --only lock,design,bench,coverage,mutants -j 4 \
+    --out "$out/function_f0"
+}
+
+# A0's flow through placement, with C0's, D0's and F0's synthesis beside it;
+# C0, D0, E0 and F0 take their pins from A0's placement, so their own flows
+# follow, and F0's pins are compared with E0's after both.
 # E0's RTL and netlist are D0's, so D0's bench, coverage and mutants serve
 # it; its lane is its layout through placement with its checks.
 lane_flow() {
   step flow make ci-flow &
   step synth_c0 make c0-synth &
   step synth_d0 make d0-synth &
+  step synth_f0 make f0-synth &
   wait
   step flow_c0 make c0-ci-flow &
   step flow_d0 make d0-ci-flow &
   step flow_e0 make e0-ci-flow &
+  step flow_f0 make f0-ci-flow &
   wait
   step pins_e0_bad make e0-pins-bad
+  step pins_f0 make f0-pins
+  step pins_f0_bad make f0-pins-bad
 }
 
 lane_a0 &
 lane_b1 &
 lane_c0 &
 lane_d0 &
+lane_f0 &
 lane_flow &
 wait
 
