@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""usage: power_table.py --run DIR --limits LIMITS.toml --netlist FINAL.v [--out FILE]
+"""usage: power_table.py --run DIR --limits LIMITS.toml --netlist FINAL.v [--out FILE] [--memories N]
 
 Tabulates the power of a sign-off power run (DIR holds its power/ and
 activity/ folders and report.json) by memory, by memory pin class and by unit.
@@ -174,6 +174,7 @@ def main():
     parser.add_argument("--limits", required=True)
     parser.add_argument("--netlist", required=True)
     parser.add_argument("--out")
+    parser.add_argument("--memories", type=int, default=18, help="the level's count of memories (F0: 14)")
     options = parser.parse_args()
 
     try:
@@ -231,8 +232,8 @@ def main():
                     entry[1] += switching
                     entry[2] += leakage
                     entry[3] += 1
-        if len(rows) != 18:
-            raise Failure(f"{len(rows)} memories in {tsv}, not 18")
+        if len(rows) != options.memories:
+            raise Failure(f"{len(rows)} memories in {tsv}, not {options.memories}")
     except (Failure, OSError, KeyError, ValueError) as error:
         print(f"power_table: FAIL: {error}")
         return 1
@@ -252,7 +253,7 @@ def main():
                      f"{leakage:7.3f} {edges * 1e-9 * period_ns:8.3f}")
         for index, value in enumerate((fixed_mw, clock, inputs, outputs, leakage)):
             totals[index] += value
-    lines.append(f"{'all 18':61s} {totals[0]:6.2f} {totals[1]:6.3f} {totals[2]:6.3f} {totals[3]:7.3f} "
+    lines.append(f"{'all ' + str(options.memories):61s} {totals[0]:6.2f} {totals[1]:6.3f} {totals[2]:6.3f} {totals[3]:7.3f} "
                  f"{totals[4]:7.3f}")
     memories = sum(totals)
     lines.append("")
