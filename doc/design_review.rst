@@ -537,3 +537,73 @@ Review of release 1.3
        doc/images/d0.png and doc/images/e0.png stand beside A0's
        layout.png, and the README shows E0's beside A0's.
      - the committed pictures, made by make image, d0-image and e0-image
+
+Review of the F0 memory derivative
+----------------------------------
+
+The plan's section on the F0 memory derivative was reviewed against the
+requirements; the review gave cases T1 to T3.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - T1
+     - At LANES = 2 the read of word w is requested when its first half
+       arrives. Through E0's wrapper registers, the macro, the wrappers'
+       read registers and E0's read register the data reach the adders four
+       cycles later, and the whole-word write comes at cycle 7, the bound
+       that the read of word w + 4 at cycle 8 sets. One register added in
+       closure on that path would make every word's write meet that read.
+     - medium
+     - The specification states the four-bank map, the schedule and the
+       rule with its proof for every gap and dw stall (section Memory
+       derivative F0). The stage is bought back in the RTL before layout:
+       the 256x256 wrapper has no read data register, and the
+       accumulator's one read register takes the four banks' gated data,
+       so the write comes 5 cycles after the second half, at least 2 cycles
+       before the next read of its bank. The half select stands in front of
+       the operand register, off the adders' path.
+     - the wrapper's single-port assertion in every bench run on F0's RTL,
+       the stall runs included (the sign-off bench and gate-level runs);
+       tests/f0_accumulator (second halves held back 0 to 13 cycles, dw
+       stalled at every offset of the bank rotation, the next tile's
+       replace right behind the drain), which fails on a write two cycles
+       late; placed timing of the paths by name in runs f0-1 and f0-2
+   * - T2
+     - The constraint files derate the memories through get_lib_cells on
+       A0's three names, so the 256x256 would be timed at 5% through
+       placement and routing, and the own constraint check, which flags
+       only a query that matches nothing, would pass.
+     - medium
+     - F0 has its own constraint files, made by make from A0's
+       (build/f0/constraints), with fakeram7_256x256 in place of
+       fakeram_256x128 in the derate list; F0's synthesis, layout, checks,
+       views and sign-off configuration read them. The specification calls
+       the 256x256's figures typical-view estimates.
+     - make f0-sdc, which fails unless exactly the memory list changed; the
+       sign-off command's sdc and constrained checks with --early on F0's
+       first placement (make f0-early, in CI); the macro's clock-to-output
+       arc at 239.8 ps (218 ps with the 10% derate) in the placed timing of
+       run f0-1
+   * - T3
+     - With the accumulators flush with the east core edge, four macros
+       facing one way put a channel mouth beside every back, and mirrored
+       ones put the mouths about 169 um apart on the read multiplexer;
+       E0's history place would lie on a mouth in every option.
+     - low
+     - The first floorplan is two facing pairs over 24 um channels with the
+       history pair under their back (flow/f0_macros.tcl; x = 179.23 to
+       201.95 um), and the region table and spare grid were written into
+       the specification before the first placement.
+     - the region table in the specification; runs f0-1 and f0-2 with
+       their pictures, density by region and overflow (none at the two
+       mouths; the over-capacity edges lie over the history pair); the
+       floorplan check's F0 rules and its bad inputs (make
+       floorplan-f0-bad); the spare check on F0
+

@@ -415,3 +415,63 @@ register at both corners. Port budgets, cycle behaviour, registers and
 function are D0's, and so is the power the top budgets for the block (the
 README gives E0's measured figure). The E0 views (make e0-views,
 build/e0/flow/views) give the minimum periods in the table above.
+
+F0 memory derivative
+--------------------
+
+F0 (specification, section Memory derivative F0) is D0's function in E0's
+cluster slot, with the gradient accumulators on four 256x256 memories. It
+drops into E0's slot: the top sees E0's outline, pins and clock balance.
+
+Outline and pins. F0's die is E0's, 283.338 x 140.40 um = 39,781 um2, and
+its grid and supply pins are E0's. Every signal pin has E0's edge, order,
+layer, shape and place (make f0-pins compares F0's DEF with E0's: die and
+323 pins as in the base). The LEF of make f0-views
+(build/f0/flow/views/nbu.lef) has E0's pins and obstructions
+(scripts/lef_compare.py on the two views: LEF SAME, 324 PIN and OBS blocks
+alike).
+
+Memories. F0 has 14 memories, each clocked through its own gate in exactly
+its enabled cycles (own memory clock count on the routed netlist): the row
+buffer and gamma store (eight fakeram_256x64, as E0's), the accumulators
+(four fakeram7_256x256, 33.25 x 84 um, where E0 has eight fakeram_256x128)
+and the amax history (two fakeram7_256x32). The 256x256's views are
+typical only, so the timing of paths that touch it is an estimate, with the
+memories' 10% derate. For IR the specification takes 12 mW a 256x256 (80
+mW over the 14 memories, as E0's 18).
+
+Clocks. The top balanced E0's slot on E0's recorded means; F0's stay within
+30 ps of them at both corners (own clock-tree script on the routed F0 of run
+f0-2, with E0's means as its reference):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mean register insertion (ps)
+     - E0
+     - F0
+     - F0 - E0
+   * - clk, SS
+     - 217.9
+     - 223.4
+     - +5.5
+   * - clk_ctl, SS
+     - 201.6
+     - 219.9
+     - +18.3
+   * - clk, FF
+     - 132.5
+     - 136.6
+     - +4.1
+   * - clk_ctl, FF
+     - 121.1
+     - 131.2
+     - +10.1
+
+Insertion is at most 240.3 ps on clk and 223.2 ps on clk_ctl at SS, skew at
+most 63.9 ps over every sink, and every memory is clocked at least 11.8 ps
+ahead of its earliest launching register at both corners. Port budgets,
+cycle behaviour, registers and function are D0's; the power on the sign-off
+workload is given in the README. The F0 views (make f0-views,
+build/f0/flow/views) give the block's timing at both corners.
+

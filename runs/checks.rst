@@ -195,3 +195,39 @@ others were made for that run and removed.
      - E0's own first placement on A0's 35 um spare grid
      - "FAIL every cell within 25 um of one of 32 spare clusters; 2 are
        not", exit 1 (a real miss, mended by the 30 um grid before e0-1)
+   * - tests/f0_accumulator/run.sh (F0's accumulator)
+     - tests/cases/f0_accumulator/write_two_late.patch: two registers
+       before the write, so that the write of word w meets the read of
+       w + 4 in its bank
+     - "F0 ACCUMULATOR: PASS ... is caught in 6 of 6 runs, full_speed: 4080
+       wrapper assertion errors", the test's --mutant verdict; in CI
+   * - tests/sram_access/run.sh on F0
+     - tests/cases/sram_access/f0_acc_read_on_write.patch (a bank read in
+       the cycle of its write)
+     - "read and write requested in one cycle: u_grad_acc.g_bank[0..3]
+       1536 cycles each" in both runs; in CI
+   * - tests/gating/run.sh on F0
+     - tests/cases/gating/f0_macro_gate_open.patch (the four accumulator
+       banks' memory gates held open), and f0_lane0_gate_open.patch (the
+       function check's surviving control mutant 93, lane 0's gate enable
+       stuck at 1)
+     - "4 of 206 gates" and "1 of 206 gates ... g_lane[0].u_lane.u_gate"
+       in both runs; in CI
+   * - scripts/pin_die_check.py --no-macros (make f0-pins-bad)
+     - copies of F0's DEF with one south pin a track east and with the die
+       one row taller
+     - "PIN DIE CHECK: FAIL 1 difference from the base (die 0, pins 1,
+       macros not compared)" and "(die 1, pins 0, ...)", exit 1 each; in CI
+   * - scripts/check_floorplan.py --memories f0 (make floorplan-f0-bad)
+     - copies of F0's placed DEF with the history pair at E0's place, on a
+       channel mouth, and with bank 3 upright (tests/cases/floorplan_f0)
+     - "FAIL ... the four accumulators form two facing pairs back to back"
+       and the history rules, exit 1 each
+   * - scripts/macro_clock_count.py --memories f0 (make macro-clock-bad-f0)
+     - F0's routed netlist with one memory wired past its gate
+     - "macro clock count: FAIL ... 1 of 14 macros clocked in cycles
+       without ce_in", exit 1
+   * - scripts/clock_tree_report.py --reference with E0's means
+     - tests/cases/clock_tree_f0/e0_means_late.txt, E0's means plus 40 ps,
+       against E0's own layout
+     - each of the four means 40.0 ps off, exit 1
