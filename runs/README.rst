@@ -374,3 +374,30 @@ are estimates.
      - 58,108 with fill and taps
      - 8,616
      - signoff-10.rst
+   * - f0-1
+     - F0's first floorplan: placement, global route, GDS and sign-off in
+       the working build
+     - +2.3 placed (ideal clocks); +17.3 at global route (router); -19.6
+       routed (sign-off command: scan_out[13] in func mode)
+     - 0 placed; -19.6 routed
+     - +6.4 (FF)
+     - 12 edges by one track each at global route, all with free tracks,
+       over the history pair; 1 routed (M4 spacing at the pairs' back)
+     - 0 (87 of 435 windows)
+     - 56,133 with fill and taps
+     - 8,101
+     - f0-1.rst
+   * - f0-2
+     - F0 with the back gap and the scan-port budget: placement, global
+       route, GDS and sign-off in the working build
+     - -21.1 placed (ideal clocks, 11 endpoints); +22.3 routed (router);
+       +33.8 routed (sign-off command)
+     - -48.9 placed; 0 routed
+     - +8.1 (FF)
+     - 29 edges by one track each at global route, all with free tracks,
+       over the history pair; 0 routed
+     - 0 (87 of 435 windows; 0 over the whole die by the router)
+     - 56,182 with fill and taps
+     - 8,136
+     - f0-2.rst
+
