@@ -1356,7 +1356,10 @@ sign-off workload run unchanged on F0's copy; the locked bench file list
 names A0's three memory models, so F0's copy has a file list of its own that
 names the 256x256 model (eco/f0_bench.patch). A directed accumulator test
 (tests/f0_accumulator) holds a word's second half back and stalls dw at
-every offset of the bank rotation with the wrapper assertion on.
+every offset of the bank rotation with the wrapper assertion on. At
+LANES = 4 F0's RTL stops elaborating with the accumulator's message, in
+synthesis and in Verilator's elaboration, while LANES = 1 and 2 elaborate
+(tests/f0_lanes).
 
 Verification
 ------------

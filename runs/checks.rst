@@ -231,3 +231,8 @@ others were made for that run and removed.
      - tests/cases/clock_tree_f0/e0_means_late.txt, E0's means plus 40 ps,
        against E0's own layout
      - each of the four means 40.0 ps off, exit 1
+   * - tests/f0_lanes/run.sh (F0's lane counts)
+     - E0's copy of the RTL, whose accumulator elaborates at LANES = 4
+     - "LANES = 4 elaborated (exit 0) or stopped without the message" and
+       "F0 LANES: FAIL", exit 1; in CI
+

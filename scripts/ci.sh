@@ -68,11 +68,14 @@ lane_d0() {
     --out "$out/function_d0"
 }
 
-# F0's RTL: its accumulator test and its bad bank map, the monitored tests
+# F0's RTL: its lane counts (E0's copy, which elaborates at four lanes, as
+# the bad input), its accumulator test and its bad bank map, the monitored tests
 # on its copy with a bad input each, the gating test on the function
 # check's surviving control mutant (93, lane 0's gate held open), and the
 # sign-off command's function groups on its copy
 lane_f0() {
+  step f0_lanes bash tests/f0_lanes/run.sh --out build/ci/f0_lanes
+  step f0_lanes_bad bash -c '! bash tests/f0_lanes/run.sh --source build/e0/src --out build/ci/f0_lanes_bad'
   step f0_accumulator bash tests/f0_accumulator/run.sh --build build/ci/f0_accumulator
   step f0_accumulator_bad bash tests/f0_accumulator/run.sh --build build/ci/f0_accumulator_bad \
     --mutant tests/cases/f0_accumulator/write_two_late.patch
