@@ -203,8 +203,23 @@ memories are clocked 1.14 mW less (one access a cycle in pass one against
 two), four fewer memories leak 0.5 mW less, and the accumulator logic, with
 1,024 fewer read-data flops, 0.22 mW less.
 
-No violation remained, so F0 has no ECO stage. DRC seeds 2 and 3 are in
-runs/signoff-11.rst if the release run is made, else below.
+No violation remained, so F0 has no ECO stage.
+
+DRC windows. Seeds 2 and 3 of the drc check alone (``signoff run
+signoff/nbu_f0.toml --only drc --seed N -j 3``, each with its own --out) ran
+on this GDS, each passing with no marker; scripts/drc_windows.py over the
+sign-off run and the two seeds:
+
+.. code-block:: text
+
+   build/so-f0-3: 87 clips, 87 windows, 87 not drawn by the runs before
+   build/drc-f0-s2: 87 clips, 87 windows, 46 not drawn by the runs before
+   build/drc-f0-s3: 87 clips, 87 windows, 29 not drawn by the runs before
+   DRC WINDOWS: 162 of the die's 435 windows (29 x 15, 9.770 x 9.360 um) drawn by 3 runs
+
+The other 273 windows were not run through the deck; the router's own
+check over the whole die (own-router-drc in own-checks-f0) found 0
+violations.
 
 .. image:: ../doc/images/f0.png
    :alt: F0 run f0-2, routed, with each memory's clock gate and the buffer at
