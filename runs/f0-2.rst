@@ -90,7 +90,10 @@ horizontal on M6 and one on M4, all over the east history macro (x = 193 to
 none at the two channel mouths (x = 133 to 157 um and 224 to 248 um). The
 tightest area is 97% of what detailed routing can fill, at (193.8, 51.3) to
 (196.1, 53.6) um, the back of the two pairs just above the history pair.
-Detailed routing ended with 0 violations.
+Detailed routing ended with 0 violations. No congestion picture was drawn:
+the mouths were judged from the global router's list of over-capacity
+edges (build/f0/flow/reports/congestion.rpt) and its tightest area, and
+neither lies at a mouth.
 
 Signed off
 ----------
