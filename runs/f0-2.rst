@@ -14,6 +14,15 @@ build with the back gap alone was routed with no violation in between; its
 sign-off was stopped once f0-1's scan-port miss was understood, and it
 decided nothing. Final DEF MD5 e6dc0501...
 
+This layout is not the one that a clean build gives. The release run
+(runs/signoff-11.rst) gave global placement another result from the same
+synthesis, floorplan, pins and constraints (its repair added 197.165 um2
+where this build's added 196.655 um2) and a final DEF with the MD5
+0657df75...; every stage before global placement has the same DEF in both.
+A second build of F0 through placement from scratch in the working tree,
+into a folder of its own, gave the release's placed DEF, not this one's. Why this build's global placement differed was not found. The
+figures below are this build's; the release's are in runs/signoff-11.rst.
+
 Placement and global route
 --------------------------
 
