@@ -400,4 +400,38 @@ are estimates.
      - 56,182 with fill and taps
      - 8,136
      - f0-2.rst
+   * - signoff-11 (A0 to E0)
+     - GDS, whole sign-off from a clean checkout, with F0; not a release
+     - as signoff-10
+     - 0
+     - as signoff-10
+     - 0 (routed)
+     - 0 (as signoff-10)
+     - final DEFs as release 1.4
+     - as signoff-10
+     - signoff-11.rst
+   * - signoff-11 (F0)
+     - GDS, whole sign-off from a clean checkout; SIGNOFF PASS, own
+       clock-tree script failed (clk_ctl mean 31.3 ps over E0's)
+     - +40.7
+     - 0
+     - +7.3 (FF)
+     - 0 (routed)
+     - 0 (87 of 435 windows, 162 over three seeds)
+     - 57,020 with fill and taps
+     - 8,262
+     - signoff-11.rst
+   * - f0-3
+     - F0 rebuilt from scratch with clk_ctl balanced to within 20 ps of
+       clk: placement, global route, GDS and sign-off in the working build
+     - -103.7 placed (ideal clocks, 22 endpoints); +13.9 routed (router);
+       +25.2 routed (sign-off command)
+     - -558.4 placed; 0 routed
+     - +5.4 (FF)
+     - 13 edges by one track each at global route, all with free tracks; 0
+       routed
+     - 0 (87 of 435 windows; 0 over the whole die by the router)
+     - 56,992 with fill and taps
+     - 8,216
+     - f0-3.rst
 

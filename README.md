@@ -33,16 +33,20 @@ doc/images/d0.png (`make d0-image`).
 
 ## Targets and results
 
-This is release 1.4 with the F0 memory derivative added. The A0 to E0
-figures below come from run signoff-10 (runs/signoff-10.rst): one `make
-signoff SIGNOFF_ARGS=--record` in a clean checkout of commit 353103b with
-an empty build folder, which built every level and signed the five off,
-four at a time. The F0 figures come from run f0-2 (runs/f0-2.rst), built
-in the working build from commit c9eeff5 and signed off there; F0 has not
-yet been through a release run from a clean checkout, so its sign-off row
-still lacks its record (the record check fails until a run with --record
-writes it). Later commits add tests, records and documents; no input of
-the A0 to E0 builds changed. The documents are those of the last commit.
+This is release 1.4 with the F0 memory derivative added; release 1.5 is
+not made. The A0 to E0 figures below come from run signoff-10
+(runs/signoff-10.rst): one `make signoff SIGNOFF_ARGS=--record` in a clean
+checkout of commit 353103b with an empty build folder. A first release run
+with F0 (run signoff-11, runs/signoff-11.rst, commit 2434dbf, clean
+checkout) rebuilt A0 to E0 with release 1.4's final DEFs and no mask
+changed, and signed A0, C0, D0 and E0 off again and B1 OPEN as before; its
+F0 passed every check of the sign-off command but failed one own script
+(clk_ctl's mean insertion 31.3 ps over E0's), so it is no release. The F0
+figures come from run f0-3 (runs/f0-3.rst): F0 rebuilt from scratch in the
+working build at commit c4cbfe1, which balances its clk_ctl to within 20 ps
+of clk, and signed off there; its sign-off row still lacks its record,
+which a release run writes. Later commits add records and documents. The
+documents are those of the last commit.
 
 - **A0 is signed off**: SIGNOFF PASS for nbu, and every own script passes.
 - **B1 is not signed off**: SIGNOFF OPEN for nbu_b1, on the frozen check's
@@ -61,38 +65,41 @@ the A0 to E0 builds changed. The documents are those of the last commit.
   every own script passes.
 - **F0 is not yet signed off**: in the working build every check of the
   sign-off command passes but the record (SIGNOFF FAIL on record alone, run
-  f0-2), at 1.0 GHz in E0's die with E0's pins, 100.8 mW, and all 14 own
-  scripts pass. It closed on its second layout: the first (run f0-1) left
-  one M4 spacing violation at the back of the two 256x256 pairs and a
-  scan output 19.6 ps late in func mode, and f0-2 fixed both by cause, with
-  no ECO stage.
-- A0's, B1's, C0's and D0's final DEFs from the clean checkout of release
-  1.4 are byte for byte those of release 1.3, and the GDS XOR against
-  release 1.3 changes no mask on any of the four.
+  f0-3), at 1.0 GHz in E0's die with E0's pins, 100.9 mW, and all 14 own scripts
+  pass, among them the pins and die against E0's and the mean insertion
+  within 30 ps of E0's.
+  Its third layout closed: the first (run f0-1) left one M4 spacing
+  violation at the back of the two 256x256 pairs and a scan output 19.6 ps
+  late in func mode, both fixed by cause in f0-2, and the clean build's
+  clk_ctl mean (signoff-11) was fixed by the balance setting of f0-3; no
+  ECO stage.
+- A0's to E0's final DEFs from the clean checkout of signoff-11 are byte
+  for byte those of release 1.4 (A0 to D0 also those of release 1.3), and
+  the GDS XOR against release 1.4 changes no mask on any of the five.
 
 | Target (specification) | Limit | A0 | B1 | C0 | D0 | E0 | F0 |
 |---|---|---|---|---|---| --- | --- |
-| sign-off command | SIGNOFF PASS | **SIGNOFF PASS** | **SIGNOFF OPEN**: frozen M1 item, tool row (signoff/pending) | **SIGNOFF PASS** | **SIGNOFF PASS** | **SIGNOFF PASS** | every check passed but the record, which a release run writes (run f0-2) |
-| setup slack, SS | >= 0 at 1.0 ns | +24.4 ps | +14.6 ps | +17.6 ps at 833.33 ps | +27.3 ps | +22.7 ps | +33.8 ps |
-| hold slack, all corners | >= 0 | +8.2 ps (FF) | +8.2 ps (FF) | +8.1 ps (FF) | +9.0 ps (FF) | +7.4 ps (FF) | +8.1 ps (FF) |
-| shift mode (100 MHz) | >= 0 | setup +4.72 ns, hold +8.2 ps | setup +4.72 ns, hold +8.2 ps | setup +4.47 ns, hold +8.1 ps | setup +4.68 ns, hold +9.0 ps | setup +4.71 ns, hold +7.4 ps | setup +4.68 ns, hold +8.1 ps |
+| sign-off command | SIGNOFF PASS | **SIGNOFF PASS** | **SIGNOFF OPEN**: frozen M1 item, tool row (signoff/pending) | **SIGNOFF PASS** | **SIGNOFF PASS** | **SIGNOFF PASS** | every check passed but the record, which a release run writes (run f0-3) |
+| setup slack, SS | >= 0 at 1.0 ns | +24.4 ps | +14.6 ps | +17.6 ps at 833.33 ps | +27.3 ps | +22.7 ps | +25.2 ps |
+| hold slack, all corners | >= 0 | +8.2 ps (FF) | +8.2 ps (FF) | +8.1 ps (FF) | +9.0 ps (FF) | +7.4 ps (FF) | +5.4 ps (FF) |
+| shift mode (100 MHz) | >= 0 | setup +4.72 ns, hold +8.2 ps | setup +4.72 ns, hold +8.2 ps | setup +4.47 ns, hold +8.1 ps | setup +4.68 ns, hold +9.0 ps | setup +4.71 ns, hold +7.4 ps | setup +4.67 ns, hold +5.4 ps |
 | row_cycles, bench | <= 4,160 | 4,112 | 4,112 | 4,112 (3.43 us) | 4,112 | 4,112 | 4,112 |
 | turnaround_cycles, bench | <= 40 | 29 | 29 | 29 | 29 | 29 | 29 |
 | cells | about 50,000 with spares | 47,952 after synthesis, 1,880 spares, 18 SRAMs | the same cells | 49,700 after synthesis, 1,920 spares, 18 SRAMs | 48,077 after synthesis, 1,880 spares, 18 SRAMs | D0's netlist, 1,848 spares, 18 SRAMs | 46,696 after synthesis, 1,786 spares, 14 SRAMs |
-| clock insertion clk / clk_ctl, SS | <= 350 / 420 ps | 211.6 / 206.5 ps mean (232.0 / 211.0 ps at most, own script) | the A0 tree and its wires, unchanged | 228.4 / 207.5 ps mean; register means 14.8 / -0.2 ps from A0's at SS, 12.6 / 0.7 ps at FF, within 30 ps (own script) | 215.6 / 197.6 ps mean (240.8 / 201.8 ps at most); register means 3.4 / -9.7 ps from A0's at SS, 4.6 / -5.2 ps at FF; every SRAM 10.6 ps or more ahead of its launching registers (own script) | 217.9 / 201.6 ps mean (236.5 / 206.4 ps at most); balanced against other E0 clusters, not A0; every SRAM 11.8 ps or more ahead of its launching registers (own script) | 223.4 / 219.9 ps mean (240.3 / 223.2 ps at most); register means +5.5 / +18.3 ps from E0's at SS, +4.1 / +10.1 ps at FF, within 30 ps; every SRAM 11.8 ps or more ahead of its launching registers (own script) |
-| clock skew | <= 80 ps | 61.5 ps at most (own script) | the same | 60.5 ps (73.1 ps at most over all sinks, own script) | 67.5 ps over all sinks (own script) | 67.5 ps over all sinks (own script) | 63.9 ps over all sinks (own script) |
-| clock slew | <= 60 ps | 45.8 ps | 45.8 ps | 49.3 ps | 40.7 ps | 50.9 ps | 42.6 ps |
+| clock insertion clk / clk_ctl, SS | <= 350 / 420 ps | 211.6 / 206.5 ps mean (232.0 / 211.0 ps at most, own script) | the A0 tree and its wires, unchanged | 228.4 / 207.5 ps mean; register means 14.8 / -0.2 ps from A0's at SS, 12.6 / 0.7 ps at FF, within 30 ps (own script) | 215.6 / 197.6 ps mean (240.8 / 201.8 ps at most); register means 3.4 / -9.7 ps from A0's at SS, 4.6 / -5.2 ps at FF; every SRAM 10.6 ps or more ahead of its launching registers (own script) | 217.9 / 201.6 ps mean (236.5 / 206.4 ps at most); balanced against other E0 clusters, not A0; every SRAM 11.8 ps or more ahead of its launching registers (own script) | 232.6 / 216.3 ps mean (269.0 / 218.4 ps at most); register means +14.7 / +14.7 ps from E0's at SS, +13.4 / +7.2 ps at FF, within 30 ps; every SRAM 0.6 ps or more ahead of its launching registers (own script) |
+| clock skew | <= 80 ps | 61.5 ps at most (own script) | the same | 60.5 ps (73.1 ps at most over all sinks, own script) | 67.5 ps over all sinks (own script) | 67.5 ps over all sinks (own script) | 78.9 ps over all sinks (own script) |
+| clock slew | <= 60 ps | 45.8 ps | 45.8 ps | 49.3 ps | 40.7 ps | 50.9 ps | 49.5 ps |
 | static IR drop | <= 3 % | 1.09 % | 1.09 % | 1.30 % | 0.68 % | 0.68 % | 0.68 % (12 mW a 256x256) |
-| power, workload | recorded | 148.3 mW (131.3 mW SRAMs) | 148.3 mW | 179.0 mW (157.2 mW SRAMs) | **102.5 mW** (87.2 mW SRAMs, of which 4.7 mW on their clock pins), goal at most 110 mW | **102.9 mW** (87.2 mW SRAMs, of which 4.7 mW on their clock pins), goal at most 110 mW | **100.8 mW** (85.5 mW SRAMs, of which 3.6 mW on their clock pins), goal at most 110 mW |
+| power, workload | recorded | 148.3 mW (131.3 mW SRAMs) | 148.3 mW | 179.0 mW (157.2 mW SRAMs) | **102.5 mW** (87.2 mW SRAMs, of which 4.7 mW on their clock pins), goal at most 110 mW | **102.9 mW** (87.2 mW SRAMs, of which 4.7 mW on their clock pins), goal at most 110 mW | **100.9 mW** (85.5 mW SRAMs, of which 3.6 mW on their clock pins), goal at most 110 mW |
 | DRC, sign-off deck | 0 | 0 on the 105 of 522 windows that it runs; 0 on 192 over three seeds | 0 on 105; 0 on 192 over three seeds | 0 on 105; 0 on 191 over three seeds | 0 on the 105 of 522 windows that it runs; 0 on 194 over three seeds | 0 on the 87 of 435 windows that it runs; 0 on 163 over three seeds | 0 on the 87 of 435 windows that it runs; 0 on 162 over three seeds |
 | DRC, router over the whole die | 0 | 0 | 0 | 0 | 0 | 0 | 0 |
 | signal layers | M1 to M7 | M2 to M7 | M2 to M7, the change on M2 to M5 | M2 to M7 | M2 to M7 | M2 to M7 | M2 to M7 |
 | coverage, lines and branches | >= 90 % | 100 %, 100 % | 100 %, 100 % | 100 %, 100 % | 99.8 %, 99.7 % (the FP32 adder's underflow result, see Open) | 99.8 %, 99.7 % (D0's RTL, see Open) | 99.8 %, 99.7 % (the same adder lines, see Open) |
 | mutants caught, all and control | bars of the command | 100 %, 90 % | 96.7 %, 90 % | 96.7 %, 95 % | 100 %, 95 % | 100 %, 95 % | 100 %, 95 % |
 | equivalence, netlist against RTL | proved | equiv and rtl checks passed | equiv and rtl checks passed; make b1-equiv proves both steps | equiv and rtl checks passed; make c0-equiv on the placed netlist | equiv and rtl checks passed; make d0-equiv on the placed netlist | equiv and rtl checks passed; make e0-equiv on the placed netlist | equiv and rtl checks passed; make f0-equiv on the placed netlist |
-| SLVT share | <= 32 % | 13.95 % (8,060 of 57,772 cells) | 13.95 % (the same cells) | 22.36 % (13,807 of 61,754 cells) | 12.20 % (7,013 of 57,491 cells) | 18.13 % (10,535 of 58,108 cells) | 17.40 % (9,776 of 56,182 cells) |
-| spares | 2 to 3 % of cell area, <= 25 um | 2.68 %, farthest logic cell 24.4 um | the same cells | 2.61 %, farthest logic cell 24.4 um | 2.67 %, farthest logic cell 24.4 um | 2.62 %, farthest logic cell 21.2 um | 2.67 %, farthest logic cell 21.5 um |
-| outline | near 1.6:1, 54 % start, fixed (E0: at most 39,800 um2, 1.5:1 to 2.2:1, 68.2 % start) | die 280.908 x 177.12 um, core 1.60:1, 54.1 % placed, 55.0 % final | the same | A0's die and core; 54.7 % placed, 56.0 % final | A0's die and core; 54.2 % placed, 55.0 % final | **die 283.338 x 140.40 um = 39,781 um2** (goal at most 39,800), core 2.05:1, 68.1 % placed, 69.4 % final | E0's die and core (**39,781 um2**, goal 39,700 to 39,800), 66.7 % placed, 68.0 % final |
+| SLVT share | <= 32 % | 13.95 % (8,060 of 57,772 cells) | 13.95 % (the same cells) | 22.36 % (13,807 of 61,754 cells) | 12.20 % (7,013 of 57,491 cells) | 18.13 % (10,535 of 58,108 cells) | 14.81 % (8,442 of 56,992 cells) |
+| spares | 2 to 3 % of cell area, <= 25 um | 2.68 %, farthest logic cell 24.4 um | the same cells | 2.61 %, farthest logic cell 24.4 um | 2.67 %, farthest logic cell 24.4 um | 2.62 %, farthest logic cell 21.2 um | 2.64 %, farthest logic cell 21.6 um |
+| outline | near 1.6:1, 54 % start, fixed (E0: at most 39,800 um2, 1.5:1 to 2.2:1, 68.2 % start) | die 280.908 x 177.12 um, core 1.60:1, 54.1 % placed, 55.0 % final | the same | A0's die and core; 54.7 % placed, 56.0 % final | A0's die and core; 54.2 % placed, 55.0 % final | **die 283.338 x 140.40 um = 39,781 um2** (goal at most 39,800), core 2.05:1, 68.1 % placed, 69.4 % final | E0's die and core (**39,781 um2**, goal 39,700 to 39,800), 66.7 % placed, 68.1 % final |
 | scan | 16 balanced chains | 16 chains of 660 to 661 flops, shift simulation passes | the same 16 chains, shift simulation passes | 16 chains of 667 to 668 flops, shift simulation passes | 16 chains of 660 to 661 flops, shift simulation passes | 16 chains of 661 to 662 flops, shift simulation passes | 16 chains of 591 to 592 flops, shift simulation passes |
 | no unknown output after reset | none | none (13 control outputs over 380 cycles, four-state) | none (the same simulation on B1) | none (the same simulation on C0) | none (the same simulation on D0) | none (the same simulation on E0) | none (the same simulation on F0, with its models) |
 | clock gates close when idle | every gate | 194 of 199 gates closed in every idle window, 5 open by their enable | the same on the B1 copy | the same on the C0 copy | 217 of 222 gates closed in every idle window, 5 open by their enable | 217 of 222 gates closed in every idle window, 5 open by their enable | 201 of 206 gates closed in every idle window, 5 open by their enable |
@@ -103,7 +110,7 @@ the A0 to E0 builds changed. The documents are those of the last commit.
 | masks that B1 changes | metal only | | V1, M2, V2, M3, V3, M4, V4, M5, V5, M6 | every mask (full-mask stepping) | every mask (full-mask stepping) | every mask (full-mask stepping) | every mask (full-mask stepping) |
 | base-layer XOR, A0 against B1 | empty | | **empty** over 25 layer and datatype pairs (every device layer, M1, V0) |  |  |  |  |
 | die, pins and macro places | A0's | | the same | **the same** (make c0-pins) | **the same** (make d0-pins) | own die; A0's pins on A0's edges in A0's order with A0's layers and shapes, positions scaled (make e0-pins); A0's macro row, history pair moved east | E0's die and pins exactly (make f0-pins: 323 pins, LEF as E0's); its own macro places, two facing 256x256 pairs with the history pair under their back |
-| Liberty views' minimum period of clk / clk_ctl, SS | within the period | 982.6 / 596.0 ps | 995.9 / 596.1 ps | 821.0 / 586.0 ps at 833.33 / 1,666.67 ps | 978.2 / 597.3 ps | 984.6 / 612.8 ps | 972.4 / 586.5 ps |
+| Liberty views' minimum period of clk / clk_ctl, SS | within the period | 982.6 / 596.0 ps | 995.9 / 596.1 ps | 821.0 / 586.0 ps at 833.33 / 1,666.67 ps | 978.2 / 597.3 ps | 984.6 / 612.8 ps | 986.2 / 586.1 ps |
 | A0, B1, C0 and D0 final DEF | as released | byte for byte as in releases 1.1 to 1.3 (MD5, clean checkout) | the same | byte for byte as in releases 1.2 and 1.3 | byte for byte as in release 1.3 | new | new |
 
 The DRC rows: the sign-off command's deck on ASAP7 runs on a share of the
@@ -112,30 +119,30 @@ drc check drew 87 further windows (runs/signoff-7.rst), for C0 86 (191 in
 all) and for D0 89 (194), all with no marker (runs/signoff-9.rst). E0's
 smaller die has 435 windows; the deck runs on 87, and seeds 2 and 3 drew
 76 more (163 in all, runs/signoff-10.rst), with no marker; on F0's, the
-same die, 75 more (162 in all, runs/f0-2.rst). The other
+same die, 75 more (162 in all, runs/f0-3.rst). The other
 windows were not run by that deck. The router's own check of the routed
 database over the whole die (make own-router-drc) finds no violation on any
 of the six.
 
-Power by part, D0, E0 and F0 against A0 (runs d0-1, d0-4, e0-1 and f0-2):
+Power by part, D0, E0 and F0 against A0 (runs d0-1, d0-4, e0-1 and f0-3):
 
 | Part | A0 (mW) | D0 (mW) | E0 (mW) | F0 (mW) |
 |---|---|---|---|---|
 | SRAM power of the requirements, added to every SRAM (F0: 12 mW a 256x256) | 80.00 | 80.00 | 80.00 | 80.00 |
 | SRAM clock pins | 48.42 | 4.70 | 4.70 | 3.56 |
 | SRAM inputs, outputs and leakage | 2.89 | 2.50 | 2.49 | 1.95 |
-| lanes | 7.64 | 6.82 | 7.07 | 7.08 |
-| clock tree | 3.13 | 2.81 | 2.76 | 2.63 |
-| accumulator | 2.65 | 2.30 | 2.35 | 2.13 |
-| rest of the logic | 3.53 | 3.39 | 3.50 | 3.47 |
-| total | 148.26 | 102.51 | 102.87 | 100.82 |
+| lanes | 7.64 | 6.82 | 7.07 | 7.00 |
+| clock tree | 3.13 | 2.81 | 2.76 | 2.70 |
+| accumulator | 2.65 | 2.30 | 2.35 | 2.19 |
+| rest of the logic | 3.53 | 3.39 | 3.50 | 3.46 |
+| total | 148.26 | 102.51 | 102.87 | 100.86 |
 
 E0 takes 0.36 mW more than D0: its denser band took more repair buffers and
 faster cells (18.1 % SLVT against 12.2 %), which outweighed its shorter
-wires. F0 takes 2.05 mW less than E0, as its plan expected: its four
+wires. F0 takes 2.01 mW less than E0, as its plan expected: its four
 accumulator SRAMs see one access a cycle in pass one where E0's eight see
 two (1.14 mW less on the clock pins), four fewer SRAMs leak 0.5 mW less,
-and the accumulator logic, with 1,024 fewer read-data flops, takes 0.22 mW
+and the accumulator logic, with 1,024 fewer read-data flops, takes 0.16 mW
 less.
 
 Closed: A0 from RTL to GDS with its hand-off views, signed off from a clean
@@ -155,15 +162,25 @@ that has no read register, so that each word's write comes two cycles
 before the next read of its bank) to GDS in E0's die with E0's pins, with
 its own constraints, macro places (two facing pairs over 24 um channels,
 the history pair under their back) and region table, its hand-off views,
-spare map and picture, at 100.8 mW (runs/f0-1.rst and f0-2.rst).
+spare map and picture, at 100.9 mW (runs/f0-1.rst to f0-3.rst).
 The hand-off Liberty views of every level now give clk a minimum period
 within its period, and clk_ctl one at all (make view-period).
 
 Open:
 
-- F0 has not been through a release run from a clean checkout: its
-  figures are those of the working build (run f0-2), and its sign-off ends
-  FAIL on the record check alone until a run with --record writes its row.
+- Release 1.5 is not made. F0's figures are those of the working build
+  (run f0-3, rebuilt from scratch, whose placement is the clean build's),
+  and its sign-off ends FAIL on the record check alone until a release run
+  with --record writes its row. The one release run with F0 (signoff-11)
+  failed F0's own clock-tree script.
+- F0's clock tree passes with little margin: skew 78.9 ps over all sinks
+  against 80, and banks 2 and 3 clocked 0.6 and 0.7 ps ahead of their
+  address registers at SS; the latest sinks are the accumulator's shared
+  read register, two 128-flop gated groups between the banks. Its hold is
+  +5.4 ps at FF, without added margin.
+- A build of F0 in the working tree (run f0-2) gave another global
+  placement than the clean build from the same inputs; why was not found.
+  F0 rebuilt from scratch (f0-3) has the clean build's placement.
 - The frozen check of the sign-off command counts each net with new VIA12s
   on M1 pins as an M1 change (49), so B1 ends SIGNOFF OPEN, not PASS, and
   is not signed off by the command. The XOR stands in (signoff/pending).
@@ -191,8 +208,7 @@ Open:
 - D0's worst hold is +9.0 ps, a port path; the three earlier D0 layouts gave
   +3.7 to +9.5 ps, each on another path, and no hold margin beyond A0's was
   added. E0's worst hold is +7.4 ps at the fast corner (a scan input of
-  the gamma store's read register), also without added margin, and F0's
-  +8.1 ps (a control port input).
+  the gamma store's read register), also without added margin.
 - The memory wrappers' single-port assertion: the sign-off command's bench
   fails a run on a failed assertion, but it draws its mutants from the RTL
   without assertions, so the assertion catches none of them. The memory
@@ -207,10 +223,10 @@ Open:
   guard against an update read in the same cycle: the drain never runs
   while a word is read for an update, which the accumulator's own
   assertion checks, so the guard only backs that argument up.
-- F0's global route leaves 29 gcell edges over the adjusted capacity by
-  one track, all over the history pair where east-west nets cross it on
-  M6, with free tracks on every one; detailed routing closed them with no
-  violation.
+- F0's global route leaves 13 gcell edges over the adjusted capacity by
+  one track (f0-3; f0-2's 29 lay over the history pair, where east-west
+  nets cross it on M6), with free tracks on every one; detailed routing
+  closed them with no violation.
 - E0 was balanced against no other E0 cluster here: its mean insertion is
   recorded for the chip top (doc/integration.rst), which balances E0
   clusters on it.
