@@ -442,7 +442,7 @@ mW over the 14 memories, as E0's 18).
 
 Clocks. The top balanced E0's slot on E0's recorded means; F0's stay within
 30 ps of them at both corners (own clock-tree script on the routed F0 of run
-f0-2, with E0's means as its reference):
+f0-3, with E0's means as its reference):
 
 .. list-table::
    :header-rows: 1
@@ -453,24 +453,27 @@ f0-2, with E0's means as its reference):
      - F0 - E0
    * - clk, SS
      - 217.9
-     - 223.4
-     - +5.5
+     - 232.6
+     - +14.7
    * - clk_ctl, SS
      - 201.6
-     - 219.9
-     - +18.3
+     - 216.3
+     - +14.7
    * - clk, FF
      - 132.5
-     - 136.6
-     - +4.1
+     - 145.9
+     - +13.4
    * - clk_ctl, FF
      - 121.1
-     - 131.2
-     - +10.1
+     - 128.3
+     - +7.2
 
-Insertion is at most 240.3 ps on clk and 223.2 ps on clk_ctl at SS, skew at
-most 63.9 ps over every sink, and every memory is clocked at least 11.8 ps
-ahead of its earliest launching register at both corners. Port budgets,
+Insertion is at most 269.0 ps on clk and 218.4 ps on clk_ctl at SS, skew at
+most 78.9 ps over every sink, and every memory is clocked at least 0.6 ps
+ahead of its earliest launching register at both corners. F0's clk_ctl is
+balanced to within 20 ps of its clk, not 10 ps as in E0, so that both stay
+within 30 ps of E0's means (runs/f0-3.rst); the two meet on their crossings
+16.3 ps apart at SS, as E0's did. Port budgets,
 cycle behaviour, registers and function are D0's; the power on the sign-off
 workload is given in the README. The F0 views (make f0-views,
 build/f0/flow/views) give the block's timing at both corners.

@@ -1341,7 +1341,10 @@ Clock, grid and power
 ~~~~~~~~~~~~~~~~~~~~~
 
 D0's clock steps carry over with E0's settings for 14 memory gates (a lead
-of 15 ps, a window of 5 ps, a reach of 80 um). The grid keeps E0's straps
+of 15 ps, a window of 5 ps, a reach of 80 um), but that clk_ctl is balanced
+to within 20 ps of clk rather than 10 ps: F0's clk tree may come out later
+than E0's, and clk_ctl, pulled along with it, must stay within 30 ps of
+E0's mean. The grid keeps E0's straps
 and pitches, with 12 mW a 256x256 for IR. For power, the four banks see one
 access a cycle on average in pass one against two in E0, which halves the
 accumulators' clock-pin power (about 1.3 mW), and four fewer macros leak
