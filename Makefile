@@ -935,7 +935,7 @@ empty :=
 space := $(empty) $(empty)
 
 .PHONY: f0-source f0-sdc f0-synth f0-floorplan f0-place f0-cts f0-grt f0-route f0-final f0-views f0 \
-	f0-flow-checks f0-pins f0-pins-bad f0-equiv f0-early f0-timing f0-image f0-ci-flow f0-spares
+	f0-flow-checks f0-pins f0-pins-bad f0-equiv f0-early f0-timing f0-image f0-congestion f0-ci-flow f0-spares
 
 f0-source: $(F0_SRC)/design.json
 f0-sdc: $(F0_SDC)/func.sdc $(F0_SDC)/shift.sdc $(F0_SDC)/flow.sdc
@@ -1120,6 +1120,21 @@ $(F0_FLOW)/final.png: $(F0_FLOW)/final.def scripts/layout_image.tcl
 		IMAGE_MARK="$(MEMORY_CLOCK_CELLS)" IMAGE_MARK_LABEL="memory clock gates and buffers" \
 		openroad -exit -no_init -threads $(THREADS) scripts/layout_image.tcl > $(F0_FLOW)/logs/image.log 2>&1 \
 		|| { tail -20 $(F0_FLOW)/logs/image.log; false; }
+
+# F0's routing congestion map on its clock-tree layout: the heat map of
+# OpenROAD's global router, with the flow's layers and adjustment, and the
+# usage in the two accumulator channels and the 10 um under their mouths
+# (not part of make f0: about 11 minutes on 4 threads)
+f0-congestion: $(F0_FLOW)/congestion.png
+
+$(F0_FLOW)/congestion.png: $(F0_FLOW)/4_1_cts.odb scripts/congestion_map.tcl
+	QT_QPA_PLATFORM=offscreen LEF_FILES="$(F0_LEF_FILES)" CONGESTION_DEF=$(F0_FLOW)/4_1_cts.def \
+		CONGESTION_REPORT=$(F0_FLOW)/congestion.txt CONGESTION_PNG=$@ CONGESTION_WIDTH=800 \
+		CONGESTION_MACROS='u_grad_acc*' CONGESTION_MOUTH=10 CONGESTION_ADJUSTMENT=0.25 \
+		MIN_ROUTING_LAYER=M2 MAX_ROUTING_LAYER=M7 MIN_CLK_ROUTING_LAYER=M4 \
+		openroad -exit -no_init -threads $(THREADS) scripts/congestion_map.tcl > $(F0_FLOW)/logs/congestion.log 2>&1 \
+		|| { tail -20 $(F0_FLOW)/logs/congestion.log; false; }
+	cat $(F0_FLOW)/congestion.txt
 
 # the Liberty views' minimum periods against each level's clocks, clk_ctl at
 # half the rate of clk; view-period-bad runs the check on its bad inputs

@@ -51,7 +51,42 @@ Global route: 13 gcell edges over the adjusted capacity by one track, with
 free tracks on every one (0 edges short of tracks); tightest area 98% of
 what detailed routing can fill at (221.2, 119.7) to (223.4, 122.0) um, the
 west edge of the mouth of banks 2 and 3. Detailed routing ended with 0
-violations. No congestion picture was drawn.
+violations. No congestion picture was drawn in the run; the map below was
+drawn afterwards from the same clock-tree layout.
+
+Congestion map
+--------------
+
+Drawn after the run with ``make f0-congestion`` (scripts/congestion_map.tcl)
+on this run's build/f0/flow/4_1_cts.def (MD5 84f2a118...). The router of
+the flow writes no heat map, so OpenROAD's global router stands in: it
+routes the same clock-tree layout with the flow's layers (M2 to M7, clocks
+M4 to M7) and adjustment (0.25), then draws its heat map and the usage of
+the two accumulator channels and of the 10 um under their mouths. Its
+result is not the flow's: it reports no overflow where the flow's router
+reports 13 edges on M6, and it puts more of the wiring on M2 and M3 (31.0
+and 39.9% used against 13.5 and 27.0%) and less on M6 (16.7 against
+31.8%). The map therefore shows where the wires gather, not the flow's own
+overflow.
+
+.. code-block:: text
+
+   region                                cells     mean      max   >=100%  box_um
+   channel 1                              6174     60.5    100.0        4  133.20 52.92 157.25 136.92
+   mouth 1                                 756     77.9    100.0        1  133.20 42.92 157.25 52.92
+   channel 2                              6174     61.3    100.0        2  223.87 52.92 247.91 136.92
+   mouth 2                                 756     77.4     97.1        0  223.87 42.92 247.91 52.92
+
+.. image:: ../doc/images/f0_congestion.png
+   :alt: Routing congestion heat map of F0 at global route: memories fully used by their obstructions, the two accumulator channels at about 60 percent, warmer patches under each channel mouth and under the history pair
+
+Usage is in % of each heat-map cell's tracks (cells of about 0.57 um).
+Each mouth runs at about 78% on average with one cell full, hotter than
+its channel (about 61%). The hottest cells under the memory row lie
+between the two history memories and along their edges (x = 180 to 210 um,
+y = 10 to 50 um), where the flow's router also put its over-capacity edges
+(x = 193 to 202 um, y = 22 to 44 um). Neither mouth is full across its
+width.
 
 Clock tree
 ----------

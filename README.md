@@ -162,7 +162,9 @@ that has no read register, so that each word's write comes two cycles
 before the next read of its bank) to GDS in E0's die with E0's pins, with
 its own constraints, macro places (two facing pairs over 24 um channels,
 the history pair under their back) and region table, its hand-off views,
-spare map and picture, at 100.9 mW (runs/f0-1.rst to f0-3.rst).
+spare map and picture, at 100.9 mW (runs/f0-1.rst to f0-3.rst), and its
+congestion map at global route, drawn after f0-3 from that run's clock-tree
+layout (runs/f0-3.rst).
 The hand-off Liberty views of every level now give clk a minimum period
 within its period, and clk_ctl one at all (make view-period).
 
@@ -249,6 +251,7 @@ Open:
 | `make own-checks`, `make own-checks-b1`, `make own-checks-c0`, `make own-checks-d0`, `make own-checks-e0` | the project's own sign-off scripts on A0, B1, C0, D0 and E0 (B1 adds the XOR, the wiring of every net against A0, the spare count and the equivalence; C0 the pin and die check, its mean clock insertion against A0's and the tests of its RTL changes; D0 the pin and die check, its insertion and SRAM lead against A0's, and the count of each SRAM's clock edges; E0 its outline, its pins against A0's edges and order, its SRAM lead and the count of each SRAM's clock edges) |
 | `make f0` | F0: its RTL copy (D0's patches and eco/f0_*.patch), its constraints with the 256x256 in the SRAM derate list, synthesis, layout in E0's die with E0's pins, its own macro places (flow/f0_config.mk) and D0's clock steps, GDS, views, spare map and picture |
 | `make f0-ci-flow`, `make f0-pins`, `make f0-pins-bad`, `make f0-timing` | F0 through placement with its floorplan and constraint checks, equivalence and the early sign-off; its die and pins against E0's, and that check on its two bad inputs; placed timing by unit with the paths of flow/f0_paths.txt |
+| `make f0-congestion` | F0's routing congestion map at global route: OpenROAD's global router on the clock-tree layout, its heat map (doc/images/f0_congestion.png) and the usage of the two accumulator channels and their mouths (about 11 minutes on 4 threads, not part of `make f0`) |
 | `make own-checks-f0` | E0's own scripts on F0's copy and layout, with F0's SRAMs, E0 as the reference of the pins, die and mean insertion, and F0's accumulator test |
 | `make signoff` | A0, B1, C0, D0, E0 and F0, then the sign-off command and the own scripts of the six, four at a time |
 | `make image`, `make d0-image`, `make e0-image`, `make f0-image` | the layout pictures of the routed A0, D0, E0 and F0 DEFs (D0's, E0's and F0's with each SRAM's clock gate and buffer ringed) |
