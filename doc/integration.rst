@@ -442,7 +442,8 @@ mW over the 14 memories, as E0's 18).
 
 Clocks. The top balanced E0's slot on E0's recorded means; F0's stay within
 30 ps of them at both corners (own clock-tree script on the routed F0 of run
-f0-3, with E0's means as its reference):
+f0-3, with E0's means as its reference; the same figures on release 1.5's
+F0, run signoff-12, whose final DEF is f0-3's):
 
 .. list-table::
    :header-rows: 1

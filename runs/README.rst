@@ -434,4 +434,25 @@ are estimates.
      - 56,992 with fill and taps
      - 8,216
      - f0-3.rst
-
+   * - signoff-12 (A0 to E0)
+     - GDS, whole sign-off from a clean checkout, release 1.5
+     - as signoff-10
+     - 0
+     - as signoff-10
+     - 0 (routed)
+     - 0 (as signoff-10)
+     - final DEFs as release 1.4
+     - as signoff-10
+     - signoff-12.rst
+   * - signoff-12 (F0)
+     - GDS, whole sign-off from a clean checkout, 39,781 um2, 100.9 mW,
+       release 1.5; final DEF as f0-3's
+     - +25.2
+     - 0
+     - +5.4 (FF)
+     - 0 (routed)
+     - 0 (87 of 435 windows, 162 over three seeds; 0 over the whole die by
+       the router)
+     - 56,992 with fill and taps
+     - 8,216
+     - signoff-12.rst

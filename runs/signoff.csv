@@ -69,3 +69,17 @@ nbu_e0,setup_slack_ns,0.02272
 nbu_e0,synth_cells,48077
 nbu_e0,timed_endpoints,56488
 nbu_e0,wire_length_um,536684
+nbu_f0,bench_row_cycles,4112
+nbu_f0,bench_turnaround_cycles,29
+nbu_f0,cell_area_um2,8216.14
+nbu_f0,core_area_um2,37968.8
+nbu_f0,die_area_um2,39780.7
+nbu_f0,excepted_endpoints,0
+nbu_f0,exceptions,3
+nbu_f0,hold_slack_ns,0.005403
+nbu_f0,period_ns,1
+nbu_f0,power_mw,100.859
+nbu_f0,setup_slack_ns,0.025177
+nbu_f0,synth_cells,46696
+nbu_f0,timed_endpoints,50828
+nbu_f0,wire_length_um,516658

@@ -33,20 +33,17 @@ doc/images/d0.png (`make d0-image`).
 
 ## Targets and results
 
-This is release 1.4 with the F0 memory derivative added; release 1.5 is
-not made. The A0 to E0 figures below come from run signoff-10
-(runs/signoff-10.rst): one `make signoff SIGNOFF_ARGS=--record` in a clean
-checkout of commit 353103b with an empty build folder. A first release run
-with F0 (run signoff-11, runs/signoff-11.rst, commit 2434dbf, clean
-checkout) rebuilt A0 to E0 with release 1.4's final DEFs and no mask
-changed, and signed A0, C0, D0 and E0 off again and B1 OPEN as before; its
-F0 passed every check of the sign-off command but failed one own script
-(clk_ctl's mean insertion 31.3 ps over E0's), so it is no release. The F0
-figures come from run f0-3 (runs/f0-3.rst): F0 rebuilt from scratch in the
-working build at commit c4cbfe1, which balances its clk_ctl to within 20 ps
-of clk, and signed off there; its sign-off row still lacks its record,
-which a release run writes. Later commits add records and documents. The
-documents are those of the last commit.
+This is release 1.5, which adds the F0 memory derivative to release 1.4.
+Its figures come from run signoff-12 (runs/signoff-12.rst): one `make
+signoff SIGNOFF_ARGS=--record` in a clean checkout of commit 00102e9 with
+an empty build folder (176 minutes). It rebuilt A0 to E0 with release
+1.4's final DEFs and no mask changed, so their figures are those of
+release 1.4's run signoff-10 (runs/signoff-10.rst, commit 353103b), which
+the command wrote again unchanged; F0's figures are those of the working
+build's run f0-3 (runs/f0-3.rst), whose final DEF the release rebuilt byte
+for byte. Later commits add records, documents and F0's congestion map
+(make f0-congestion), which changes no build result. The documents are
+those of the last commit.
 
 - **A0 is signed off**: SIGNOFF PASS for nbu, and every own script passes.
 - **B1 is not signed off**: SIGNOFF OPEN for nbu_b1, on the frozen check's
@@ -54,7 +51,8 @@ documents are those of the last commit.
   change of M1 (49, the change's own nets), although no M1 shape changes.
   That item is a tool row in signoff/pending, and the XOR of A0 and B1,
   empty over every device layer, M1 and V0, stands in for it. The row was
-  tried again in signoff-10. Every own script of B1 passes.
+  tried again in signoff-12 with the same count. Every own script of B1
+  passes.
 - **C0 is signed off**: SIGNOFF PASS for nbu_c0 at 833.33 ps, and every own
   script passes.
 - **D0 is signed off**: SIGNOFF PASS for nbu_d0 at 1.0 GHz with 102.5 mW on
@@ -63,23 +61,22 @@ documents are those of the last commit.
 - **E0 is signed off**: SIGNOFF PASS for nbu_e0 at 1.0 GHz in a die of
   39,781 um2 (goal at most 39,800 um2, A0 49,754 um2) with 102.9 mW, and
   every own script passes.
-- **F0 is not yet signed off**: in the working build every check of the
-  sign-off command passes but the record (SIGNOFF FAIL on record alone, run
-  f0-3), at 1.0 GHz in E0's die with E0's pins, 100.9 mW, and all 14 own scripts
-  pass, among them the pins and die against E0's and the mean insertion
-  within 30 ps of E0's.
+- **F0 is signed off**: SIGNOFF PASS for nbu_f0 at 1.0 GHz in E0's die
+  (39,781 um2, goal 39,700 to 39,800 um2) with E0's pins and 100.9 mW
+  (goal at most 110 mW), and all 14 own scripts pass, among them the pins
+  and die against E0's and the mean insertion within 30 ps of E0's.
   Its third layout closed: the first (run f0-1) left one M4 spacing
   violation at the back of the two 256x256 pairs and a scan output 19.6 ps
   late in func mode, both fixed by cause in f0-2, and the clean build's
   clk_ctl mean (signoff-11) was fixed by the balance setting of f0-3; no
   ECO stage.
-- A0's to E0's final DEFs from the clean checkout of signoff-11 are byte
+- A0's to E0's final DEFs from the clean checkout of signoff-12 are byte
   for byte those of release 1.4 (A0 to D0 also those of release 1.3), and
   the GDS XOR against release 1.4 changes no mask on any of the five.
 
 | Target (specification) | Limit | A0 | B1 | C0 | D0 | E0 | F0 |
 |---|---|---|---|---|---| --- | --- |
-| sign-off command | SIGNOFF PASS | **SIGNOFF PASS** | **SIGNOFF OPEN**: frozen M1 item, tool row (signoff/pending) | **SIGNOFF PASS** | **SIGNOFF PASS** | **SIGNOFF PASS** | every check passed but the record, which a release run writes (run f0-3) |
+| sign-off command | SIGNOFF PASS | **SIGNOFF PASS** | **SIGNOFF OPEN**: frozen M1 item, tool row (signoff/pending) | **SIGNOFF PASS** | **SIGNOFF PASS** | **SIGNOFF PASS** | **SIGNOFF PASS** |
 | setup slack, SS | >= 0 at 1.0 ns | +24.4 ps | +14.6 ps | +17.6 ps at 833.33 ps | +27.3 ps | +22.7 ps | +25.2 ps |
 | hold slack, all corners | >= 0 | +8.2 ps (FF) | +8.2 ps (FF) | +8.1 ps (FF) | +9.0 ps (FF) | +7.4 ps (FF) | +5.4 ps (FF) |
 | shift mode (100 MHz) | >= 0 | setup +4.72 ns, hold +8.2 ps | setup +4.72 ns, hold +8.2 ps | setup +4.47 ns, hold +8.1 ps | setup +4.68 ns, hold +9.0 ps | setup +4.71 ns, hold +7.4 ps | setup +4.67 ns, hold +5.4 ps |
@@ -111,7 +108,7 @@ documents are those of the last commit.
 | base-layer XOR, A0 against B1 | empty | | **empty** over 25 layer and datatype pairs (every device layer, M1, V0) |  |  |  |  |
 | die, pins and macro places | A0's | | the same | **the same** (make c0-pins) | **the same** (make d0-pins) | own die; A0's pins on A0's edges in A0's order with A0's layers and shapes, positions scaled (make e0-pins); A0's macro row, history pair moved east | E0's die and pins exactly (make f0-pins: 323 pins, LEF as E0's); its own macro places, two facing 256x256 pairs with the history pair under their back |
 | Liberty views' minimum period of clk / clk_ctl, SS | within the period | 982.6 / 596.0 ps | 995.9 / 596.1 ps | 821.0 / 586.0 ps at 833.33 / 1,666.67 ps | 978.2 / 597.3 ps | 984.6 / 612.8 ps | 986.2 / 586.1 ps |
-| A0, B1, C0 and D0 final DEF | as released | byte for byte as in releases 1.1 to 1.3 (MD5, clean checkout) | the same | byte for byte as in releases 1.2 and 1.3 | byte for byte as in release 1.3 | new | new |
+| A0 to E0 final DEF | as released | byte for byte as in releases 1.1 to 1.4 (MD5, clean checkout) | the same | byte for byte as in releases 1.2 to 1.4 | byte for byte as in releases 1.3 and 1.4 | byte for byte as in release 1.4 | new (that of run f0-3) |
 
 The DRC rows: the sign-off command's deck on ASAP7 runs on a share of the
 die's 10 um windows, 105 of 522 here. For A0 and B1, seeds 2 and 3 of the
@@ -119,7 +116,8 @@ drc check drew 87 further windows (runs/signoff-7.rst), for C0 86 (191 in
 all) and for D0 89 (194), all with no marker (runs/signoff-9.rst). E0's
 smaller die has 435 windows; the deck runs on 87, and seeds 2 and 3 drew
 76 more (163 in all, runs/signoff-10.rst), with no marker; on F0's, the
-same die, 75 more (162 in all, runs/f0-3.rst). The other
+same die, 75 more (162 in all, runs/f0-3.rst, and the same windows on
+the release's GDS, runs/signoff-12.rst). The other
 windows were not run by that deck. The router's own check of the routed
 database over the whole die (make own-router-drc) finds no violation on any
 of the six.
@@ -162,19 +160,14 @@ that has no read register, so that each word's write comes two cycles
 before the next read of its bank) to GDS in E0's die with E0's pins, with
 its own constraints, macro places (two facing pairs over 24 um channels,
 the history pair under their back) and region table, its hand-off views,
-spare map and picture, at 100.9 mW (runs/f0-1.rst to f0-3.rst), and its
-congestion map at global route, drawn after f0-3 from that run's clock-tree
+spare map and picture, signed off at 100.9 mW from a clean checkout
+(runs/f0-1.rst to f0-3.rst, signoff-12.rst), and its congestion map at global route, drawn after f0-3 from that run's clock-tree
 layout (runs/f0-3.rst).
 The hand-off Liberty views of every level now give clk a minimum period
 within its period, and clk_ctl one at all (make view-period).
 
 Open:
 
-- Release 1.5 is not made. F0's figures are those of the working build
-  (run f0-3, rebuilt from scratch, whose placement is the clean build's),
-  and its sign-off ends FAIL on the record check alone until a release run
-  with --record writes its row. The one release run with F0 (signoff-11)
-  failed F0's own clock-tree script.
 - F0's clock tree passes with little margin: skew 78.9 ps over all sinks
   against 80, and banks 2 and 3 clocked 0.6 and 0.7 ps ahead of their
   address registers at SS; the latest sinks are the accumulator's shared
@@ -186,7 +179,7 @@ Open:
 - The frozen check of the sign-off command counts each net with new VIA12s
   on M1 pins as an M1 change (49), so B1 ends SIGNOFF OPEN, not PASS, and
   is not signed off by the command. The XOR stands in (signoff/pending).
-  The row was tried again in signoff-10, and once more with
+  The row was tried again in signoff-10 and signoff-12, and once more with
   `signoff run signoff/nbu_b1.toml --only frozen` on that run's build, with
   the same 49 nets.
 - Mutants that the sign-off command's bench does not catch: 92 and 93
