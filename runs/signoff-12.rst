@@ -106,3 +106,15 @@ two seeds:
 
 The other 273 windows were not run through the deck; the router's check
 over the whole die (own scripts) found no violation.
+
+Record compared
+---------------
+
+With F0's figures in runs/signoff.csv, one more ``signoff run
+signoff/nbu_f0.toml -j 8`` without --record ran on the same build (its own
+--out, 26 minutes) and compared them:
+
+.. code-block:: text
+
+   PASS  record       16 of 16 items passed, 0 s
+   SIGNOFF PASS nbu_f0: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults

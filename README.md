@@ -64,7 +64,9 @@ those of the last commit.
 - **F0 is signed off**: SIGNOFF PASS for nbu_f0 at 1.0 GHz in E0's die
   (39,781 um2, goal 39,700 to 39,800 um2) with E0's pins and 100.9 mW
   (goal at most 110 mW), and all 14 own scripts pass, among them the pins
-  and die against E0's and the mean insertion within 30 ps of E0's.
+  and die against E0's and the mean insertion within 30 ps of E0's. A
+  second run of the command on the release's build without --record
+  compared F0's recorded figures and passed its record check too.
   Its third layout closed: the first (run f0-1) left one M4 spacing
   violation at the back of the two 256x256 pairs and a scan output 19.6 ps
   late in func mode, both fixed by cause in f0-2, and the clean build's
