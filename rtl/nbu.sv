@@ -111,6 +111,10 @@ module nbu #(
   logic [9:0]  gamma_write_word;
   logic [63:0] gamma_write_data;
   logic        gamma_write_grant;
+  logic        drain_busy;
+  logic [11:0] drain_count;
+  logic        tile_take;
+  logic [4:0]  take_context;
 
   nbu_row_in #(
     .LANES (LANES)
@@ -123,6 +127,10 @@ module nbu #(
     .row_tvalid        (row_tvalid),
     .row_tready        (row_tready),
     .sweep_busy        (sweep_busy),
+    .drain_busy        (drain_busy),
+    .drain_count       (drain_count),
+    .tile_take         (tile_take),
+    .take_context      (take_context),
     .data_valid        (data_valid),
     .data_beat         (data_beat),
     .data_take         (data_take),
@@ -158,8 +166,6 @@ module nbu #(
   logic [LANES*8-1:0]   step_dy;
   logic [LANES*16-1:0]  step_gamma;
   logic                 dx_beat_sent;
-  logic                 drain_busy;
-  logic [11:0]          drain_count;
 
   nbu_seq #(
     .LANES     (LANES),
@@ -247,6 +253,8 @@ module nbu #(
     .rst_n        (core_rst_n),
     .scan_en      (scan_en),
     .sweep_busy   (sweep_busy),
+    .tile_take    (tile_take),
+    .take_context (take_context),
     .tile_start   (tile_start),
     .tile_context (active_context),
     .fmt_x        (fmt_x),

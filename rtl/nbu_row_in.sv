@@ -12,6 +12,14 @@ module nbu_row_in #(
   output logic        row_tready,
   input  logic        sweep_busy,
 
+  // drain of the last tile, for the first row of the next
+  input  logic        drain_busy,
+  input  logic [11:0] drain_count,
+
+  // first data beat of a tile's first row, accepted at the port
+  output logic        tile_take,
+  output logic [4:0]  take_context,
+
   // data beats of the started row
   output logic        data_valid,
   output logic [63:0] data_beat,
@@ -55,6 +63,108 @@ module nbu_row_in #(
     port_valid_q <= row_tvalid;
     ready_seen_q <= row_tready;
   end
+
+  // Port tracker: the rows of the stream in the order of acceptance at the
+  // port, by the ingress's own rules (a header opens a row when none is open,
+  // a row ends with its 1,024th data beat, other beats are discarded), so
+  // that what the documents tie to the port is decided there and not when
+  // the sequencer takes a beat.
+  logic       port_header;
+  logic       port_data;
+  logic       port_open_q;
+  logic       port_open_d;
+  logic [9:0] port_count_q;
+  logic [9:0] port_count_d;
+  logic       port_first_q;
+  logic       port_first_d;
+  logic       port_last_q;
+  logic       port_last_d;
+  logic       port_tile_new_q;
+  logic       port_tile_new_d;
+  logic [4:0] port_context_q;
+  logic [4:0] port_context_d;
+  logic       drain_owed_q;
+  logic       drain_owed_d;
+  logic       port_row_end;
+  logic       port_state_en;
+  logic       port_state_clk;
+
+  assign port_header = accepted & (port_user_q[1:0] == 2'd2) & !port_open_q;
+  assign port_data = accepted & (port_user_q[1:0] == 2'd0) & port_open_q;
+  assign port_row_end = port_data & (port_count_q == 10'd1023);
+
+  // the formats of a tile are taken in the cycle after its first data beat
+  // is accepted, from the context named by the header of its first row
+  assign tile_take = port_data & port_first_q & (port_count_q == 10'd0);
+  assign take_context = port_context_q;
+
+  always_comb begin
+    port_open_d = port_open_q;
+    port_count_d = port_count_q;
+    port_first_d = port_first_q;
+    port_last_d = port_last_q;
+    port_tile_new_d = port_tile_new_q;
+    port_context_d = port_context_q;
+    drain_owed_d = drain_owed_q & !drain_busy;
+    if (port_header) begin
+      port_open_d = 1'b1;
+      port_count_d = '0;
+      port_first_d = port_tile_new_q;
+      port_last_d = port_user_q[2];
+      port_context_d = port_user_q[7:3];
+    end
+    if (port_data) begin
+      port_count_d = port_count_q + 10'd1;
+    end
+    if (port_row_end) begin
+      port_open_d = 1'b0;
+      port_tile_new_d = port_last_q;
+      drain_owed_d = port_last_q;
+    end
+  end
+
+  // a drain is owed from the last data beat of a tile until the drain starts
+  assign port_state_en = port_header | port_data | drain_owed_q | ~rst_n;
+
+  nbu_clock_gate u_port_state_gate (
+    .clk     (clk),
+    .en      (port_state_en),
+    .test_en (scan_en),
+    .gclk    (port_state_clk)
+  );
+
+  always_ff @(posedge port_state_clk) begin
+    if (!rst_n) begin
+      port_open_q <= 1'b0;
+      port_count_q <= '0;
+      port_first_q <= 1'b0;
+      port_last_q <= 1'b0;
+      port_tile_new_q <= 1'b1;
+      port_context_q <= '0;
+      drain_owed_q <= 1'b0;
+    end else begin
+      port_open_q <= port_open_d;
+      port_count_q <= port_count_d;
+      port_first_q <= port_first_d;
+      port_last_q <= port_last_d;
+      port_tile_new_q <= port_tile_new_d;
+      port_context_q <= port_context_d;
+      drain_owed_q <= drain_owed_d;
+    end
+  end
+
+  // Drain interlock at the port: data beat b of a tile's first row is not
+  // accepted before the drain of the last tile has read words 2b and 2b + 1,
+  // so that no accepted beat waits on the drain. The beat that the next
+  // ready can let in is at most the one after the beat that the present ready
+  // lets in; between rows, it can be beat 0 only after a header let in now.
+  logic        drain_row;
+  logic [10:0] drain_beat;
+  logic        drain_block;
+
+  assign drain_row = port_open_d ? port_first_d : (port_tile_new_d & ready_q);
+  assign drain_beat = port_open_d ? ({1'b0, port_count_d} + 11'(ready_q)) : 11'd0;
+  assign drain_block = drain_row & (drain_owed_d | (drain_busy & (drain_count[11:1] <= drain_beat)));
 
   nbu_clock_gate u_port_gate (
     .clk     (clk),
@@ -160,7 +270,7 @@ module nbu_row_in #(
 
   assign held_after = skid_count_q + 2'(accepted) - 2'(take);
   assign held_limit = (SLOW_DATA & row_started_q) ? 2'd1 : 2'd2;
-  assign ready_d = ((held_after + 2'(ready_q)) < held_limit) & !sweep_busy;
+  assign ready_d = ((held_after + 2'(ready_q)) < held_limit) & !sweep_busy & !drain_block;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin

@@ -4,7 +4,10 @@ module nbu_scale (
   input  logic        scan_en,
   output logic        sweep_busy,
 
-  // formats at the first pass-one beat of a tile
+  // formats taken when the first data beat of a tile is accepted, and
+  // applied at the tile's first pass-one beat
+  input  logic        tile_take,
+  input  logic [4:0]  take_context,
   input  logic        tile_start,
   input  logic [4:0]  tile_context,
   output logic        fmt_x,
@@ -94,6 +97,25 @@ module nbu_scale (
   assign read_format = format_q[read_index];
   assign read_exp = exp_q[read_index];
 
+  // formats of the next tile, taken at its first data beat
+  logic [2:0] take_format_q;
+  logic       take_clk;
+
+  nbu_clock_gate u_take_gate (
+    .clk     (clk),
+    .en      (tile_take | ~rst_n),
+    .test_en (scan_en),
+    .gclk    (take_clk)
+  );
+
+  always_ff @(posedge take_clk) begin
+    if (!rst_n) begin
+      take_format_q <= '0;
+    end else begin
+      take_format_q <= format_q[take_context];
+    end
+  end
+
   // formats and context of the tile in pass one
   logic [4:0] tile_context_q;
   logic       tile_fmt_dx_q;
@@ -114,7 +136,7 @@ module nbu_scale (
       tile_fmt_dx_q <= 1'b0;
     end else begin
       tile_context_q <= tile_context;
-      {tile_fmt_dx_q, fmt_dy, fmt_x} <= format_q[tile_context];
+      {tile_fmt_dx_q, fmt_dy, fmt_x} <= take_format_q;
     end
   end
 
