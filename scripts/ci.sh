@@ -36,6 +36,13 @@ lane_a0() {
   step adder bash tests/adder/run.sh --build build/ci/adder
   step gating bash tests/gating/run.sh --build build/ci/gating
   step sram_access bash tests/sram_access/run.sh --build build/ci/sram_access
+  step ports bash tests/ports/run.sh --build build/ci/ports
+  step ports_bad_formats bash tests/ports/run.sh --build build/ci/ports_bad_formats \
+    --mutant tests/cases/ports/formats_at_pop.patch
+  step ports_bad_interlock bash tests/ports/run.sh --build build/ci/ports_bad_interlock \
+    --mutant tests/cases/ports/no_port_interlock.patch
+  step ports_bad_owed bash tests/ports/run.sh --build build/ci/ports_bad_owed \
+    --mutant tests/cases/ports/drain_not_owed.patch
   step wiring_check bash tests/wiring_check/run.sh
   step function signoff run signoff/nbu.toml --only lock,design,bench,coverage,mutants -j 4 --out "$out/function"
 }
@@ -44,6 +51,7 @@ lane_b1() {
   step unit_b1 make unit-b1
   step gating_b1 bash tests/gating/run.sh --build build/ci/gating_b1 --source build/b1/src
   step sram_access_b1 bash tests/sram_access/run.sh --build build/ci/sram_access_b1 --source build/b1/src
+  step ports_b1 bash tests/ports/run.sh --build build/ci/ports_b1 --source build/b1/src
   step bench_b1 signoff run signoff/nbu_b1.toml --only design,bench -j 4 --out "$out/bench_b1"
 }
 
@@ -54,6 +62,7 @@ lane_c0() {
   step stream_out_c0 bash tests/c0_stream_out/run.sh --build build/ci/stream_out_c0
   step gating_c0 bash tests/gating/run.sh --build build/ci/gating_c0 --source build/c0/src
   step sram_access_c0 bash tests/sram_access/run.sh --build build/ci/sram_access_c0 --source build/c0/src
+  step ports_c0 bash tests/ports/run.sh --build build/ci/ports_c0 --source build/c0/src
   step function_c0 signoff run signoff/nbu_c0.toml --only lock,design,bench,coverage,mutants -j 4 \
     --out "$out/function_c0"
 }
@@ -64,6 +73,7 @@ lane_d0() {
   step gating_d0_bad bash tests/gating/run.sh --build build/ci/gating_d0_bad --source build/d0/src \
     --mutant tests/cases/gating/d0_macro_gate_open.patch
   step sram_access_d0 bash tests/sram_access/run.sh --build build/ci/sram_access_d0 --source build/d0/src
+  step ports_d0 bash tests/ports/run.sh --build build/ci/ports_d0 --source build/d0/src
   step function_d0 signoff run signoff/nbu_d0.toml --only lock,design,bench,coverage,mutants -j 4 \
     --out "$out/function_d0"
 }
@@ -85,6 +95,7 @@ lane_f0() {
   step gating_f0_mutant93 bash tests/gating/run.sh --build build/ci/gating_f0_mutant93 --source build/f0/src \
     --mutant tests/cases/gating/f0_lane0_gate_open.patch
   step sram_access_f0 bash tests/sram_access/run.sh --build build/ci/sram_access_f0 --source build/f0/src
+  step ports_f0 bash tests/ports/run.sh --build build/ci/ports_f0 --source build/f0/src
   step sram_access_f0_bad bash tests/sram_access/run.sh --build build/ci/sram_access_f0_bad --source build/f0/src \
     --mutant tests/cases/sram_access/f0_acc_read_on_write.patch
   step function_f0 signoff run signoff/nbu_f0.toml --only lock,design,bench,coverage,mutants -j 4 \
