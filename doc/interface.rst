@@ -271,9 +271,9 @@ during that row's pass two, and each beat waits until pass two has read the
 gamma word it replaces. That row therefore uses the old gamma, and the next
 tile the new.
 
-The header of row r+1 and its first data beat can be taken during pass two of
-row r. Its other data beats wait until pass one of row r+1 starts, shortly
-after the last element of row r's pass two has entered the lanes.
+The header of row r+1 and its first two data beats can be taken during pass
+two of row r. Its other data beats wait until pass one of row r+1 starts,
+shortly after the last element of row r's pass two has entered the lanes.
 
 dx stream
 ---------
@@ -282,8 +282,10 @@ An AXI4-Stream master. Beat b of a row holds dx of columns 4b to 4b+3, column
 4b+k in dx_tdata[8k+7:8k], in the tile's dx format. dx_tlast is set on beat
 1,023 of every row. A row's dx beats follow in order, with no gap forced by
 the block once the row's first dx beat is valid, apart from the rate of one
-beat every 4/LANES cycles. When dx_tready is low the beat is held, and pass
-two stops once the output buffer is full. Once dx_tvalid is high it stays
+beat every 4/LANES cycles. This holds while dx_tready stays high. Once
+dx_tready has stopped pass two, the buffered beats can leave one a cycle,
+and a gap of up to 6 cycles can follow them. When dx_tready is low the beat
+is held, and pass two stops once the output buffer is full. Once dx_tvalid is high it stays
 high, with dx_tdata unchanged, until the beat is taken.
 
 dw stream
@@ -294,8 +296,9 @@ first. Beat j holds dgamma of column j in dw_tdata[31:0] and dbeta of column j
 in dw_tdata[63:32], in FP32. dw_tlast is set on beat 4,095. The drain of a
 tile starts when pass one of its last row is complete and may continue into
 the first row of the next tile. While the drain has not read the
-accumulator word of a column, the first row of the next tile does not accept
-that column's data beat, so a throttled dw stream throttles the row stream.
+accumulator words of a data beat's columns, the first row of the next tile
+does not accept that beat at the port, so a throttled dw stream throttles the
+row stream, and no accepted beat waits for the drain.
 dw beats obey the same holding rule as dx beats.
 
 Control registers
@@ -306,7 +309,10 @@ Accesses are to whole words: address bits [1:0] are ignored, and ctl_wstrb is
 taken as all ones. A write is performed when both its address and its data
 have been taken, which may happen at the same edge or at different edges.
 One write and one read may be outstanding at a time. An address that holds
-no register reads zero and ignores writes, with OKAY.
+no register reads zero and ignores writes, with OKAY. A write decided at
+clk_ctl edge m acts in the core cycle that ends at clk edge m + 4, its cycle
+in the outcome table. A read whose address is taken at edge m returns the
+register as it stands after clk edge m + 4.
 
 .. list-table::
    :header-rows: 1
@@ -410,7 +416,8 @@ Outcomes on shared resources
        context c is running
      - applies from the next tile that takes it (Tiles and contexts in the
        specification); the tile-end update replaces a scale written earlier
-       in the same tile
+       in the same tile, unless the history maximum is zero, which leaves the
+       written scale
    * - AXI4-Lite access to a core register (STATUS, LAST_CONTEXT,
        LAST_SCALE, CTX_FORMAT, CTX_SCALE) while the core is in reset
      - SLVERR; a read returns zero and a write has no effect. ID and
@@ -418,8 +425,8 @@ Outcomes on shared resources
    * - gamma load right after a tile's last row
      - taken during that row's pass two; the last row uses the old gamma
    * - dw drain against the next tile's first row
-     - the replace of a word waits until the drain has read it; the row
-       stream is throttled when dw is
+     - a data beat of that row is accepted only once the drain has read its
+       words; the row stream is throttled when dw is
    * - read of STATUS in the cycle an event sets a bit
      - either value may be returned; the bit is set from the next read on
 
@@ -458,7 +465,8 @@ Resets
      - unchanged
    * - AXI4-Lite transaction in progress
      - completes; core registers answer SLVERR while the core is in reset
-     - dropped, with no response
+     - dropped, with no response, a write taken at the edge that samples
+       ctl_rst_n low included
    * - IRQ_ENABLE
      - unchanged
      - zero

@@ -215,13 +215,19 @@ A tile is a run of rows that ends with a row whose header has the last-row
 bit set. The context of a tile is the one named by the header of its first
 row; the context field of its later headers is ignored. The tile's three
 formats are taken from the context table when the first data beat of its
-first row is accepted, and its scale when pass two of its first row issues its
-first read. Both are held
+first row is accepted at the port, and its scale when pass two of its first
+row issues its first read. A control write that acts in the core cycle in
+which that beat is accepted (the cycle that ends at the clk edge of the
+handshake) is seen by the tile; one that acts in a later cycle is not. The
+ingress tracks the rows and tiles of the stream at its port for this, by the
+rules of the row stream, so the formats do not depend on how long the beat
+waits before pass one takes it. Both are held
 until the tile ends. The scale is taken that late so that the update from the
 previous tile of the same context, which completes about 40 cycles after that
 tile's last dx, is always seen. A control write to a context's formats or
 scale therefore applies from the next tile that takes them, and the tile-end
-update of a context replaces any scale written earlier in that tile.
+update of a context replaces any scale written earlier in that tile, unless
+the history maximum is zero, which leaves the written scale.
 
 The first row of a tile writes its products into the accumulators without
 reading them (replace). Later rows add to them. After a core reset the next
@@ -248,9 +254,10 @@ the lanes. When the last pass-one element has left the lanes and the row sums
 are formed, pass two reads the row back at the same rate. Pass one of the
 next row starts when the last element of pass two has entered the lanes, so
 the row buffer, which holds exactly one row, is overwritten only at words that
-pass two has already read. The header of the next row and its first data beat
-may be taken during pass two, into a second header register and a one-beat
-holding register, because a beat's kind is known only once it is taken. The
+pass two has already read. The header of the next row and its first two data
+beats may be taken during pass two, into a second header register and the
+ingress's two holding registers (its skid entries), because
+a beat's kind is known only once it is taken. The
 next row's pass one starts five cycles after the last pass-two step has
 entered the lanes, because the lanes read the row's mean, rstd and formats
 up to their fourth stage.
@@ -323,7 +330,12 @@ The drain reads each word once and sends one column a dw beat, from column 0
 to 4,095. It starts when pass one of the tile's last row has written its last
 word, and runs through that row's pass two, during which the accumulators are
 otherwise idle. It goes on into the first row of the next tile, whose replace
-of word w waits until word w has been drained. The drain reads a word in
+of word w waits until word w has been drained. The ingress holds that wait at
+its port: it does not accept data beat b of the row before the drain has read
+words 2b and 2b + 1 (between the last data beat of a tile and the start of
+its drain, before the drain has started), so no accepted beat waits for the
+drain, and the turnaround does not depend on dw. The sequencer keeps its own
+interlock on the replace. The drain reads a word in
 whichever of its two beat cycles does not meet a write to its bank. With
 dw_tready held high and LANES = 2 the drain stays ahead of the replace and a
 tile boundary costs no cycles. When dw is throttled, the row stream is
@@ -389,7 +401,7 @@ Modes
      - clk 1.0 ns, clk_ctl 2.0 ns
    * - ``shift``
      - constraints/shift.sdc
-     - scan_en = 1, both resets inactive
+     - scan_en free with its shift budget, both resets inactive
      - clk and clk_ctl 10 ns, in phase
 
 The chip top bypasses its divider in test, so in shift mode both clocks run
@@ -418,7 +430,8 @@ One module per file, in rtl/.
      - instances, reset registers, scan ports
    * - row ingress
      - ``nbu_row_in``
-     - row stream slave, beat kinds, two header registers, gamma addressing
+     - row stream slave, beat kinds, two header registers, gamma addressing,
+       rows and tiles at the port (format take, drain interlock at the port)
    * - sequencer
      - ``nbu_seq``
      - row and tile state, pass one, turnaround, pass two, drain interlock
