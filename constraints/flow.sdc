@@ -81,3 +81,17 @@ set_input_delay {*}$shift -max 3000 $scan_in
 set_input_delay {*}$shift -min 0 $scan_in
 set_output_delay {*}$shift -max 3000 [get_ports {scan_out[*]}]
 set_output_delay {*}$shift -min 0 [get_ports {scan_out[*]}]
+
+# Slack kept for the B1 metal change (doc/respin_b1.rst). A netlist without
+# B1's NONFINITE register is A0's, whose spares take the B1 change in metal
+# alone: the change puts a spare AND2 into the amax update's enable and a
+# spare AOI21 and inverters into the lane choice, each about 20 um away on
+# the spare grid. On the router's timer they cost 90 ps on the amax gate's
+# enable and the amax_valid register and 130 ps on the lane maximum in a
+# first layout of this RTL (make b1-timing), so A0's layout holds those
+# endpoints to that much more clock uncertainty. Pin uncertainty replaces
+# the clock's 30 ps at these capture pins.
+if {[llength [get_cells -quiet {u_ctl_regs.nonfinite_q*}]] == 0} {
+    set_clock_uncertainty -setup 120 [get_pins -quiet {u_quant.u_amax_gate.u_icg/CLK u_quant.amax_valid*/CLK}]
+    set_clock_uncertainty -setup 160 [get_pins -quiet {u_quant.lane_max_q*/CLK}]
+}

@@ -40,6 +40,17 @@ Quantizer).
      - the read pipeline's address is STATUS
      - selects NONFINITE into bit 2 of the read value
 
+A0's layout keeps these nets too: the floorplan hook flow/spares.tcl marks
+them dont_touch, since repair otherwise folds a flag into the inverter
+behind it (lane 0's special net, in a first layout of A0 after the port
+rules of the row ingress). It also holds the change's endpoints, the amax
+clock gate's enable and amax_valid and the lane maximum registers, to 120
+and 160 ps of setup uncertainty in place of 30 (constraints/flow.sdc), the
+cost of the change's spare gates about 20 um away on the spare grid as the
+router's timer gave it in that layout (90 and 130 ps; make b1-timing).
+Both apply only to a netlist without B1's NONFINITE register, that is to
+A0.
+
 Every register of the netlist drives only its inverted output (QN). The
 register record of synthesis gives, for each register bit that the change
 reads, the instance, its output pin and the polarity, and every one of them

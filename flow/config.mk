@@ -71,8 +71,12 @@ export MIN_CLK_ROUTING_LAYER = M4
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(NBU_FLOW_DIR)/scan_stitch.tcl
 export NBU_SCAN_CHAINS = 16
 
-# pins by edge
-export PRE_IO_PLACEMENT_TCL = $(NBU_FLOW_DIR)/pins.tcl
+# pins as released: every signal pin at the layer, place and shape of A0's
+# release 1.5 (flow/a0_pins.def, written by make a0-pin-file from the
+# placement of commit 00102e9, whose flow/pins.tcl placed them by edge), so
+# that every stepping keeps the cluster slot's pins
+export PRE_IO_PLACEMENT_TCL = $(NBU_FLOW_DIR)/c0_pins.tcl
+export NBU_PIN_DEF = $(NBU_FLOW_DIR)/a0_pins.def
 export IO_PLACER_H = M4
 export IO_PLACER_V = M5
 

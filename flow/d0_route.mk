@@ -18,3 +18,6 @@ export NBU_MACRO_CLOCK_REACH = 80
 # and takes back all but 5 ps more.
 export NBU_MACRO_CLOCK_LEAD = 15
 export NBU_MACRO_CLOCK_WINDOW = 5
+
+# hold repair margin, in ps (A0 takes 20, flow/route.mk)
+export HOLD_SLACK_MARGIN = 10

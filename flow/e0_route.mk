@@ -10,3 +10,6 @@ export POST_CTS_TCL = $(NBU_FLOW_DIR)/d0_post_cts.tcl
 export NBU_MACRO_CLOCK_REACH = 80
 export NBU_MACRO_CLOCK_LEAD = 15
 export NBU_MACRO_CLOCK_WINDOW = 5
+
+# hold repair margin, in ps (A0 takes 20, flow/route.mk)
+export HOLD_SLACK_MARGIN = 10

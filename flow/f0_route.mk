@@ -20,3 +20,5 @@ export NBU_MACRO_CLOCK_WINDOW = 5
 # 30 ps of E0's and the two within 20 ps of each other on their crossings.
 export NBU_CLOCK_BALANCE = 20
 
+# hold repair margin, in ps (A0 takes 20, flow/route.mk)
+export HOLD_SLACK_MARGIN = 10

@@ -223,3 +223,24 @@ namespace eval spares {
 
     build
 }
+
+# A0's layout keeps by name the nets that the B1 metal change taps
+# (flow/eco_b1.tcl): repair may otherwise fold a kept flag into the inverter
+# behind it, as it did to lane 0's all-ones exponent flag in a first layout
+# of this RTL, and the change would find no net to tap. A netlist with B1's
+# NONFINITE register has the change in its RTL and keeps nothing.
+if {[llength [lsearch -all -inline -glob [lmap inst [$spares::block getInsts] {$inst getName}] \
+        {u_ctl_regs.nonfinite_q*}]] == 0} {
+    foreach name {u_quant.g_lane[0].u_quantize.special u_quant.g_lane[1].u_quantize.special
+                  u_quant.g_max_two.high_wins u_quant.amax_take u_ctl_regs.status_read} {
+        set net [$spares::block findNet [string map {[ \\[ ] \\]} $name]]
+        if {$net eq "NULL"} {
+            set net [$spares::block findNet $name]
+        }
+        if {$net eq "NULL"} {
+            utl::error FLW 36 "no net $name for the B1 change to tap"
+        }
+        $net setDoNotTouch 1
+    }
+    utl::info FLW 37 "5 nets that the B1 change taps are kept"
+}
