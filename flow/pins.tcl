@@ -1,3 +1,6 @@
+# Not part of the build: this hook placed A0's pins by edge up to release 1.5
+# (run at commit 00102e9). Those pins are kept in flow/a0_pins.def, which
+# every level now places its pins from (flow/c0_pins.tcl).
 # Pins by edge. The west and east pins stay below the macro row, and the
 # south edge is shared, from west to east, by scan, the clocks and resets,
 # and the control interface beside its registers.
