@@ -11,5 +11,6 @@ export NBU_MACRO_CLOCK_REACH = 80
 export NBU_MACRO_CLOCK_LEAD = 15
 export NBU_MACRO_CLOCK_WINDOW = 5
 
-# hold repair margin, in ps (A0 takes 20, flow/route.mk)
-export HOLD_SLACK_MARGIN = 10
+# hold repair margin: A0's 20 ps (flow/route.mk). With 10 ps E0's layout
+# after the port rules missed hold by 3.6 ps at FF on sign-off's timer from
+# scan_in[3] to the head of its chain beside the pin.
