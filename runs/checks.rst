@@ -240,10 +240,11 @@ others were made for that run and removed.
        port, turnaround under dw back-pressure)
      - the RTL of commit 71f1eaa, before the port rules (its B1, C0, D0 and
        F0 copies too), without the drain probe; and, on the RTL of commit
-       e0ad63a, the three patches of tests/cases/ports
+       e0ad63a, the four patches of tests/cases/ports
      - 71f1eaa: formats_write fails with 1,024 dx and 4,008 dw beats of row
        B changed, turnaround_stop with 342 cycles, turnaround_quarter with
        42, random dw at 25% with 43 and 64 ("PORTS: FAIL 5 of 9"); the
-       patches: formats_at_pop fails formats_write, no_port_interlock and
-       drain_not_owed fail all nine runs at the drain probe ("row B data
+       patches: formats_at_pop and take_gate_open fail formats_write (the
+       latter "caught in 1 of 9 runs (formats_write)"), no_port_interlock
+       and drain_not_owed fail all nine runs at the drain probe ("row B data
        beat 0 accepted with tile A's drain not started"); in CI

@@ -43,6 +43,8 @@ lane_a0() {
     --mutant tests/cases/ports/no_port_interlock.patch
   step ports_bad_owed bash tests/ports/run.sh --build build/ci/ports_bad_owed \
     --mutant tests/cases/ports/drain_not_owed.patch
+  step ports_bad_take_gate bash tests/ports/run.sh --build build/ci/ports_bad_take_gate \
+    --mutant tests/cases/ports/take_gate_open.patch
   step wiring_check bash tests/wiring_check/run.sh
   step function signoff run signoff/nbu.toml --only lock,design,bench,coverage,mutants -j 4 --out "$out/function"
 }
