@@ -14,9 +14,13 @@ export NBU_MACRO_CLOCK_REACH = 80
 # history banks lost up to 13 ps of it to their routed clock wires and were
 # clocked 3 ps after their launching registers at the fast corner. With a
 # lead of 20 ps and A0's window, leads of up to 48 ps at the slow corner
-# took the skew over all sinks to 84 ps. D0 therefore asks a lead of 15 ps
-# and takes back all but 5 ps more.
-export NBU_MACRO_CLOCK_LEAD = 15
+# took the skew over all sinks to 84 ps, so D0 asked a lead of 15 ps and
+# took back all but 5 ps more. D0's layout after the port rules then lost up
+# to 16 ps on the memories tapped on one leaf net (gamma bank 3 and row
+# buffer banks 2 and 3): gamma bank 3 was clocked 0.5 ps after its earliest
+# launching register at the slow corner. D0 now asks a lead of 20 ps with
+# the window of 5 ps.
+export NBU_MACRO_CLOCK_LEAD = 20
 export NBU_MACRO_CLOCK_WINDOW = 5
 
 # hold repair margin: A0's 20 ps (flow/route.mk). D0's first layout after
