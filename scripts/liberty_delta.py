@@ -1,10 +1,13 @@
 #!/usr/bin/env python3
 """Compare two Liberty views of one block, pin by pin.
 
-usage: liberty_delta.py FIRST.lib SECOND.lib [--top N]
+usage: liberty_delta.py FIRST.lib SECOND.lib [--top N] [--ranges]
 
 The two files may index their tables differently, so only each table's first
-entry (the smallest input slew and load) is compared.
+entry (the smallest input slew and load) is compared. --ranges adds the
+smallest and largest difference over every arc of four kinds: the
+clock-to-output of the functional outputs, the setup and the hold of the
+functional inputs, and the clock-to-output of the scan outputs.
 """
 import argparse
 import re
@@ -59,6 +62,7 @@ def main():
     parser.add_argument("first")
     parser.add_argument("second")
     parser.add_argument("--top", type=int, default=12)
+    parser.add_argument("--ranges", action="store_true")
     args = parser.parse_args()
     first = tables(args.first)
     second = tables(args.second)
@@ -90,6 +94,29 @@ def main():
     if problems:
         print(f"LIBERTY DELTA FAIL: {len(problems)} pins or arcs differ in kind")
         return 1
+    if args.ranges:
+        kinds = {"clock-to-output of the functional outputs": [], "setup of the functional inputs": [],
+                 "hold of the functional inputs": [], "clock-to-output of the scan outputs": []}
+        for pin in sorted(set(first) & set(second)):
+            scan = pin.startswith("scan_")
+            for key in sorted(set(first[pin]) & set(second[pin])):
+                kind = key[1]
+                if kind == "rising_edge":
+                    name = "clock-to-output of the " + ("scan" if scan else "functional") + " outputs"
+                elif kind == "setup_rising" and not scan:
+                    name = "setup of the functional inputs"
+                elif kind == "hold_rising" and not scan:
+                    name = "hold of the functional inputs"
+                else:
+                    continue
+                if key[2] in ("rise_transition", "fall_transition"):
+                    continue
+                kinds[name].append(second[pin][key][0] - first[pin][key][0])
+        for name, values in kinds.items():
+            if not values:
+                print(f"LIBERTY DELTA FAIL: no arc of the kind {name}")
+                return 1
+            print(f"range {name}: {min(values):+.1f} to {max(values):+.1f} over {len(values)} tables")
     rest = max((abs(delta) for delta, _, _ in deltas[args.top:]), default=0.0)
     print(f"LIBERTY DELTA: {len(deltas)} pins with the same arcs; largest difference of the other pins {rest:.2f}")
     return 0
