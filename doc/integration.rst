@@ -22,12 +22,53 @@ Clocks
      - clk divided by two at the chip top; every rising edge of clk_ctl
        coincides with a rising edge of clk at the block's pins
 
-The block contains no synchronizer between the two clocks. Paths between
-them are timed with one core period, so the chip top must deliver both
-clocks with their edges aligned at the block's pins, within the skew that
-its own clock plan allows for a synchronous pair. The block's internal
-insertion delay is at most 350 ps on clk and 420 ps on clk_ctl, to balance
-with the neighbouring clusters. In scan shift the chip top bypasses its
+The block contains no synchronizer between the two clocks. The paths
+between them (the control registers' write strobe into the core, the
+registered rst_n into the control domain's SLVERR decision, status into
+ctl_irq and ctl_rdata) are timed from edges that coincide at the block's
+pins, so the chip top must deliver clk_ctl at its pin within the offsets
+below against clk. A clk_ctl that arrives earlier or later than that loses
+register writes or moves the SLVERR edge. The hand-off timing model makes
+clk_ctl a clock of its own and keeps port arcs only, so it does not carry
+these paths, and the top's timing on the views cannot show them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - clk_ctl early, at most (ps)
+     - clk_ctl late, at most (ps)
+   * - A0
+     - 32.9
+     - 18.8
+   * - B1
+     - 32.9
+     - 18.9
+   * - C0
+     - 25.2
+     - 21.6
+   * - D0
+     - 33.7
+     - 31.5
+   * - E0
+     - 25.5
+     - 23.2
+   * - F0
+     - 27.7
+     - 27.8
+
+Early is bounded by the setup slack from clk to clk_ctl and the hold slack
+from clk_ctl to clk, late by the hold slack from clk to clk_ctl and the
+setup slack from clk_ctl to clk; each figure is the least of the two over
+the slow and the fast corner, and every bound comes from a hold slack at
+the fast corner (make clock-cross, scripts/clock_cross.tcl: the router's
+timer on each level's routed database with its views' SPEF and func
+constraints, run signoff-13's build with D0 and E0 rebuilt at commit
+ba1edb7). The slacks are beyond the block's
+own clock uncertainty of 30 ps for setup and 8 ps for hold.
+
+The block's internal insertion delay is at most 350 ps on clk and 420 ps on
+clk_ctl, to balance with the neighbouring clusters. In scan shift the chip top bypasses its
 divider and both clocks run at 10 ns in phase.
 
 Resets
@@ -132,8 +173,8 @@ the next scale of a tile with such values differs from A0's.
 
 Masks. The XOR of the A0 and B1 GDS over every layer (make b1-xor) differs
 on ten masks, which a mask order for the B1 stepping needs: V1, M2, V2, M3,
-V3, M4, V4, M5, V5 and M6. V5 and M6 change only where the A0 wiring of one
-rerouted net is gone; the change itself is routed on M2 to M5. M7, V6 and
+V3, M4, V4, M5, V5 and M6. V5 and M6 change only where A0 wiring of the
+rerouted nets is gone; the change itself is routed on M2 to M5. M7, V6 and
 all above, M1, V0 and every device layer are those of A0.
 
 .. list-table::
@@ -149,11 +190,11 @@ all above, M1, V0 and every device layer are those of A0.
    * - Liberty, slow and fast
      - the same pins and arcs. The clock-to-output arcs of ctl_arready,
        ctl_awready, ctl_wready, ctl_bvalid, ctl_rvalid and ctl_irq are up
-       to 55.9 ps later at the slow corner and 22.6 ps at the fast one,
+       to 49.1 ps later at the slow corner and 20.0 ps at the fast one,
        because the NONFINITE logic also loads the control reset register
-       that gates them. dx_tvalid, row_tready and dw_tvalid move by up to
-       13.6 ps, and every other pin by less than 2.5 ps (first table
-       entry, scripts/liberty_delta.py)
+       that gates them. dx_tvalid, dw_tvalid and row_tready move by up to
+       23.1 ps, and every other pin by at most 4.7 ps (first table
+       entry, scripts/liberty_delta.py, build of run signoff-13)
    * - netlist
      - 22 spare cells reconnected (nets eco_amax_* and eco_nonfinite_*),
        no cell added, removed or resized
@@ -169,7 +210,7 @@ corner (scan_out[10]; row_tready 250 ps).
 
 Each view gives clk and clk_ctl a minimum period, which the top may check
 against its clocks (make view-period checks every view against its level's
-periods):
+periods; build of run signoff-13):
 
 .. list-table::
    :header-rows: 1
@@ -180,30 +221,43 @@ periods):
      - C0
      - D0
      - E0
+     - F0
    * - clk, slow
-     - 982.6
-     - 995.9
-     - 821.0
-     - 978.2
-     - 984.6
+     - 953.8
+     - 953.8
+     - 834.3
+     - 977.4
+     - 981.0
+     - 973.2
    * - clk_ctl, slow
-     - 596.0
-     - 596.1
-     - 586.0
-     - 597.3
-     - 612.8
+     - 606.5
+     - 606.8
+     - 571.2
+     - 596.4
+     - 615.1
+     - 609.2
    * - clk, fast
-     - 568.2
-     - 568.1
-     - 502.1
-     - 572.5
-     - 575.9
+     - 569.4
+     - 569.4
+     - 496.2
+     - 567.4
+     - 571.0
+     - 574.9
    * - clk_ctl, fast
-     - 307.9
-     - 307.9
-     - 300.1
-     - 317.1
-     - 319.9
+     - 317.9
+     - 318.0
+     - 295.9
+     - 308.7
+     - 315.9
+     - 316.2
+
+C0's slow view gives clk 834.3 ps, 1.0 ps above its period of 833.33 ps,
+so make view-period fails on it. The worst path of C0, from the current
+partial to the sum register of the first partial-sum adder, has +4.5 ps on
+the sign-off command's timer and -1.7 ps on the router's, which writes the
+views; the clock of its launching register arrives 52 ps after that of its
+capturing register. A top that checks the view's minimum period against
+833.33 ps sees that 1.0 ps.
 
 The views of release 1.2 and earlier gave clk 1,031.8 ps (A0) and 904.7 ps
 (C0) at the slow corner, above each period, and clk_ctl no figure. The
@@ -257,21 +311,21 @@ stays within 30 ps of A0's at the slow and the fast corner:
      - A0
      - C0
    * - clk, SS
-     - 211.3
-     - 226.1
+     - 210.0
+     - 207.3
    * - clk_ctl, SS
-     - 208.9
-     - 208.7
+     - 211.2
+     - 211.6
    * - clk, FF
-     - 128.3
-     - 140.9
+     - 127.3
+     - 126.2
    * - clk_ctl, FF
-     - 124.9
-     - 125.6
+     - 126.1
+     - 126.5
 
 The C0 views (make c0-views, build/c0/flow/views) have the same pins and
-arcs as A0's. Their first table entries, C0 against A0 (scripts/
-liberty_delta.py), differ as follows:
+arcs as A0's. Every arc of a kind, first table entries, C0 against A0
+(scripts/liberty_delta.py --ranges, build of run signoff-13):
 
 .. list-table::
    :header-rows: 1
@@ -280,21 +334,22 @@ liberty_delta.py), differ as follows:
      - Slow corner (ps)
      - Fast corner (ps)
    * - clock-to-output of the functional outputs
-     - -114.5 to +27.1
-     - -65.8 to +12.6
+     - -97.3 to +52.1
+     - -52.1 to +21.5
    * - setup of the functional inputs
-     - -130.1 to +56.4
-     - -63.5 to +17.8
+     - -123.1 to +29.4
+     - -56.3 to +12.5
    * - hold of the functional inputs
-     - -4.0 to -1.0
-     - -1.2 to +13.6
+     - -24.3 to +110.1
+     - -11.9 to +51.7
    * - clock-to-output of the scan outputs
-     - -183.2 to +73.9
-     - -74.9 to +42.2
+     - -179.2 to +92.4
+     - -76.7 to +47.9
 
-The largest changes are those of row_tready, dx_tready and the scan ports.
-C0's layout repaired the scan ports against their func budget as well, and
-dx_tready and dw_tready reach only hold multiplexers.
+The largest changes are those of row_tvalid, row_tready, dx_tvalid, the
+dw_tdata outputs and the scan ports. A hold figure is the time after the
+clock edge at the pin that an input must hold, within the budget's minimum
+input delay, which counts from the clock's arrival at the port registers.
 
 With the function of B1, a top that runs B1 and C0 side by side sees the
 same registers and the same results.
@@ -311,8 +366,8 @@ tree and its timing against the block, and takes the D0 views (make
 d0-views, build/d0/flow/views) in place of A0's.
 
 What changes for the top is the block's power and, slightly, its arcs. On
-the sign-off workload at the typical corner D0 takes 102.5 mW (A0
-148.3 mW), of which 80 mW is the requirements' memory power that the
+the sign-off workload at the typical corner D0 takes 102.9 mW (A0
+149.1 mW, run signoff-13), of which 80 mW is the requirements' memory power that the
 analysis adds to every memory. The static IR analysis uses the same memory
 figures as A0's, so the top's supply budget for the block falls with the
 logic and clock-pin power alone.
@@ -324,23 +379,24 @@ logic and clock-pin power alone.
      - A0
      - D0
    * - clk, SS
-     - 211.3
-     - 214.7
+     - 210.0
+     - 233.6
    * - clk_ctl, SS
-     - 208.9
-     - 199.2
+     - 211.2
+     - 211.3
    * - clk, FF
-     - 128.3
-     - 132.9
+     - 127.3
+     - 143.5
    * - clk_ctl, FF
-     - 124.9
-     - 119.7
+     - 126.1
+     - 127.1
 
-Every memory is clocked at least 10.6 ps ahead of its earliest launching
+Every memory is clocked at least 10.9 ps ahead of its earliest launching
 register at both corners (own clock-tree script, --macro-lead), as in A0.
 
-The D0 views have the same pins and arcs as A0's. Their first table
-entries, D0 against A0 (scripts/liberty_delta.py), differ as follows:
+The D0 views have the same pins and arcs as A0's. Every arc of a kind,
+first table entries, D0 against A0 (scripts/liberty_delta.py --ranges,
+build of run signoff-13):
 
 .. list-table::
    :header-rows: 1
@@ -349,17 +405,17 @@ entries, D0 against A0 (scripts/liberty_delta.py), differ as follows:
      - Slow corner (ps)
      - Fast corner (ps)
    * - clock-to-output of the functional outputs
-     - -54.4 to +66.1
-     - -25.0 to +26.4
+     - -48.5 to +56.8
+     - -27.6 to +29.5
    * - setup of the functional inputs
-     - -48.6 to +72.4
-     - -22.9 to +29.4
+     - -105.2 to +50.1
+     - -51.0 to +12.1
    * - hold of the functional inputs
-     - -19.3 to +7.3
-     - -8.0 to +11.3
+     - -40.2 to +101.3
+     - -4.0 to +51.3
    * - clock-to-output of the scan outputs
-     - -187.9 to +131.4
-     - -85.6 to +57.9
+     - -156.7 to +172.7
+     - -60.7 to +84.1
 
 The scan outputs move most, since their chains are stitched anew by
 location in every full-mask layout. The functional arcs move as the
@@ -398,17 +454,17 @@ insertion is not held to A0's. The top balances E0 clusters on these means
      - A0
      - E0
    * - clk, SS
-     - 211.3
-     - 217.9
+     - 210.0
+     - 209.0
    * - clk_ctl, SS
-     - 208.9
-     - 201.6
+     - 211.2
+     - 195.4
    * - clk, FF
-     - 128.3
-     - 132.5
+     - 127.3
+     - 127.5
    * - clk_ctl, FF
-     - 124.9
-     - 121.1
+     - 126.1
+     - 116.3
 
 Every memory is clocked at least 11.8 ps ahead of its earliest launching
 register at both corners. Port budgets, cycle behaviour, registers and
@@ -441,9 +497,8 @@ memories' 10% derate. For IR the specification takes 12 mW a 256x256 (80
 mW over the 14 memories, as E0's 18).
 
 Clocks. The top balanced E0's slot on E0's recorded means; F0's stay within
-30 ps of them at both corners (own clock-tree script on the routed F0 of run
-f0-3, with E0's means as its reference; the same figures on release 1.5's
-F0, run signoff-12, whose final DEF is f0-3's):
+30 ps of them at both corners (own clock-tree script on the routed F0 and
+E0 of run signoff-13, with E0's means as F0's reference):
 
 .. list-table::
    :header-rows: 1
@@ -453,28 +508,27 @@ F0, run signoff-12, whose final DEF is f0-3's):
      - F0
      - F0 - E0
    * - clk, SS
-     - 217.9
-     - 232.6
-     - +14.7
+     - 209.0
+     - 225.9
+     - +16.9
    * - clk_ctl, SS
-     - 201.6
-     - 216.3
-     - +14.7
+     - 195.4
+     - 221.3
+     - +25.9
    * - clk, FF
-     - 132.5
-     - 145.9
-     - +13.4
+     - 127.5
+     - 139.3
+     - +11.8
    * - clk_ctl, FF
-     - 121.1
-     - 128.3
-     - +7.2
+     - 116.3
+     - 132.8
+     - +16.5
 
-Insertion is at most 269.0 ps on clk and 218.4 ps on clk_ctl at SS, skew at
-most 78.9 ps over every sink, and every memory is clocked at least 0.6 ps
+Insertion is at most 255.4 ps on clk and 223.8 ps on clk_ctl at SS, skew at
+most 73.1 ps over every sink, and every memory is clocked at least 8.7 ps
 ahead of its earliest launching register at both corners. F0's clk_ctl is
 balanced to within 20 ps of its clk, not 10 ps as in E0, so that both stay
-within 30 ps of E0's means (runs/f0-3.rst); the two meet on their crossings
-16.3 ps apart at SS, as E0's did. Port budgets,
+within 30 ps of E0's means (runs/f0-3.rst). Port budgets,
 cycle behaviour, registers and function are D0's; the power on the sign-off
 workload is given in the README. The F0 views (make f0-views,
 build/f0/flow/views) give the block's timing at both corners.

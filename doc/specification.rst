@@ -771,7 +771,7 @@ as A0, B1 and C0. Its RTL is A0's with eco/b1_rtl.patch and then D0's power
 changes (eco/d0_*.patch), applied by make to a copy. Its clocks, port
 budgets, constraints, floorplan, grid, spare grid and IR figures are A0's,
 and its results equal B1's bit for bit. Its power on the sign-off workload
-must be at most 110 mW, against A0's 148.3 mW.
+must be at most 110 mW, against A0's 149.1 mW (run signoff-13).
 
 Where A0's power goes
 ~~~~~~~~~~~~~~~~~~~~~
@@ -837,13 +837,13 @@ and its delay would clock the memory after its launching registers. Each gate
 therefore drives the pin through a clock buffer of A0's size (BUFx8, SLVT)
 beside the pin at its channel mouth, and stands beside that buffer. The
 gate's clock input is hung on the latest free-running net of the tree from
-which the memory is still clocked at least 15 ps before the earliest of its
+which the memory is still clocked at least 20 ps before the earliest of its
 launching registers at both corners on placement estimates, and a lead of
-more than 20 ps is taken back by delay buffers ahead of the gate. The lead
-is twice A0's, because the routed wires of the gate and its buffer took up
-to 13 ps of the estimate, and the window is half A0's, to keep the skew over
-all sinks within 80 ps. Routed, every memory leads its launchers by at least
-10.6 ps. A0's clock steps hang the memory pins on the tree directly, so D0
+more than 25 ps is taken back by delay buffers ahead of the gate. The lead
+is twice A0's, because the routed wires of a gate and its buffer, and of
+the leaf net it hangs on, took up to 16 ps of the estimate, and the window
+is half A0's, to keep the skew over all sinks within 80 ps. Routed, every
+memory leads its launchers by at least 10.9 ps (run signoff-13). A0's clock steps hang the memory pins on the tree directly, so D0
 has its own copy of these steps (flow/d0_clock_tree.tcl and
 flow/d0_post_cts.tcl), which hangs the gate where A0 hangs the buffer and
 searches 80 um around the pin for a tap (A0: 40 um).
@@ -1062,15 +1062,15 @@ the nearest cluster; E0 uses a 30 um grid.
 Clock, grid and power
 ~~~~~~~~~~~~~~~~~~~~~
 
-D0's clock steps carry over with D0's settings (a lead of 15 ps, a window
-of 5 ps, a reach of 80 um): each memory's gate hangs on the tree ahead of a
+D0's clock steps carry over with a lead of 15 ps (D0 asks 20), a window
+of 5 ps and a reach of 80 um: each memory's gate hangs on the tree ahead of a
 BUFx8 at its clock pin, tapped early enough that the memory leads its
 launching registers. The 30 ps match of A0's mean insertion does not apply:
 E0 no longer drops into A0's slot and is balanced against other E0
 clusters, so its means are recorded for the chip top (doc/integration.rst).
 The grid keeps A0's straps and pitches over the smaller core, with the
-requirements' memory power for IR. D0's 102.5 mW is the expectation for
-power, with shorter wires.
+requirements' memory power for IR. D0's power is the expectation for
+E0's, with shorter wires.
 
 Memory derivative F0
 --------------------
@@ -1100,7 +1100,7 @@ released.
      - 283.338 x 140.40 um = 39,781 um2
      - E0's, exactly
    * - power, sign-off workload
-     - 102.9 mW
+     - 103.2 mW (run signoff-13)
      - at most 110 mW, about 101 mW expected
    * - memory power for IR
      - 6, 3.5, 2 mW
@@ -1361,7 +1361,7 @@ E0's mean. The grid keeps E0's straps
 and pitches, with 12 mW a 256x256 for IR. For power, the four banks see one
 access a cycle on average in pass one against two in E0, which halves the
 accumulators' clock-pin power (about 1.3 mW), and four fewer macros leak
-0.5 mW less, which puts F0 near 101 mW; a figure above E0's 102.9 mW has its
+0.5 mW less, which puts F0 near 101 mW; a figure above E0's 103.2 mW has its
 cause found and recorded.
 
 Verification of F0
