@@ -456,3 +456,39 @@ are estimates.
      - 56,992 with fill and taps
      - 8,216
      - signoff-12.rst
+   * - port-1
+     - every level laid out again for the port rules of the row ingress,
+       working build: first layout, pins kept, B1 change's slack kept,
+       hold margins
+     - A0 +52.5, B1 +52.5 (sign-off command, slack group)
+     - 0
+     - A0 +8.5, B1 +9.0 (FF)
+     - 
+     - 
+     - 
+     - 
+     - port-1.rst
+   * - signoff-13 (A0, B1, C0, F0)
+     - GDS, whole sign-off from a clean checkout of 54c44f1, release 1.6
+     - A0 +52.5, B1 +52.5, C0 +4.5 (at 833.33 ps), F0 +32.7
+     - 0
+     - A0 +8.5, B1 +9.0, C0 +8.1, F0 +7.5 (FF)
+     - 0 (routed)
+     - 0 (105 of 522 windows; 87 of 435 for F0; 0 over the whole die by
+       the router)
+     - synthesis: A0 48,532, C0 49,644, F0 47,012
+     - A0 8,829, C0 8,784, F0 8,224
+     - signoff-13.rst
+   * - signoff-13 (E0, D0)
+     - E0 with hold repaired to 20 ps (5f73d47) and D0 with a memory clock
+       lead of 20 ps (ba1edb7), rebuilt from the clock tree on from the
+       clean build's placement, each signed off by its own run
+     - E0 +33.1, D0 +29.4
+     - 0
+     - E0 +8.0, D0 +14.4 (FF)
+     - 0 (routed)
+     - 0 (87 of 435 windows for E0, 105 of 522 for D0; 0 over the whole die
+       by the router)
+     - synthesis: 48,410 (D0's netlist)
+     - E0 8,838, D0 8,761
+     - signoff-13.rst

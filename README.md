@@ -33,200 +33,205 @@ doc/images/d0.png (`make d0-image`).
 
 ## Targets and results
 
-This is release 1.5, which adds the F0 memory derivative to release 1.4.
-Its figures come from run signoff-12 (runs/signoff-12.rst): one `make
-signoff SIGNOFF_ARGS=--record` in a clean checkout of commit 00102e9 with
-an empty build folder (176 minutes). It rebuilt A0 to E0 with release
-1.4's final DEFs and no mask changed, so their figures are those of
-release 1.4's run signoff-10 (runs/signoff-10.rst, commit 353103b), which
-the command wrote again unchanged; F0's figures are those of the working
-build's run f0-3 (runs/f0-3.rst), whose final DEF the release rebuilt byte
-for byte. Later commits add records, documents and F0's congestion map
-(make f0-congestion), which changes no build result. The documents are
-those of the last commit.
+This is release 1.6. The row ingress now takes a tile's formats when the
+port accepts the first data beat of the tile's first row, and accepts a
+data beat of a tile's first row only once the drain has read its words, so
+that dw back-pressure no longer stretches the turnaround (specification,
+Tiles and contexts, Row schedule and Gradient accumulator; interface, dw
+stream; runs/port-1.rst). Every level is built from that RTL and was laid
+out again from synthesis. Every signal pin keeps release 1.5's layer, place
+and shape (flow/a0_pins.def, written by `make a0-pin-file` from the
+placement of commit 00102e9; flow/pins.tcl, which placed them there by
+edge, is no longer part of the build and runs only at that commit), and the
+B1 change was made again on the new A0 with the same 22 spares.
 
-- **A0 is signed off**: SIGNOFF PASS for nbu, and every own script passes.
+Its figures come from run signoff-13 (runs/signoff-13.rst): one `make
+signoff SIGNOFF_ARGS=--record THREADS=8` in a clean checkout of commit
+54c44f1 with an empty build folder (180 minutes), which gave SIGNOFF PASS
+for A0, C0, D0 and F0, SIGNOFF OPEN for B1 on the frozen M1 tool row alone,
+SIGNOFF FAIL for E0 on hold (3.6 ps at FF), and a failed own clock-tree
+script for D0 (gamma bank 3 clocked 0.5 ps after its earliest launching
+register). E0 then repaired hold to 20 ps (commit 5f73d47) and D0 asked a
+memory clock lead of 20 ps (commit ba1edb7). Each was rebuilt from the clock
+tree on, with `THREADS=8`, in a working build that holds copies of the clean
+build's earlier stages, signed off by one `signoff run --record` of its own,
+and its own scripts run again, F0's too, since F0's clock means are held to
+E0's; the clean checkout, brought to commit ba1edb7, rebuilt both with the
+same final DEFs (MD5 dc32cb5f... for D0, 7a84f820... for E0). A0, B1, C0 and
+F0 have the clean run's figures. Later commits add records and documents,
+which change no build result. The documents are those of the last commit.
+
+- **A0 is signed off**: SIGNOFF PASS for nbu, and all 10 own scripts pass.
 - **B1 is not signed off**: SIGNOFF OPEN for nbu_b1, on the frozen check's
   M1 item alone, which counts each net with new VIA12s on M1 pins as a
-  change of M1 (49, the change's own nets), although no M1 shape changes.
+  change of M1 (48, the change's own nets), although no M1 shape changes.
   That item is a tool row in signoff/pending, and the XOR of A0 and B1,
   empty over every device layer, M1 and V0, stands in for it. The row was
-  tried again in signoff-12 with the same count. Every own script of B1
-  passes.
-- **C0 is signed off**: SIGNOFF PASS for nbu_c0 at 833.33 ps, and every own
-  script passes.
-- **D0 is signed off**: SIGNOFF PASS for nbu_d0 at 1.0 GHz with 102.5 mW on
-  the sign-off workload (goal at most 110 mW, A0 148.3 mW), and every own
-  script passes.
+  tried again in signoff-13. All 14 own scripts of B1 pass.
+- **C0 is signed off**: SIGNOFF PASS for nbu_c0 at 833.33 ps, and all 14 own
+  scripts pass. Its slow Liberty view gives clk a minimum period 1.0 ps
+  above 833.33 ps (see Open).
+- **D0 is signed off**: SIGNOFF PASS for nbu_d0 at 1.0 GHz with 102.9 mW on
+  the sign-off workload (goal at most 110 mW, A0 149.1 mW), and all 14 own
+  scripts pass.
 - **E0 is signed off**: SIGNOFF PASS for nbu_e0 at 1.0 GHz in a die of
-  39,781 um2 (goal at most 39,800 um2, A0 49,754 um2) with 102.9 mW, and
-  every own script passes.
+  39,781 um2 (goal at most 39,800 um2, A0 49,754 um2) with 103.2 mW, and
+  all 14 own scripts pass.
 - **F0 is signed off**: SIGNOFF PASS for nbu_f0 at 1.0 GHz in E0's die
-  (39,781 um2, goal 39,700 to 39,800 um2) with E0's pins and 100.9 mW
-  (goal at most 110 mW), and all 14 own scripts pass, among them the pins
-  and die against E0's and the mean insertion within 30 ps of E0's. A
-  second run of the command on the release's build without --record
-  compared F0's recorded figures and passed its record check too.
-  Its third layout closed: the first (run f0-1) left one M4 spacing
-  violation at the back of the two 256x256 pairs and a scan output 19.6 ps
-  late in func mode, both fixed by cause in f0-2, and the clean build's
-  clk_ctl mean (signoff-11) was fixed by the balance setting of f0-3; no
-  ECO stage.
-- A0's to E0's final DEFs from the clean checkout of signoff-12 are byte
-  for byte those of release 1.4 (A0 to D0 also those of release 1.3), and
-  the GDS XOR against release 1.4 changes no mask on any of the five.
+  (39,781 um2, goal 39,700 to 39,800 um2) with E0's pins and 101.0 mW (goal
+  at most 110 mW), and all 15 own scripts pass, among them the pins and die
+  against E0's and the mean insertion within 30 ps of E0's.
+- No ECO stage was run on any level; C0's 1.0 ps over its period in the
+  view (Open) is left. D0 and E0 were laid out a second time from the
+  clock tree on, D0 with a memory clock lead of 20 ps, E0 with hold
+  repaired to 20 ps.
 
 | Target (specification) | Limit | A0 | B1 | C0 | D0 | E0 | F0 |
-|---|---|---|---|---|---| --- | --- |
+|---|---|---|---|---|---|---|---|
 | sign-off command | SIGNOFF PASS | **SIGNOFF PASS** | **SIGNOFF OPEN**: frozen M1 item, tool row (signoff/pending) | **SIGNOFF PASS** | **SIGNOFF PASS** | **SIGNOFF PASS** | **SIGNOFF PASS** |
-| setup slack, SS | >= 0 at 1.0 ns | +24.4 ps | +14.6 ps | +17.6 ps at 833.33 ps | +27.3 ps | +22.7 ps | +25.2 ps |
-| hold slack, all corners | >= 0 | +8.2 ps (FF) | +8.2 ps (FF) | +8.1 ps (FF) | +9.0 ps (FF) | +7.4 ps (FF) | +5.4 ps (FF) |
-| shift mode (100 MHz) | >= 0 | setup +4.72 ns, hold +8.2 ps | setup +4.72 ns, hold +8.2 ps | setup +4.47 ns, hold +8.1 ps | setup +4.68 ns, hold +9.0 ps | setup +4.71 ns, hold +7.4 ps | setup +4.67 ns, hold +5.4 ps |
+| setup slack, SS | >= 0 at 1.0 ns | +52.5 ps | +52.5 ps | +4.5 ps at 833.33 ps | +29.4 ps | +33.1 ps | +32.7 ps |
+| hold slack, all corners | >= 0 | +8.5 ps (FF) | +9.0 ps (FF) | +8.1 ps (FF) | +14.4 ps (FF) | +8.0 ps (FF) | +7.5 ps (FF) |
+| shift mode (100 MHz) | >= 0 | setup +4.73 ns, hold +8.5 ps | setup +4.73 ns, hold +9.0 ps | setup +4.77 ns, hold +8.1 ps | setup +4.70 ns, hold +14.4 ps | setup +4.71 ns, hold +8.0 ps | setup +4.71 ns, hold +7.5 ps |
 | row_cycles, bench | <= 4,160 | 4,112 | 4,112 | 4,112 (3.43 us) | 4,112 | 4,112 | 4,112 |
 | turnaround_cycles, bench | <= 40 | 29 | 29 | 29 | 29 | 29 | 29 |
-| cells | about 50,000 with spares | 47,952 after synthesis, 1,880 spares, 18 SRAMs | the same cells | 49,700 after synthesis, 1,920 spares, 18 SRAMs | 48,077 after synthesis, 1,880 spares, 18 SRAMs | D0's netlist, 1,848 spares, 18 SRAMs | 46,696 after synthesis, 1,786 spares, 14 SRAMs |
-| clock insertion clk / clk_ctl, SS | <= 350 / 420 ps | 211.6 / 206.5 ps mean (232.0 / 211.0 ps at most, own script) | the A0 tree and its wires, unchanged | 228.4 / 207.5 ps mean; register means 14.8 / -0.2 ps from A0's at SS, 12.6 / 0.7 ps at FF, within 30 ps (own script) | 215.6 / 197.6 ps mean (240.8 / 201.8 ps at most); register means 3.4 / -9.7 ps from A0's at SS, 4.6 / -5.2 ps at FF; every SRAM 10.6 ps or more ahead of its launching registers (own script) | 217.9 / 201.6 ps mean (236.5 / 206.4 ps at most); balanced against other E0 clusters, not A0; every SRAM 11.8 ps or more ahead of its launching registers (own script) | 232.6 / 216.3 ps mean (269.0 / 218.4 ps at most); register means +14.7 / +14.7 ps from E0's at SS, +13.4 / +7.2 ps at FF, within 30 ps; every SRAM 0.6 ps or more ahead of its launching registers (own script) |
-| clock skew | <= 80 ps | 61.5 ps at most (own script) | the same | 60.5 ps (73.1 ps at most over all sinks, own script) | 67.5 ps over all sinks (own script) | 67.5 ps over all sinks (own script) | 78.9 ps over all sinks (own script) |
-| clock slew | <= 60 ps | 45.8 ps | 45.8 ps | 49.3 ps | 40.7 ps | 50.9 ps | 49.5 ps |
+| turnaround under dw back-pressure, ports test | <= 40 | 29 in 9 of 9 runs | 29 in 9 of 9 runs | 29 in 9 of 9 runs | 29 in 9 of 9 runs | D0's RTL | 29 in 9 of 9 runs |
+| cells | about 50,000 with spares | 48,532 after synthesis, 1,880 spares, 18 SRAMs | A0's cells, 22 spares reconnected | 49,644 after synthesis, 1,920 spares, 18 SRAMs | 48,410 after synthesis, 1,880 spares, 18 SRAMs | D0's netlist, 1,892 spares, 18 SRAMs | 47,012 after synthesis, 1,786 spares, 14 SRAMs |
+| clock insertion clk / clk_ctl, SS | <= 350 / 420 ps | 210.0 / 211.2 ps mean (231.1 / 213.6 ps at most, own script) | the A0 tree and its wires, unchanged | 207.3 / 211.6 ps mean; register means -2.7 / +0.4 ps from A0's at SS, -1.1 / +0.4 ps at FF, within 30 ps (own script) | 233.6 / 211.3 ps mean (260.4 / 213.1 ps at most); register means +23.6 / +0.1 ps from A0's at SS, +16.2 / +1.0 ps at FF, within 30 ps; every SRAM 10.9 ps or more ahead of its launching registers (own script) | 209.0 / 195.4 ps mean (234.3 / 199.0 ps at most); balanced against other E0 clusters, not A0; every SRAM 11.8 ps or more ahead of its launching registers (own script) | 225.9 / 221.3 ps mean (255.4 / 223.8 ps at most); register means +16.9 / +25.9 ps from E0's at SS, +11.8 / +16.5 ps at FF, within 30 ps; every SRAM 8.7 ps or more ahead of its launching registers (own script) |
+| clock skew | <= 80 ps | 61.9 ps at most (own script) | the same | 61.1 ps at most (own script) | 76.1 ps over all sinks (own script) | 78.0 ps over all sinks (own script) | 73.1 ps over all sinks (own script) |
+| clock slew | <= 60 ps | 47.0 ps | 47.0 ps | 46.8 ps | 45.7 ps | 44.0 ps | 45.1 ps |
 | static IR drop | <= 3 % | 1.09 % | 1.09 % | 1.30 % | 0.68 % | 0.68 % | 0.68 % (12 mW a 256x256) |
-| power, workload | recorded | 148.3 mW (131.3 mW SRAMs) | 148.3 mW | 179.0 mW (157.2 mW SRAMs) | **102.5 mW** (87.2 mW SRAMs, of which 4.7 mW on their clock pins), goal at most 110 mW | **102.9 mW** (87.2 mW SRAMs, of which 4.7 mW on their clock pins), goal at most 110 mW | **100.9 mW** (85.5 mW SRAMs, of which 3.6 mW on their clock pins), goal at most 110 mW |
-| DRC, sign-off deck | 0 | 0 on the 105 of 522 windows that it runs; 0 on 192 over three seeds | 0 on 105; 0 on 192 over three seeds | 0 on 105; 0 on 191 over three seeds | 0 on the 105 of 522 windows that it runs; 0 on 194 over three seeds | 0 on the 87 of 435 windows that it runs; 0 on 163 over three seeds | 0 on the 87 of 435 windows that it runs; 0 on 162 over three seeds |
+| power, workload | recorded | 149.1 mW (131.3 mW SRAMs) | 149.1 mW | 178.6 mW (157.2 mW SRAMs) | **102.9 mW** (87.2 mW SRAMs, of which 4.7 mW on their clock pins), goal at most 110 mW | **103.2 mW** (87.2 mW SRAMs, of which 4.7 mW on their clock pins), goal at most 110 mW | **101.0 mW** (85.5 mW SRAMs, of which 3.6 mW on their clock pins), goal at most 110 mW |
+| DRC, sign-off deck | 0 | 0 on the 105 of 522 windows that it runs | 0 on 105 | 0 on 105 | 0 on 105 | 0 on the 87 of 435 windows that it runs | 0 on 87 of 435 |
 | DRC, router over the whole die | 0 | 0 | 0 | 0 | 0 | 0 | 0 |
 | signal layers | M1 to M7 | M2 to M7 | M2 to M7, the change on M2 to M5 | M2 to M7 | M2 to M7 | M2 to M7 | M2 to M7 |
 | coverage, lines and branches | >= 90 % | 100 %, 100 % | 100 %, 100 % | 100 %, 100 % | 99.8 %, 99.7 % (the FP32 adder's underflow result, see Open) | 99.8 %, 99.7 % (D0's RTL, see Open) | 99.8 %, 99.7 % (the same adder lines, see Open) |
-| mutants caught, all and control | bars of the command | 100 %, 90 % | 96.7 %, 90 % | 96.7 %, 95 % | 100 %, 95 % | 100 %, 95 % | 100 %, 95 % |
+| mutants caught, all and control | bars of the command | 100 %, 90 % | 100 %, 90 % | 96.7 %, 90 % | 96.7 %, 90 % | 96.7 %, 90 % | 100 %, 90 % |
 | equivalence, netlist against RTL | proved | equiv and rtl checks passed | equiv and rtl checks passed; make b1-equiv proves both steps | equiv and rtl checks passed; make c0-equiv on the placed netlist | equiv and rtl checks passed; make d0-equiv on the placed netlist | equiv and rtl checks passed; make e0-equiv on the placed netlist | equiv and rtl checks passed; make f0-equiv on the placed netlist |
-| SLVT share | <= 32 % | 13.95 % (8,060 of 57,772 cells) | 13.95 % (the same cells) | 22.36 % (13,807 of 61,754 cells) | 12.20 % (7,013 of 57,491 cells) | 18.13 % (10,535 of 58,108 cells) | 14.81 % (8,442 of 56,992 cells) |
-| spares | 2 to 3 % of cell area, <= 25 um | 2.68 %, farthest logic cell 24.4 um | the same cells | 2.61 %, farthest logic cell 24.4 um | 2.67 %, farthest logic cell 24.4 um | 2.62 %, farthest logic cell 21.2 um | 2.64 %, farthest logic cell 21.6 um |
-| outline | near 1.6:1, 54 % start, fixed (E0: at most 39,800 um2, 1.5:1 to 2.2:1, 68.2 % start) | die 280.908 x 177.12 um, core 1.60:1, 54.1 % placed, 55.0 % final | the same | A0's die and core; 54.7 % placed, 56.0 % final | A0's die and core; 54.2 % placed, 55.0 % final | **die 283.338 x 140.40 um = 39,781 um2** (goal at most 39,800), core 2.05:1, 68.1 % placed, 69.4 % final | E0's die and core (**39,781 um2**, goal 39,700 to 39,800), 66.7 % placed, 68.1 % final |
-| scan | 16 balanced chains | 16 chains of 660 to 661 flops, shift simulation passes | the same 16 chains, shift simulation passes | 16 chains of 667 to 668 flops, shift simulation passes | 16 chains of 660 to 661 flops, shift simulation passes | 16 chains of 661 to 662 flops, shift simulation passes | 16 chains of 591 to 592 flops, shift simulation passes |
+| SLVT share | <= 32 % | 20.33 % (12,393 of 60,965 cells) | 20.33 % (the same cells) | 20.27 % (12,152 of 59,959 cells) | 18.71 % (11,281 of 60,293 cells) | 20.84 % (12,594 of 60,432 cells) | 21.07 % (12,061 of 57,254 cells) |
+| spares | 2 to 3 % of cell area, <= 25 um | 2.59 %, farthest logic cell 24.4 um | the same cells | 2.67 %, farthest logic cell 24.5 um | 2.61 %, farthest logic cell 24.3 um | 2.60 %, farthest logic cell 20.7 um | 2.64 %, farthest logic cell 21.5 um |
+| outline | near 1.6:1, 54 % start, fixed (E0: at most 39,800 um2, 1.5:1 to 2.2:1, 68.2 % start) | die 280.908 x 177.12 um, core 1.60:1, 54.2 % placed, 55.6 % final | the same | A0's die and core; 54.7 % placed, 55.5 % final | A0's die and core; 54.2 % placed, 55.5 % final | **die 283.338 x 140.40 um = 39,781 um2** (goal at most 39,800), core 2.05:1, 68.3 % placed, 70.0 % final | E0's die and core (**39,781 um2**, goal 39,700 to 39,800), 66.7 % placed, 68.1 % final |
+| scan | 16 balanced chains | 16 chains of 661 to 662 flops, shift simulation passes | the same 16 chains, shift simulation passes | 16 chains of 668 to 669 flops, shift simulation passes | 16 chains of 661 to 662 flops, shift simulation passes | 16 chains of 662 to 663 flops, shift simulation passes | 16 chains of 593 to 594 flops, shift simulation passes |
 | no unknown output after reset | none | none (13 control outputs over 380 cycles, four-state) | none (the same simulation on B1) | none (the same simulation on C0) | none (the same simulation on D0) | none (the same simulation on E0) | none (the same simulation on F0, with its models) |
-| clock gates close when idle | every gate | 194 of 199 gates closed in every idle window, 5 open by their enable | the same on the B1 copy | the same on the C0 copy | 217 of 222 gates closed in every idle window, 5 open by their enable | 217 of 222 gates closed in every idle window, 5 open by their enable | 201 of 206 gates closed in every idle window, 5 open by their enable |
+| clock gates close when idle | every gate | 196 of 201 gates closed in every idle window, 5 open by their enable | the same on the B1 copy | the same on the C0 copy | 219 of 224 gates closed in every idle window, 5 open by their enable | 219 of 224 gates closed in every idle window, 5 open by their enable | 203 of 208 gates closed in every idle window, 5 open by their enable |
 | memories read only when asked | every macro | 18 of 18 macros, no read or write without its request | the same on the B1 copy | the same on the C0 copy | the same on the D0 copy; each SRAM clocked in exactly its enabled cycles on the routed netlist (make own-macro-clock) | the same on the E0 copy; each SRAM clocked in exactly its enabled cycles on the routed netlist | 14 of 14 macros on the F0 copy, its 256-bit banks and shared read register included; each SRAM clocked in exactly its enabled cycles on the routed netlist |
 | B1 change size | <= 30 gates a change | | amax 10, NONFINITE 11 and a flop (22 spares) | written into the RTL | written into the RTL | written into the RTL | written into the RTL |
 | cells added, moved, resized | 0 | | 0, 0, 0 |  |  |  |  |
-| nets whose wiring B1 changes | the change's own | | 49 of 61,015, 0 clock or supply nets (make b1-wiring) |  |  |  |  |
+| nets whose wiring B1 changes | the change's own | | 14ETS |  |  |  |  |
 | masks that B1 changes | metal only | | V1, M2, V2, M3, V3, M4, V4, M5, V5, M6 | every mask (full-mask stepping) | every mask (full-mask stepping) | every mask (full-mask stepping) | every mask (full-mask stepping) |
 | base-layer XOR, A0 against B1 | empty | | **empty** over 25 layer and datatype pairs (every device layer, M1, V0) |  |  |  |  |
 | die, pins and macro places | A0's | | the same | **the same** (make c0-pins) | **the same** (make d0-pins) | own die; A0's pins on A0's edges in A0's order with A0's layers and shapes, positions scaled (make e0-pins); A0's macro row, history pair moved east | E0's die and pins exactly (make f0-pins: 323 pins, LEF as E0's); its own macro places, two facing 256x256 pairs with the history pair under their back |
-| Liberty views' minimum period of clk / clk_ctl, SS | within the period | 982.6 / 596.0 ps | 995.9 / 596.1 ps | 821.0 / 586.0 ps at 833.33 / 1,666.67 ps | 978.2 / 597.3 ps | 984.6 / 612.8 ps | 986.2 / 586.1 ps |
-| A0 to E0 final DEF | as released | byte for byte as in releases 1.1 to 1.4 (MD5, clean checkout) | the same | byte for byte as in releases 1.2 to 1.4 | byte for byte as in releases 1.3 and 1.4 | byte for byte as in release 1.4 | new (that of run f0-3) |
+| signal pins against release 1.5 | kept | layer, place and shape of release 1.5 (flow/a0_pins.def) | the same | the same | the same | A0's, scaled to its edges | E0's |
+| Liberty views' minimum period of clk / clk_ctl, SS | within the period | 953.8 / 606.5 ps | 953.8 / 606.8 ps | **834.3** / 571.2 ps at 833.33 / 1,666.67 ps, 1.0 ps over (see Open) | 977.4 / 596.4 ps | 981.0 / 615.1 ps | 973.2 / 609.2 ps |
+| clk_ctl early / late against clk at its pin, at most | given to the top | 32.9 / 18.8 ps | 32.9 / 18.9 ps | 25.2 / 21.6 ps | 33.7 / 31.5 ps | 25.5 / 23.2 ps | 27.7 / 27.8 ps |
 
 The DRC rows: the sign-off command's deck on ASAP7 runs on a share of the
-die's 10 um windows, 105 of 522 here. For A0 and B1, seeds 2 and 3 of the
-drc check drew 87 further windows (runs/signoff-7.rst), for C0 86 (191 in
-all) and for D0 89 (194), all with no marker (runs/signoff-9.rst). E0's
-smaller die has 435 windows; the deck runs on 87, and seeds 2 and 3 drew
-76 more (163 in all, runs/signoff-10.rst), with no marker; on F0's, the
-same die, 75 more (162 in all, runs/f0-3.rst, and the same windows on
-the release's GDS, runs/signoff-12.rst). The other
-windows were not run by that deck. The router's own check of the routed
-database over the whole die (make own-router-drc) finds no violation on any
-of the six.
+die's 10 um windows, 105 of 522 in A0's die and 87 of 435 in E0's; other
+seeds of the drc check, which draw other windows, were not run on this
+release's layouts. The router's own check of the routed database over the
+whole die (make own-router-drc) finds no violation on any of the six.
 
-Power by part, D0, E0 and F0 against A0 (runs d0-1, d0-4, e0-1 and f0-3):
+Power by part, D0, E0 and F0 against A0 (power runs of signoff-13,
+scripts/power_table.py):
 
 | Part | A0 (mW) | D0 (mW) | E0 (mW) | F0 (mW) |
 |---|---|---|---|---|
 | SRAM power of the requirements, added to every SRAM (F0: 12 mW a 256x256) | 80.00 | 80.00 | 80.00 | 80.00 |
 | SRAM clock pins | 48.42 | 4.70 | 4.70 | 3.56 |
-| SRAM inputs, outputs and leakage | 2.89 | 2.50 | 2.49 | 1.95 |
-| lanes | 7.64 | 6.82 | 7.07 | 7.00 |
-| clock tree | 3.13 | 2.81 | 2.76 | 2.70 |
-| accumulator | 2.65 | 2.30 | 2.35 | 2.19 |
-| rest of the logic | 3.53 | 3.39 | 3.50 | 3.46 |
-| total | 148.26 | 102.51 | 102.87 | 100.86 |
+| SRAM inputs, outputs and leakage | 2.89 | 2.50 | 2.49 | 1.94 |
+| lanes | 8.08 | 7.00 | 7.08 | 7.11 |
+| clock tree | 3.24 | 2.83 | 2.86 | 2.65 |
+| accumulator | 2.78 | 2.33 | 2.45 | 2.16 |
+| rest of the logic | 3.67 | 3.50 | 3.62 | 3.55 |
+| total | 149.09 | 102.87 | 103.20 | 100.98 |
 
-E0 takes 0.36 mW more than D0: its denser band took more repair buffers and
-faster cells (18.1 % SLVT against 12.2 %), which outweighed its shorter
-wires. F0 takes 2.01 mW less than E0, as its plan expected: its four
-accumulator SRAMs see one access a cycle in pass one where E0's eight see
-two (1.14 mW less on the clock pins), four fewer SRAMs leak 0.5 mW less,
-and the accumulator logic, with 1,024 fewer read-data flops, takes 0.16 mW
-less.
+E0 takes 0.33 mW more than D0, all of it in the logic (lanes, accumulator
+and the rest), with more SLVT cells in its denser band (20.8 % against
+18.7 %); the cause was not traced further. F0 takes 2.22 mW less than E0: its four accumulator SRAMs see one
+access a cycle in pass one where E0's eight see two (1.14 mW less on the
+clock pins), their inputs, outputs and leakage take 0.55 mW less, and the accumulator logic, with
+1,024 fewer read-data flops, takes 0.29 mW less.
 
 Closed: A0 from RTL to GDS with its hand-off views, signed off from a clean
 checkout; B1 as a scripted metal-only change of the routed A0 (22 spare
-cells, no cell added, moved or resized), whose 48 nets are routed with every
-other A0 wire held (runs/eco-2.rst); C0 from its patched RTL to GDS at
-833.33 ps with its hand-off views and spare map, signed off; D0 from its
-patched RTL (SRAM clock gates, and gates on the lanes' single-pass stages
-and the accumulator's adders) to GDS with its own clock steps, its hand-off
-views and spare map, signed off at 102.5 mW (runs/d0-1.rst to d0-4.rst);
-E0 from D0's netlist to GDS in a die 20 % smaller than A0's, on its first
-floorplan (history pair under the back of accumulator pairs 2 and 3,
-placement density 0.70, channels closed to cells), with its hand-off views,
-spare map and picture, signed off at 102.9 mW (runs/e0-1.rst);
-F0 from its patched RTL (the accumulator on four 256x256 with a wrapper
-that has no read register, so that each word's write comes two cycles
-before the next read of its bank) to GDS in E0's die with E0's pins, with
-its own constraints, macro places (two facing pairs over 24 um channels,
-the history pair under their back) and region table, its hand-off views,
-spare map and picture, signed off at 100.9 mW from a clean checkout
-(runs/f0-1.rst to f0-3.rst, signoff-12.rst), and its congestion map at global route, drawn after f0-3 from that run's clock-tree
-layout (runs/f0-3.rst).
-The hand-off Liberty views of every level now give clk a minimum period
-within its period, and clk_ctl one at all (make view-period).
+cells, no cell added, moved or resized), whose 48 routed nets are laid
+with every other A0 wire held; C0 from its patched RTL to GDS at 833.33 ps
+with its hand-off views and spare map, signed off; D0 from its patched RTL
+(SRAM clock gates, and gates on the lanes' single-pass stages and the
+accumulator's adders) to GDS with its own clock steps, its hand-off views
+and spare map, signed off at 102.9 mW; E0 from D0's netlist to GDS in a die
+20 % smaller than A0's, with its hand-off views, spare map and picture,
+signed off at 103.2 mW; F0 from its patched RTL (the accumulator on four
+256x256) to GDS in E0's die with E0's pins, with its hand-off views, spare
+map and picture, signed off at 101.0 mW. On every level the row ingress
+takes a tile's formats at the port and holds a data beat of the next
+tile's first row at the port until the drain has read its words, and the
+ports test (tests/ports) passes 9 of 9 runs with a turnaround of 29 cycles
+under throttled and stopped dw streams. The hand-off views of every level
+but C0 give clk a minimum period within its period, and clk_ctl one at all
+(make view-period). The integration notes give, for each level, how early
+and late clk_ctl may arrive against clk (make clock-cross).
 
 Open:
 
-- F0's clock tree passes with little margin: skew 78.9 ps over all sinks
-  against 80, and banks 2 and 3 clocked 0.6 and 0.7 ps ahead of their
-  address registers at SS; the latest sinks are the accumulator's shared
-  read register, two 128-flop gated groups between the banks. Its hold is
-  +5.4 ps at FF, without added margin.
-- A build of F0 in the working tree (run f0-2) gave another global
-  placement than the clean build from the same inputs; why was not found.
-  F0 rebuilt from scratch (f0-3) has the clean build's placement.
+- C0's slow Liberty view gives clk a minimum period of 834.3 ps, 1.0 ps
+  above its period of 833.33 ps, so make view-period fails on C0. Its worst
+  path, from a current-partial register to the sum register of the first
+  partial-sum adder, has +4.5 ps on the sign-off command's timer and -1.7
+  ps on the router's, which writes the views and which the global-route
+  repair could not close (-3.0 ps there); the launching register's clock
+  arrives 52 ps after the capturing register's, through its own clock gate.
+  No ECO stage was written for it.
 - The frozen check of the sign-off command counts each net with new VIA12s
-  on M1 pins as an M1 change (49), so B1 ends SIGNOFF OPEN, not PASS, and
+  on M1 pins as an M1 change (48), so B1 ends SIGNOFF OPEN, not PASS, and
   is not signed off by the command. The XOR stands in (signoff/pending).
-  The row was tried again in signoff-10 and signoff-12, and once more with
-  `signoff run signoff/nbu_b1.toml --only frozen` on that run's build, with
-  the same 49 nets.
+  The row was tried again in signoff-13 with the change's 48 nets.
 - Mutants that the sign-off command's bench does not catch: 92 and 93
-  (the lane clock-gate enable stuck at 1) and 102 and 103 (a row-buffer bank
-  that reads without its read request) in the control draws of A0 and B1,
-  92 in C0's and 93 in D0's, E0's and F0's; tests/gating and
-  tests/sram_access catch them (F0's 93 in CI).
-  Survivor 24 of C0's draw (the dw output gate without its reset term) is
-  caught by tests/c0_stream_out, not by the command's bench. Mutant 27 of
-  the B1 draw (the zero flag of one operand of a partial-sum adder stuck at
-  0) survives; its equivalence from reset ended undecided twice
-  (tests/mutant_b1_27), so it is not proved.
+  (the lane clock-gate enable stuck at 1) on every level, caught by
+  tests/gating; 106 and 107 (the clock gate of the formats taken at the
+  port left open) on every level, caught by tests/ports
+  (tests/cases/ports/take_gate_open.patch, in CI); survivor 24 of C0's draw
+  (the dw output gate without its reset term), caught by
+  tests/c0_stream_out. Mutant 27 of the D0 and E0 draws (the zero flag of
+  operand a of the second partial-sum adder stuck at 0) survives and no
+  test catches it: by the reasoning of tests/mutant_b1_27 it changes
+  nothing, since that operand is never subnormal, but its equivalence from
+  reset ended undecided on B1's copy, so it is not proved.
 - D0's, E0's and F0's line and branch coverage is 99.8 % and 99.7 %: the FP32 adder's
-  underflow result (nbu_fp32_add.sv, lines 137 and 138) is no longer reached
-  by the bench. In A0 it was reached only by the accumulator's adders
-  working on data that no output reads, which D0 no longer clocks. The
-  adder test (tests/adder), whose 217 directed cases include flushed
-  results, covers it on the D0 and F0 copies.
+  underflow result (nbu_fp32_add.sv, lines 137 and 138) is not reached by
+  the bench, since D0 no longer clocks the accumulator's adders on data
+  that no output reads. The adder test (tests/adder), whose 217 directed
+  cases include flushed results, covers it on the D0 and F0 copies.
 - The stream lockstep test of C0 is not run on D0, E0 or F0, whose output
   stages are A0's: it checks C0's skid registers and fails on A0's stages by design.
-- D0's worst hold is +9.0 ps, a port path; the three earlier D0 layouts gave
-  +3.7 to +9.5 ps, each on another path, and no hold margin beyond A0's was
-  added. E0's worst hold is +7.4 ps at the fast corner (a scan input of
-  the gamma store's read register), also without added margin.
+- C0 and F0 repair hold to 10 ps and end with +8.1 and +7.5 ps at FF;
+  A0, D0 and E0 repair to 20 ps, since detailed routing took about 10 ps
+  from the path of a scan input to the head of its chain beside the pin.
+- The sign-off DRC deck ran on 105 of the die's 522 windows for A0, B1, C0
+  and D0 and on 87 of 435 for E0 and F0, one seed each; the rest rests on
+  the router's whole-die check.
+- E0's power (103.2 mW) is 0.3 mW above D0's, where the plan expected a
+  little less from shorter wires; it is within the 110 mW goal.
+- E0 was balanced against no other E0 cluster here: its mean insertion is
+  recorded for the chip top (doc/integration.rst), which balances E0
+  clusters on it. F0's clk_ctl mean is +25.9 ps from E0's at SS, against
+  30.
 - The memory wrappers' single-port assertion: the sign-off command's bench
   fails a run on a failed assertion, but it draws its mutants from the RTL
   without assertions, so the assertion catches none of them. The memory
   access test (tests/sram_access) reports a read and a write requested in
   one cycle without them (design review row R2), on all six levels.
-- The sign-off DRC deck ran on 192, 192, 191 and 194 of the die's 522
-  windows for A0, B1, C0 and D0, on 163 of E0's 435 and on 162 of F0's 435;
-  the rest rests on the router's whole-die check.
-- E0's power (102.9 mW) is 0.4 mW above D0's, where the plan expected a
-  little less from shorter wires; it is within the 110 mW goal.
 - F0's accumulator test cannot catch the removal of the drain read's
   guard against an update read in the same cycle: the drain never runs
   while a word is read for an update, which the accumulator's own
   assertion checks, so the guard only backs that argument up.
-- F0's global route leaves 13 gcell edges over the adjusted capacity by
-  one track (f0-3; f0-2's 29 lay over the history pair, where east-west
-  nets cross it on M6), with free tracks on every one; detailed routing
-  closed them with no violation.
-- E0 was balanced against no other E0 cluster here: its mean insertion is
-  recorded for the chip top (doc/integration.rst), which balances E0
-  clusters on it.
+- The port rules rest on what the ports test drives: a CTX_FORMAT write
+  about 100 cycles after the tile's first data beat, and dw_tready stopped,
+  throttled and random. That a write acting in the very cycle of the
+  acceptance is seen follows from the RTL (the take reads the table
+  registers as they stand after that cycle's write) and was not simulated
+  at that cycle. At LANES = 4, which the build does not use, a row-buffer
+  bank conflict can hold an accepted beat in the ingress for one cycle; the
+  ports test runs at LANES = 2 only.
 
 ## Use
 
@@ -249,6 +254,7 @@ Open:
 | `make f0-congestion` | F0's routing congestion map at global route: OpenROAD's global router on the clock-tree layout, its heat map (doc/images/f0_congestion.png) and the usage of the two accumulator channels and their mouths (about 11 minutes on 4 threads, not part of `make f0`) |
 | `make own-checks-f0` | E0's own scripts on F0's copy and layout, with F0's SRAMs, E0 as the reference of the pins, die and mean insertion, and F0's accumulator test |
 | `make signoff` | A0, B1, C0, D0, E0 and F0, then the sign-off command and the own scripts of the six, four at a time |
+| `make clock-cross` | the worst setup and hold slack between clk and clk_ctl of every level at SS and FF (build/clock_cross.txt), from which the integration notes take how early and late clk_ctl may arrive |
 | `make image`, `make d0-image`, `make e0-image`, `make f0-image` | the layout pictures of the routed A0, D0, E0 and F0 DEFs (D0's, E0's and F0's with each SRAM's clock gate and buffer ringed) |
 
 The project needs the `signoff` command, which is its sign-off, and the
@@ -267,9 +273,9 @@ is committed.
 | eco/ | the B1 changes of the RTL and bench, C0's timing changes, D0's power changes and F0's accumulator on four 256x256 with its bench file list, as patches |
 | model/ | bit-exact reference model with its B1 switch, and the generator of tests/cases/ |
 | tb/ | self-checking top-level testbench and simulation models |
-| tests/ | generated test cases, unit tests (A0, and the B1 quantizer), the FP32 adder test, the lockstep tests of C0's RTL changes against A0, the clock-gate activity and memory access tests, the pin and die check's cases, bad inputs of the own checks (among them E0's pin order), F0's accumulator and lane-count tests |
+| tests/ | generated test cases, unit tests (A0, and the B1 quantizer), the ports test (formats at the port, turnaround under dw back-pressure), the FP32 adder test, the lockstep tests of C0's RTL changes against A0, the clock-gate activity and memory access tests, the pin and die check's cases, bad inputs of the own checks (among them E0's pin order), F0's accumulator and lane-count tests |
 | constraints/ | func and shift modes, the flow's own file, and C0's and F0's additions to it (C0's files are A0's at its period, F0's A0's with its SRAMs, written by make) |
-| flow/ | floorplan, macro, pin, grid, scan, spare, clock, routing and B1 change scripts, C0's settings and pin placement, D0's settings and clock steps, E0's settings, macro places and pin placement, and F0's settings, macro places and named paths |
+| flow/ | floorplan, macro, pin, grid, scan, spare, clock, routing and B1 change scripts, A0's signal pins as released in 1.5 (a0_pins.def, generated by `make a0-pin-file`; pins.tcl, which placed them at commit 00102e9, is outside the build), C0's settings and pin placement, D0's settings and clock steps, E0's settings, macro places and pin placement, and F0's settings, macro places and named paths |
 | scripts/ | checks of the project's own, reports, CI |
 | signoff/ | sign-off configurations of A0, B1, C0, D0, E0 and F0, locked limits, open items |
 | runs/ | table of runs and a record of each that decided something |
