@@ -27,6 +27,15 @@ means are held to E0's, ran again. The clone was then brought to commit
 ba1edb7 and ``make d0 e0 THREADS=8`` rebuilt the two levels there from
 their changed stages: their final DEFs have the MD5 sums of the working build's (dc32cb5f... for D0, 7a84f820... for E0).
 
+CI's constraint check then failed on constraints/flow.sdc, whose query for
+A0's missing NONFINITE register matched nothing in A0. Commit ab5ffff reads
+the control registers whole and looks for that register by name, which
+gives the same constraints. The working build rebuilt every level from
+it: the clock-tree stage ran again on each and wrote the same database, so
+no later stage ran, and every final DEF kept its MD5 (A0 7e02e746..., B1
+379baf06..., C0 2e7f4cb6..., D0 dc32cb5f..., E0 7a84f820..., F0
+0b69e7c0...).
+
 The committed runs/signoff.csv is the clean run's with E0's and D0's rows
 as the two later runs wrote them.
 

@@ -58,8 +58,10 @@ build's earlier stages, signed off by one `signoff run --record` of its own,
 and its own scripts run again, F0's too, since F0's clock means are held to
 E0's; the clean checkout, brought to commit ba1edb7, rebuilt both with the
 same final DEFs (MD5 dc32cb5f... for D0, 7a84f820... for E0). A0, B1, C0 and
-F0 have the clean run's figures. Later commits add records and documents,
-which change no build result. The documents are those of the last commit.
+F0 have the clean run's figures. Commit ab5ffff changes how
+constraints/flow.sdc finds A0, with the same constraints; every level
+rebuilt from it with the same final DEFs. Later commits add records and
+documents, which change no build result. The documents are those of the last commit.
 
 - **A0 is signed off**: SIGNOFF PASS for nbu, and all 10 own scripts pass.
 - **B1 is not signed off**: SIGNOFF OPEN for nbu_b1, on the frozen check's
