@@ -97,7 +97,8 @@ module nbu_scale (
   assign read_format = format_q[read_index];
   assign read_exp = exp_q[read_index];
 
-  // formats of the next tile, taken at its first data beat
+  // formats of the next tile, taken in the cycle after the port accepts its
+  // first data beat
   logic [2:0] take_format_q;
   logic       take_clk;
 
@@ -116,10 +117,15 @@ module nbu_scale (
     end
   end
 
-  // formats and context of the tile in pass one
+  // formats and context of the tile in pass one. When pass one takes the
+  // first data beat in the cycle that the port takes its formats, the
+  // formats come from the table as the port takes them.
   logic [4:0] tile_context_q;
   logic       tile_fmt_dx_q;
+  logic [2:0] tile_format;
   logic       tile_clk;
+
+  assign tile_format = tile_take ? format_q[take_context] : take_format_q;
 
   nbu_clock_gate u_tile_gate (
     .clk     (clk),
@@ -136,7 +142,7 @@ module nbu_scale (
       tile_fmt_dx_q <= 1'b0;
     end else begin
       tile_context_q <= tile_context;
-      {tile_fmt_dx_q, fmt_dy, fmt_x} <= take_format_q;
+      {tile_fmt_dx_q, fmt_dy, fmt_x} <= tile_format;
     end
   end
 
