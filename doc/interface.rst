@@ -309,10 +309,13 @@ Accesses are to whole words: address bits [1:0] are ignored, and ctl_wstrb is
 taken as all ones. A write is performed when both its address and its data
 have been taken, which may happen at the same edge or at different edges.
 One write and one read may be outstanding at a time. An address that holds
-no register reads zero and ignores writes, with OKAY. A write decided at
-clk_ctl edge m acts in the core cycle that ends at clk edge m + 4, its cycle
-in the outcome table. A read whose address is taken at edge m returns the
-register as it stands after clk edge m + 4.
+no register reads zero and ignores writes, with OKAY. A write to a core
+register decided at clk_ctl edge m acts in the core cycle that ends at clk
+edge m + 4, its cycle in the outcome table, and a read of a core register
+whose address is taken at edge m returns it as it stands after clk edge
+m + 4. A write to IRQ_ENABLE decided at edge m takes effect at edge m + 2, and
+a read of ID or IRQ_ENABLE whose address is taken at edge m returns it as it
+stands after edge m.
 
 .. list-table::
    :header-rows: 1
