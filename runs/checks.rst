@@ -248,3 +248,12 @@ others were made for that run and removed.
        latter "caught in 1 of 9 runs (formats_write)"), no_port_interlock
        and drain_not_owed fail all nine runs at the drain probe ("row B data
        beat 0 accepted with tile A's drain not started"); in CI
+   * - tests/tile_gap/run.sh (a tile's formats when its first data beat
+       comes some cycles after the header on an idle block)
+     - the RTL of commit d391f33 (release 1.6), and, on the RTL of commit
+       868d1b1, tests/cases/tile_gap/formats_from_register.patch
+     - both: gap_5 to gap_100 fail, gap_0 to gap_4 pass ("TILE_GAP: FAIL 12
+       of 17 failed"; with the patch "caught in 12 of 17 runs"); in each
+       failing run all nine tiles differ from the model (9,213 of 9,216 dx
+       and 32,264 of 36,864 dw beats), tile 0 and tile 8, after a core
+       reset, exactly as in format 0; in CI

@@ -45,6 +45,9 @@ lane_a0() {
     --mutant tests/cases/ports/drain_not_owed.patch
   step ports_bad_take_gate bash tests/ports/run.sh --build build/ci/ports_bad_take_gate \
     --mutant tests/cases/ports/take_gate_open.patch
+  step tile_gap bash tests/tile_gap/run.sh --build build/ci/tile_gap
+  step tile_gap_bad bash tests/tile_gap/run.sh --build build/ci/tile_gap_bad \
+    --mutant tests/cases/tile_gap/formats_from_register.patch
   step wiring_check bash tests/wiring_check/run.sh
   step function signoff run signoff/nbu.toml --only lock,design,bench,coverage,mutants -j 4 --out "$out/function"
 }
@@ -54,6 +57,7 @@ lane_b1() {
   step gating_b1 bash tests/gating/run.sh --build build/ci/gating_b1 --source build/b1/src
   step sram_access_b1 bash tests/sram_access/run.sh --build build/ci/sram_access_b1 --source build/b1/src
   step ports_b1 bash tests/ports/run.sh --build build/ci/ports_b1 --source build/b1/src
+  step tile_gap_b1 bash tests/tile_gap/run.sh --build build/ci/tile_gap_b1 --source build/b1/src
   step bench_b1 signoff run signoff/nbu_b1.toml --only design,bench -j 4 --out "$out/bench_b1"
 }
 
@@ -65,6 +69,7 @@ lane_c0() {
   step gating_c0 bash tests/gating/run.sh --build build/ci/gating_c0 --source build/c0/src
   step sram_access_c0 bash tests/sram_access/run.sh --build build/ci/sram_access_c0 --source build/c0/src
   step ports_c0 bash tests/ports/run.sh --build build/ci/ports_c0 --source build/c0/src
+  step tile_gap_c0 bash tests/tile_gap/run.sh --build build/ci/tile_gap_c0 --source build/c0/src
   step function_c0 signoff run signoff/nbu_c0.toml --only lock,design,bench,coverage,mutants -j 4 \
     --out "$out/function_c0"
 }
@@ -76,6 +81,7 @@ lane_d0() {
     --mutant tests/cases/gating/d0_macro_gate_open.patch
   step sram_access_d0 bash tests/sram_access/run.sh --build build/ci/sram_access_d0 --source build/d0/src
   step ports_d0 bash tests/ports/run.sh --build build/ci/ports_d0 --source build/d0/src
+  step tile_gap_d0 bash tests/tile_gap/run.sh --build build/ci/tile_gap_d0 --source build/d0/src
   step function_d0 signoff run signoff/nbu_d0.toml --only lock,design,bench,coverage,mutants -j 4 \
     --out "$out/function_d0"
 }
@@ -98,6 +104,7 @@ lane_f0() {
     --mutant tests/cases/gating/f0_lane0_gate_open.patch
   step sram_access_f0 bash tests/sram_access/run.sh --build build/ci/sram_access_f0 --source build/f0/src
   step ports_f0 bash tests/ports/run.sh --build build/ci/ports_f0 --source build/f0/src
+  step tile_gap_f0 bash tests/tile_gap/run.sh --build build/ci/tile_gap_f0 --source build/f0/src
   step sram_access_f0_bad bash tests/sram_access/run.sh --build build/ci/sram_access_f0_bad --source build/f0/src \
     --mutant tests/cases/sram_access/f0_acc_read_on_write.patch
   step function_f0 signoff run signoff/nbu_f0.toml --only lock,design,bench,coverage,mutants -j 4 \

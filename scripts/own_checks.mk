@@ -14,10 +14,10 @@ OWN_OUTLINE ?=
 OWN_MEMORIES ?=
 OWN_CLOCK_SDC ?=
 OWN_MEMORY_OPTIONS = $(if $(OWN_MEMORIES),--memories $(OWN_MEMORIES) --models $(OWN_SOURCE)/tb/models)
-OWN_CHECKS := own-gating own-sram-access own-ports own-scan-shift own-xcheck own-clock-tree own-slvt-share own-spares \
+OWN_CHECKS := own-gating own-sram-access own-ports own-tile-gap own-scan-shift own-xcheck own-clock-tree own-slvt-share own-spares \
 	own-outline own-router-drc
 
-.PHONY: own-ports own-checks own-checks-b1 own-checks-c0 own-checks-d0 own-checks-e0 router-drc-bad own-adder own-row-reduce own-stream-out \
+.PHONY: own-ports own-tile-gap own-checks own-checks-b1 own-checks-c0 own-checks-d0 own-checks-e0 router-drc-bad own-adder own-row-reduce own-stream-out \
 	own-macro-clock macro-clock-bad $(OWN_CHECKS) own-checks-f0 own-f0-accumulator macro-clock-bad-f0 floorplan-f0-bad
 
 own-checks:
@@ -235,6 +235,9 @@ own-sram-access:
 
 own-ports:
 	@bash tests/ports/run.sh --build $(OWN_DIR)/ports --source $(OWN_SOURCE)
+
+own-tile-gap:
+	@bash tests/tile_gap/run.sh --build $(OWN_DIR)/tile_gap --source $(OWN_SOURCE)
 
 own-scan-shift:
 	@python3 scripts/scan_shift.py --def $(OWN_DEF) --out $(OWN_DIR)/scan $(OWN_MEMORY_OPTIONS)
