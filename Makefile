@@ -778,7 +778,7 @@ $(eval $(call stage_in,$(E0_FLOW),3_4_place_resized,$(E0_FLOW)/3_3_place_gp.odb 
 $(eval $(call stage_in,$(E0_FLOW),3_5_place_dp,$(E0_FLOW)/3_4_place_resized.odb,\
 	do-3_5_place_dp do-3_place do-3_place.sdc,$(E0_SETTINGS)))
 $(eval $(call stage_in,$(E0_FLOW),4_1_cts,$(E0_FLOW)/3_place.odb $(E0_FLOW)/3_place.sdc \
-	flow/d0_clock_tree.tcl flow/d0_post_cts.tcl flow/clock_report.tcl constraints/flow.sdc,do-4_1_cts do-4_cts,\
+	flow/d0_clock_tree.tcl flow/d0_post_cts.tcl flow/e0_post_cts.tcl flow/clock_report.tcl constraints/flow.sdc,do-4_1_cts do-4_cts,\
 	$(E0_ROUTE_SETTINGS)))
 $(eval $(call stage_in,$(E0_FLOW),5_1_grt,$(E0_FLOW)/4_cts.odb $(E0_FLOW)/4_cts.sdc flow/post_grt.tcl flow/clock_report.tcl,\
 	do-5_1_grt,$(E0_ROUTE_SETTINGS)))

@@ -4,7 +4,9 @@ include $(dir $(DESIGN_CONFIG))route.mk
 include $(dir $(DESIGN_CONFIG))e0_config.mk
 
 export PRE_CTS_TCL = $(NBU_FLOW_DIR)/d0_clock_tree.tcl
-export POST_CTS_TCL = $(NBU_FLOW_DIR)/d0_post_cts.tcl
+# D0's steps after the tree, with the buffers at the signal ports held
+# through their repair (flow/e0_post_cts.tcl)
+export POST_CTS_TCL = $(NBU_FLOW_DIR)/e0_post_cts.tcl
 
 # D0's reach, lead and window for each memory's gate and buffer
 export NBU_MACRO_CLOCK_REACH = 80

@@ -1,0 +1,68 @@
+# E0 after the clock tree: D0's steps (flow/d0_post_cts.tcl), with the
+# buffers at the signal ports held through their repair.
+#
+# Placement buffers every signal port. In E0's layout of release 1.7 the
+# repair after the tree removed the buffer of dw_tready, so that the port met
+# an AND gate directly. Every buffer that a signal port's net meets is set
+# dont_touch first; after the repair each signal port must still meet one,
+# and a port that does not fails the stage.
+
+namespace eval port_buffers {
+    # the signal ports: clocks and supplies are left to the tree and the grid
+    proc ports {block} {
+        set found {}
+        foreach bterm [$block getBTerms] {
+            set name [$bterm getName]
+            if {[$bterm getSigType] in {POWER GROUND CLOCK} || $name in {clk clk_ctl}} {
+                continue
+            }
+            if {[$bterm getNet] eq "NULL"} {
+                continue
+            }
+            lappend found $bterm
+        }
+        return $found
+    }
+
+    # the buffers on a port's net, other than the port itself
+    proc buffers {bterm} {
+        set found {}
+        foreach iterm [[$bterm getNet] getITerms] {
+            set inst [$iterm getInst]
+            if {[regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
+                lappend found $inst
+            }
+        }
+        return $found
+    }
+}
+
+set block [ord::get_db_block]
+set held 0
+set bare {}
+foreach bterm [port_buffers::ports $block] {
+    set insts [port_buffers::buffers $bterm]
+    if {![llength $insts]} {
+        lappend bare [$bterm getName]
+        continue
+    }
+    foreach inst $insts {
+        set_dont_touch [get_cells [$inst getName]]
+        incr held
+    }
+}
+puts [format "port buffers: %d held dont_touch before the repair; ports without one: %s" \
+          $held [expr {[llength $bare] ? [join $bare] : "none"}]]
+
+source $::env(NBU_FLOW_DIR)/d0_post_cts.tcl
+
+set bare {}
+foreach bterm [port_buffers::ports $block] {
+    if {![llength [port_buffers::buffers $bterm]]} {
+        lappend bare [$bterm getName]
+    }
+}
+if {[llength $bare]} {
+    error "port buffers: [llength $bare] signal ports meet no buffer after the repair: [join $bare]"
+}
+puts "port buffers: every signal port meets a buffer after the repair"
