@@ -1,14 +1,17 @@
 # E0 after the clock tree: D0's steps (flow/d0_post_cts.tcl), with the
 # buffers at the signal ports held through their repair.
 #
-# Placement buffers every signal port. In E0's layout of release 1.7 the
+# Placement buffers every signal port that meets a cell, and its repair may
+# turn the buffer into an inverter. In E0's layout from commit 868d1b1 the
 # repair after the tree removed the buffer of dw_tready, so that the port met
-# an AND gate directly. Every buffer that a signal port's net meets is set
-# dont_touch first; after the repair each signal port must still meet one,
-# and a port that does not fails the stage.
+# an AND gate directly. Every buffer or inverter that a signal port's net
+# meets is set dont_touch first; after the repair each such port must still
+# meet one, and a port that does not fails the stage.
 
 namespace eval port_buffers {
-    # the signal ports: clocks and supplies are left to the tree and the grid
+    # the signal ports that meet a cell: clocks and supplies are left to the
+    # tree and the grid, and a port whose net meets no cell (an ignored
+    # address or data bit) needs no buffer
     proc ports {block} {
         set found {}
         foreach bterm [$block getBTerms] {
@@ -16,7 +19,8 @@ namespace eval port_buffers {
             if {[$bterm getSigType] in {POWER GROUND CLOCK} || $name in {clk clk_ctl}} {
                 continue
             }
-            if {[$bterm getNet] eq "NULL"} {
+            set net [$bterm getNet]
+            if {$net eq "NULL" || ![llength [$net getITerms]]} {
                 continue
             }
             lappend found $bterm
@@ -24,12 +28,12 @@ namespace eval port_buffers {
         return $found
     }
 
-    # the buffers on a port's net, other than the port itself
+    # the buffers and inverters on a port's net
     proc buffers {bterm} {
         set found {}
         foreach iterm [[$bterm getNet] getITerms] {
             set inst [$iterm getInst]
-            if {[regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
+            if {[regexp {^(BUF|HB|INV)} [[$inst getMaster] getName]]} {
                 lappend found $inst
             }
         }
