@@ -13,6 +13,9 @@ export NBU_MACRO_CLOCK_REACH = 80
 export NBU_MACRO_CLOCK_LEAD = 15
 export NBU_MACRO_CLOCK_WINDOW = 5
 
-# hold repair margin: A0's 20 ps (flow/route.mk). With 10 ps E0's layout
-# after the port rules missed hold by 3.6 ps at FF on sign-off's timer from
-# scan_in[3] to the head of its chain beside the pin.
+# hold repair margin, in ps. On E0's paths from a scan input through its port
+# buffer to the head of its chain beside the pin, the router's timer reads
+# about 17 ps more hold at FF than sign-off's (scan_in[11] in the layout of
+# commit 692145b: +16.1 ps against -1.3 ps, with A0's 20 ps margin), so E0
+# repairs hold to 30 ps.
+export HOLD_SLACK_MARGIN = 30

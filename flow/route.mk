@@ -40,7 +40,8 @@ export NBU_MACRO_CLOCK_REACH = 40
 # ingress, detailed routing took about 10 ps of hold from the path of
 # scan_in[4] to the head of its chain, which lies beside the pin (0.6 ps left
 # at FF on the router's timer, -1.1 ps on sign-off's), so A0 repairs hold to
-# 20 ps, and so do D0 and E0; C0 and F0 set their own 10 ps after this file.
+# 20 ps, and so does D0; E0 sets its own 30 ps, and C0 and F0 10 ps, after
+# this file.
 export HOLD_SLACK_MARGIN = 20
 export SETUP_SLACK_MARGIN = 0
 
