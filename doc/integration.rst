@@ -39,23 +39,23 @@ these paths, and the top's timing on the views cannot show them.
      - clk_ctl early, at most (ps)
      - clk_ctl late, at most (ps)
    * - A0
-     - 32.9
-     - 18.8
+     - 30.2
+     - 20.9
    * - B1
-     - 32.9
-     - 18.9
+     - 30.1
+     - 21.0
    * - C0
-     - 25.2
-     - 21.6
+     - 33.2
+     - 24.4
    * - D0
-     - 33.7
-     - 31.5
+     - 26.6
+     - 25.7
    * - E0
-     - 25.5
-     - 23.2
+     - 40.5
+     - 40.5
    * - F0
-     - 27.7
-     - 27.8
+     - 27.0
+     - 29.4
 
 Early is bounded by the setup slack from clk to clk_ctl and the hold slack
 from clk_ctl to clk, late by the hold slack from clk to clk_ctl and the
@@ -63,8 +63,8 @@ setup slack from clk_ctl to clk; each figure is the least of the two over
 the slow and the fast corner, and every bound comes from a hold slack at
 the fast corner (make clock-cross, scripts/clock_cross.tcl: the router's
 timer on each level's routed database with its views' SPEF and func
-constraints, run signoff-13's build with D0 and E0 rebuilt at commit
-ba1edb7). The slacks are beyond the block's
+constraints, run signoff-14's build with E0 rebuilt at commit f9eb72f).
+The slacks are beyond the block's
 own clock uncertainty of 30 ps for setup and 8 ps for hold.
 
 The block's internal insertion delay is at most 350 ps on clk and 420 ps on
@@ -190,11 +190,12 @@ all above, M1, V0 and every device layer are those of A0.
    * - Liberty, slow and fast
      - the same pins and arcs. The clock-to-output arcs of ctl_arready,
        ctl_awready, ctl_wready, ctl_bvalid, ctl_rvalid and ctl_irq are up
-       to 49.1 ps later at the slow corner and 20.0 ps at the fast one,
+       to 30.2 ps later at the slow corner and 13.1 ps at the fast one,
        because the NONFINITE logic also loads the control reset register
-       that gates them. dx_tvalid, dw_tvalid and row_tready move by up to
-       23.1 ps, and every other pin by at most 4.7 ps (first table
-       entry, scripts/liberty_delta.py, build of run signoff-13)
+       that gates them. scan_out[7] moves by up to 8.8 ps, dx_tvalid,
+       dw_tvalid and row_tready by up to 2.8 ps, and every other pin by at
+       most 0.9 ps (first table entry, scripts/liberty_delta.py, build of
+       run signoff-14)
    * - netlist
      - 22 spare cells reconnected (nets eco_amax_* and eco_nonfinite_*),
        no cell added, removed or resized
@@ -210,7 +211,7 @@ corner (scan_out[10]; row_tready 250 ps).
 
 Each view gives clk and clk_ctl a minimum period, which the top may check
 against its clocks (make view-period checks every view against its level's
-periods; build of run signoff-13):
+periods; build of run signoff-14 with E0 rebuilt at commit f9eb72f):
 
 .. list-table::
    :header-rows: 1
@@ -223,41 +224,37 @@ periods; build of run signoff-13):
      - E0
      - F0
    * - clk, slow
-     - 953.8
-     - 953.8
-     - 834.3
-     - 977.4
-     - 981.0
-     - 973.2
+     - 967.0
+     - 967.0
+     - 822.0
+     - 987.8
+     - 978.1
+     - 991.1
    * - clk_ctl, slow
-     - 606.5
-     - 606.8
-     - 571.2
-     - 596.4
-     - 615.1
      - 609.2
+     - 609.4
+     - 631.8
+     - 596.9
+     - 663.7
+     - 593.5
    * - clk, fast
-     - 569.4
-     - 569.4
-     - 496.2
-     - 567.4
-     - 571.0
-     - 574.9
+     - 565.6
+     - 565.6
+     - 492.0
+     - 574.4
+     - 567.7
+     - 577.6
    * - clk_ctl, fast
-     - 317.9
-     - 318.0
-     - 295.9
-     - 308.7
-     - 315.9
-     - 316.2
+     - 317.2
+     - 317.3
+     - 320.8
+     - 311.3
+     - 331.3
+     - 302.3
 
-C0's slow view gives clk 834.3 ps, 1.0 ps above its period of 833.33 ps,
-so make view-period fails on it. The worst path of C0, from the current
-partial to the sum register of the first partial-sum adder, has +4.5 ps on
-the sign-off command's timer and -1.7 ps on the router's, which writes the
-views; the clock of its launching register arrives 52 ps after that of its
-capturing register. A top that checks the view's minimum period against
-833.33 ps sees that 1.0 ps.
+Every view is within its level's periods: C0's slow view gives clk 822.0 ps
+against 833.33 ps, and the other levels' clk at most 991.1 ps (F0) against
+1,000 ps.
 
 The views of release 1.2 and earlier gave clk 1,031.8 ps (A0) and 904.7 ps
 (C0) at the slow corner, above each period, and clk_ctl no figure. The
@@ -311,21 +308,21 @@ stays within 30 ps of A0's at the slow and the fast corner:
      - A0
      - C0
    * - clk, SS
-     - 210.0
-     - 207.3
+     - 212.0
+     - 220.9
    * - clk_ctl, SS
-     - 211.2
-     - 211.6
+     - 213.7
+     - 213.4
    * - clk, FF
-     - 127.3
-     - 126.2
+     - 129.9
+     - 135.2
    * - clk_ctl, FF
-     - 126.1
-     - 126.5
+     - 128.8
+     - 127.9
 
 The C0 views (make c0-views, build/c0/flow/views) have the same pins and
 arcs as A0's. Every arc of a kind, first table entries, C0 against A0
-(scripts/liberty_delta.py --ranges, build of run signoff-13):
+(scripts/liberty_delta.py --ranges, build of run signoff-14):
 
 .. list-table::
    :header-rows: 1
@@ -334,20 +331,20 @@ arcs as A0's. Every arc of a kind, first table entries, C0 against A0
      - Slow corner (ps)
      - Fast corner (ps)
    * - clock-to-output of the functional outputs
-     - -97.3 to +52.1
-     - -52.1 to +21.5
+     - -88.8 to +77.9
+     - -42.6 to +36.7
    * - setup of the functional inputs
-     - -123.1 to +29.4
-     - -56.3 to +12.5
+     - -133.6 to +40.1
+     - -73.4 to +13.8
    * - hold of the functional inputs
-     - -24.3 to +110.1
-     - -11.9 to +51.7
+     - -32.4 to +64.3
+     - -10.2 to +29.7
    * - clock-to-output of the scan outputs
-     - -179.2 to +92.4
-     - -76.7 to +47.9
+     - -116.4 to +92.4
+     - -46.9 to +41.0
 
-The largest changes are those of row_tvalid, row_tready, dx_tvalid, the
-dw_tdata outputs and the scan ports. A hold figure is the time after the
+The largest changes are those of dx_tready, dw_tready, dx_tvalid,
+row_tready, some dw_tdata and dx_tdata outputs, and the scan ports. A hold figure is the time after the
 clock edge at the pin that an input must hold, within the budget's minimum
 input delay, which counts from the clock's arrival at the port registers.
 
@@ -366,8 +363,8 @@ tree and its timing against the block, and takes the D0 views (make
 d0-views, build/d0/flow/views) in place of A0's.
 
 What changes for the top is the block's power and, slightly, its arcs. On
-the sign-off workload at the typical corner D0 takes 102.9 mW (A0
-149.1 mW, run signoff-13), of which 80 mW is the requirements' memory power that the
+the sign-off workload at the typical corner D0 takes 102.5 mW (A0
+148.7 mW, run signoff-14), of which 80 mW is the requirements' memory power that the
 analysis adds to every memory. The static IR analysis uses the same memory
 figures as A0's, so the top's supply budget for the block falls with the
 logic and clock-pin power alone.
@@ -379,24 +376,27 @@ logic and clock-pin power alone.
      - A0
      - D0
    * - clk, SS
-     - 210.0
-     - 233.6
+     - 212.0
+     - 221.9
    * - clk_ctl, SS
-     - 211.2
-     - 211.3
+     - 213.7
+     - 213.3
    * - clk, FF
-     - 127.3
-     - 143.5
+     - 129.9
+     - 134.1
    * - clk_ctl, FF
-     - 126.1
-     - 127.1
+     - 128.8
+     - 128.4
 
-Every memory is clocked at least 10.9 ps ahead of its earliest launching
+Every memory is clocked at least 14.4 ps ahead of its earliest launching
 register at both corners (own clock-tree script, --macro-lead), as in A0.
+The leads that this takes at the fast corner are up to 47.6 ps at the slow
+one, so the skew over all sinks, memory clock pins included, is 92.2 ps at
+the slow corner, above the 80 ps of the specification (README, Open).
 
 The D0 views have the same pins and arcs as A0's. Every arc of a kind,
 first table entries, D0 against A0 (scripts/liberty_delta.py --ranges,
-build of run signoff-13):
+build of run signoff-14):
 
 .. list-table::
    :header-rows: 1
@@ -405,17 +405,17 @@ build of run signoff-13):
      - Slow corner (ps)
      - Fast corner (ps)
    * - clock-to-output of the functional outputs
-     - -48.5 to +56.8
-     - -27.6 to +29.5
+     - -91.8 to +79.9
+     - -47.7 to +34.9
    * - setup of the functional inputs
-     - -105.2 to +50.1
-     - -51.0 to +12.1
+     - -66.7 to +38.5
+     - -24.2 to +19.4
    * - hold of the functional inputs
-     - -40.2 to +101.3
-     - -4.0 to +51.3
+     - -51.5 to +60.1
+     - -31.2 to +24.0
    * - clock-to-output of the scan outputs
-     - -156.7 to +172.7
-     - -60.7 to +84.1
+     - -136.9 to +174.2
+     - -66.1 to +80.8
 
 The scan outputs move most, since their chains are stitched anew by
 location in every full-mask layout. The functional arcs move as the
@@ -454,19 +454,19 @@ insertion is not held to A0's. The top balances E0 clusters on these means
      - A0
      - E0
    * - clk, SS
-     - 210.0
-     - 209.0
+     - 212.0
+     - 225.2
    * - clk_ctl, SS
-     - 211.2
-     - 195.4
+     - 213.7
+     - 207.0
    * - clk, FF
-     - 127.3
-     - 127.5
+     - 129.9
+     - 137.6
    * - clk_ctl, FF
-     - 126.1
-     - 116.3
+     - 128.8
+     - 123.4
 
-Every memory is clocked at least 11.8 ps ahead of its earliest launching
+Every memory is clocked at least 7.0 ps ahead of its earliest launching
 register at both corners. Port budgets, cycle behaviour, registers and
 function are D0's, and so is the power the top budgets for the block (the
 README gives E0's measured figure). The E0 views (make e0-views,
@@ -498,7 +498,7 @@ mW over the 14 memories, as E0's 18).
 
 Clocks. The top balanced E0's slot on E0's recorded means; F0's stay within
 30 ps of them at both corners (own clock-tree script on the routed F0 and
-E0 of run signoff-13, with E0's means as F0's reference):
+E0 of run signoff-14, with E0's means as F0's reference):
 
 .. list-table::
    :header-rows: 1
@@ -508,24 +508,24 @@ E0 of run signoff-13, with E0's means as F0's reference):
      - F0
      - F0 - E0
    * - clk, SS
-     - 209.0
-     - 225.9
-     - +16.9
+     - 225.2
+     - 209.6
+     - -15.6
    * - clk_ctl, SS
-     - 195.4
-     - 221.3
-     - +25.9
+     - 207.0
+     - 199.1
+     - -7.9
    * - clk, FF
-     - 127.5
-     - 139.3
-     - +11.8
+     - 137.6
+     - 131.2
+     - -6.4
    * - clk_ctl, FF
-     - 116.3
-     - 132.8
-     - +16.5
+     - 123.4
+     - 118.7
+     - -4.7
 
-Insertion is at most 255.4 ps on clk and 223.8 ps on clk_ctl at SS, skew at
-most 73.1 ps over every sink, and every memory is clocked at least 8.7 ps
+Insertion is at most 226.3 ps on clk and 202.7 ps on clk_ctl at SS, skew at
+most 66.1 ps over every sink, and every memory is clocked at least 6.3 ps
 ahead of its earliest launching register at both corners. F0's clk_ctl is
 balanced to within 20 ps of its clk, not 10 ps as in E0, so that both stay
 within 30 ps of E0's means (runs/f0-3.rst). Port budgets,

@@ -162,7 +162,7 @@ The 48 nets are the change's own. The tie nets lose pins and are routed
 anew whole, since their A0 wire to a taken spare input would touch the new
 net there. Routing on M2 to M5 keeps the V6 and M7 masks and everything
 above them as in A0; V5 and M6 change only where A0 wiring of the
-rerouted nets is gone (3 V5 and 5 M6 shapes fewer, run signoff-13). make b1-wiring compares every net of the
+rerouted nets is gone (2 V5 and 3 M6 shapes fewer, run signoff-14). make b1-wiring compares every net of the
 two DEFs and fails on any change of a clock or supply net and on any other
 A0 net that moved without a reason in flow/eco_moved_nets.txt, which names
 none. The figures are in runs/eco-2.rst.

@@ -771,7 +771,7 @@ as A0, B1 and C0. Its RTL is A0's with eco/b1_rtl.patch and then D0's power
 changes (eco/d0_*.patch), applied by make to a copy. Its clocks, port
 budgets, constraints, floorplan, grid, spare grid and IR figures are A0's,
 and its results equal B1's bit for bit. Its power on the sign-off workload
-must be at most 110 mW, against A0's 149.1 mW (run signoff-13).
+must be at most 110 mW, against A0's 148.7 mW (run signoff-14).
 
 Where A0's power goes
 ~~~~~~~~~~~~~~~~~~~~~
@@ -843,7 +843,9 @@ more than 25 ps is taken back by delay buffers ahead of the gate. The lead
 is twice A0's, because the routed wires of a gate and its buffer, and of
 the leaf net it hangs on, took up to 16 ps of the estimate, and the window
 is half A0's, to keep the skew over all sinks within 80 ps. Routed, every
-memory leads its launchers by at least 10.9 ps (run signoff-13). A0's clock steps hang the memory pins on the tree directly, so D0
+memory leads its launchers by at least 14.4 ps, and the skew over all sinks
+is 92.2 ps at the slow corner, above the 80 ps asked (run signoff-14;
+README, Open). A0's clock steps hang the memory pins on the tree directly, so D0
 has its own copy of these steps (flow/d0_clock_tree.tcl and
 flow/d0_post_cts.tcl), which hangs the gate where A0 hangs the buffer and
 searches 80 um around the pin for a tap (A0: 40 um).
@@ -1100,7 +1102,7 @@ released.
      - 283.338 x 140.40 um = 39,781 um2
      - E0's, exactly
    * - power, sign-off workload
-     - 103.2 mW (run signoff-13)
+     - 103.2 mW (run signoff-14)
      - at most 110 mW, about 101 mW expected
    * - memory power for IR
      - 6, 3.5, 2 mW

@@ -492,3 +492,26 @@ are estimates.
      - synthesis: 48,410 (D0's netlist)
      - E0 8,838, D0 8,761
      - signoff-13.rst
+   * - signoff-14 (A0, B1, C0, D0, F0)
+     - GDS, whole sign-off from a clean checkout of 868d1b1, release 1.7
+     - A0 +38.7, B1 +38.7, C0 +16.5 (at 833.33 ps), D0 +20.3, F0 +16.5
+     - 0
+     - A0 +14.6, B1 +15.1, C0 +4.5, D0 +11.1, F0 +8.8 (FF)
+     - 0 (routed)
+     - 0 (105 of 522 windows; 87 of 435 for F0; 0 over the whole die by
+       the router)
+     - synthesis: A0 48,710, C0 50,309, D0 48,082, F0 47,006
+     - A0 8,769, C0 8,988, D0 8,713, F0 8,203
+     - signoff-14.rst
+   * - signoff-14 (E0)
+     - E0 with its port buffers held (c456849, 692145b) and hold repaired to
+       30 ps (f9eb72f), rebuilt from the clock tree on from the clean
+       build's placement and signed off by its own run
+     - E0 +32.5
+     - 0
+     - E0 +11.8 (FF)
+     - 0 (routed)
+     - 0 (87 of 435 windows; 0 over the whole die by the router)
+     - synthesis: 48,082 (D0's netlist)
+     - E0 9,323
+     - signoff-14.rst
